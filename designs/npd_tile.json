@@ -1,0 +1,85 @@
+{
+ "top": "npd_tile",
+ "files": [
+  "rtl/npd_pkg.sv",
+  "rtl/npd_clock_gate.sv",
+  "rtl/npd_tile_ingress.sv",
+  "rtl/npd_event_store.sv",
+  "rtl/npd_window.sv",
+  "rtl/npd_hidden_unit.sv",
+  "rtl/npd_output_layer.sv",
+  "rtl/npd_claim.sv",
+  "rtl/npd_tile_regs.sv",
+  "rtl/npd_tile.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.943,
+   "target_ns": 0.943
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "npd_tb",
+  "files": [
+   "rtl/npd_sync.sv",
+   "rtl/npd_reset_sync.sv",
+   "rtl/npd_sram_256x128.sv",
+   "rtl/npd_sram_256x64.sv",
+   "rtl/npd_syn_ingress.sv",
+   "rtl/npd_dealer.sv",
+   "rtl/npd_sequencer.sv",
+   "rtl/npd_compactor.sv",
+   "rtl/npd_res_queue.sv",
+   "rtl/npd_reg_port.sv",
+   "rtl/npd_top.sv",
+   "tb/models/fakeram_256x128.sv",
+   "tb/models/fakeram_256x64.sv",
+   "tb/npd_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload",
+   "+test=reset_core",
+   "+test=reset_cfg",
+   "+test=reset_both",
+   "+test=reset_transfer",
+   "+test=backpressure",
+   "+test=dense",
+   "+test=boundary",
+   "+test=enable",
+   "+test=weights",
+   "+test=framing"
+  ],
+  "instance": "dut.u_tile_0_0"
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/npd_model.py",
+ "macros": [],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/npd_tile/config.mk",
+  "sdc": [
+   "constraints/npd_tile.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_round_cycles",
+  "claimed": 64
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

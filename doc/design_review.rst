@@ -1,0 +1,133 @@
+Hachioji-NPD design review
+==========================
+
+The plan was given, together with the requirements alone, to reviewers who
+had no part in it, and later read again against the requirements. Each fault
+below was shown with a concrete failing case and fixed in the specification.
+The last column names the test or run that covers it. Test names are runs of
+the top-level testbench (``+test=NAME``) or model tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The kit's SRAM simulation models OR each write into the old word and
+       start unknown, so round 64 of the syndrome buffer reads round 0 OR
+       round 64, and the queue fails the same way after 1,024 words.
+     - serious
+     - Own SRAM models with write-replace and old data on a read during a
+       write, used in every RTL and netlist simulation and named as the
+       macros' models in sign-off. Read data is registered in the cycle
+       after the read.
+     - ``workload`` (over 64 rounds and over 1,024 queue words, bit-exact
+       against the model); four-state reset simulation
+   * - R2
+     - With the basis set by row plus column parity, every east and south
+       edge joined an X and a Z check, so a positive output removed one
+       event of each basis.
+     - serious
+     - X checks in grid columns 0 to 15 and Z checks in 16 to 31, mapped from
+       plaquette position. The top ties off the east-west signals between
+       tile columns 1 and 2.
+     - model test of the site map (fails on the parity map); ``boundary``
+   * - R3
+     - With passes back to back, the claims of steps 62 and 63 reach the
+       neighbor after it has started the next round. Applied to the current
+       plane they corrupt round ``t+1``, dropped they leave one end of a
+       removed pair.
+     - serious
+     - Cross-tile claims carry their round parity and clear that round's
+       stored bitmap. The top takes a bitmap only after the last claim has
+       landed (``RMAP_READY_CYCLES``).
+     - ``boundary`` and ``workload`` (saturated burst with pairs decided at
+       steps 62 and 63)
+   * - R4
+     - A core reset during a register write gave the host an acknowledge in
+       some phases of ``cfg_clk`` and a repeated write in others.
+     - serious
+     - The front end sees the core reset through a synchronizer and holds
+       requests pending. A request not yet acknowledged is carried out again
+       after the reset, and one already acknowledged never.
+     - ``reset_transfer`` (core reset in every core cycle of a read and a
+       write)
+   * - R5
+     - A core reset in mid-round left the ingress counting beats from the
+       wrong place, so every later round mixed two code cycles.
+     - serious
+     - ``syn_first`` marks beat 0. After a reset or a framing error the
+       ingress drops beats until ``syn_first``, and a cut round gets no end
+       marker.
+     - ``framing``, ``reset_core``
+   * - R6
+     - Clearing ``enable`` between the passes of rounds ``t`` and ``t+1``
+       passed through the round ``t+1`` end of a time-edge pair that the
+       pass of round ``t`` had removed.
+     - serious
+     - ``enable`` is sampled once per pass and gates only new decisions.
+       Claims already made stand.
+     - ``enable``
+   * - R7
+     - A 420 um over-array M7 net driven by the strongest scan flop reaches
+       about 495 ps of slew, over the 320 ps limit.
+     - serious
+     - Launch and capture flops on the strip's north edge under each column
+       (at most about 270 um), double-width M7, drive-4 flops at both ends,
+       60 fF load on the tile's top-facing outputs.
+     - top electrical check at sign-off; over-array net script (first full
+       run)
+   * - R8
+     - One tile netlist serves row 0 (about 260 um of wire) and row 3 (about
+       10 um). With one input budget the row-3 tiles miss hold by about
+       20 ps at FF.
+     - serious
+     - The tile's top-facing input budgets have a minimum of zero wire delay
+       with 25 ps of inter-tile skew, so the tile places its own hold delay.
+     - flat timing script at FF on every tile (first full run)
+   * - R9
+     - At ``HIDDEN_UNITS`` of 10 a tile has about 4,000 flops, at or over four
+       chains of 1,000.
+     - minor
+     - Five chains per tile, each under 900 flops for every allowed size.
+     - floorplan and scan target script in CI; scan shift simulation
+   * - R10
+     - The latency table counted 40 cycles of compaction where 32 events in
+       16 tiles need 49.
+     - minor
+     - The compactor skips empty tiles, and the table states the worst case.
+     - ``workload`` (``marker_latency`` on rounds of 32 events in 16 tiles)
+   * - R11
+     - Round ``t`` has 200 residual events. Pass ``t+1`` completes before the
+       compactor has taken all of round ``t``, and a tile that presents only
+       its last completed round then hands over round ``t+1`` bits tagged as
+       round ``t``.
+     - serious
+     - Each tile keeps both bitmaps by round parity and presents the one that
+       the top selects (``rmap_sel``). A pass that would overwrite a bitmap
+       starts only after the top has taken it.
+     - ``dense``, ``backpressure``
+   * - R12
+     - The dealer sends beats to the tiles as they arrive. A framing error
+       after beat 5 drops a round that the tiles already hold, and the
+       buffer's write pointer falls behind its read pointer.
+     - serious
+     - The dealer reads a round only after its eighth beat is accepted. This
+       adds seven cycles of latency.
+     - ``framing``
+   * - R13
+     - A write that the core carried out just before a core reset, whose
+       acknowledge the reset cleared before ``cfg_clk`` saw it, had three
+       possible outcomes.
+     - serious
+     - The rule of R4 settles it: the request is carried out again after the
+       reset and acknowledged once. The time of ``cfg_ack`` relative to
+       ``rst_n`` tells the host which happened.
+     - ``reset_transfer``
+
+Not checked by the review: the top's IR drop, because the platform's RC data
+gives no values for M8 and M9. The first full run measures it.
