@@ -186,7 +186,9 @@ Weight words (address ``0x1000 + a``):
 ==========================  ==============================================
 
 Weights and biases are two's complement. Bytes for hidden units at or above
-``HIDDEN_UNITS`` and words at other addresses are ignored. A weight write
+``HIDDEN_UNITS`` and words at other addresses are ignored. A write of
+``0x10FF`` is ignored too, because the top never forwards it to the tiles'
+control copy at ``wgt_addr`` ``0xFF``. A weight write
 reaches all sixteen tiles in the same cycle. The weights are not reset and are
 unknown after power-up, which does no harm while ``enable`` is 0.
 
