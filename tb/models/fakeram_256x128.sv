@@ -1,0 +1,31 @@
+// Simulation model of fakeram_256x128
+
+module fakeram_256x128 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output logic [127:0] rd_out;
+  input  logic [7:0]   addr_in;
+  input  logic         we_in;
+  input  logic [127:0] wd_in;
+  input  logic         clk;
+  input  logic         ce_in;
+
+  logic [127:0] memory [256];
+
+  // Replace the word on a write and return the old word on the same edge
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
