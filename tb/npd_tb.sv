@@ -1103,6 +1103,17 @@ module npd_tb;
     check_counters("after both resets");
   endtask
 
+  // raise the next request when the first clk negedge after it falls in the given third of a clk cycle
+  task automatic align_request(int third);
+    forever begin
+      realtime raise, lag;
+      @(posedge cfg_clk);
+      raise = $realtime + CFG_PERIOD_NS / 2.0;
+      lag = $ceil(raise / period_ns) * period_ns - raise;
+      if (int'($floor(3.0 * lag / period_ns)) == third) break;
+    end
+  endtask
+
   // core reset in every clk cycle of a CTRL write and of a CTRL read
   task automatic run_reset_transfer();
     int span, early, late;
@@ -1116,27 +1127,30 @@ module npd_tb;
     core_reset();
     wait_core_running();
 
-    // writes
-    early = 0;
-    late = 0;
-    for (int k = 0; k <= span; k++) begin
-      logic [31:0] value;
-      value = {24'd0, 4'(k % 15 + 1), 3'd0, 1'b1};
-      core_reset(k, 1'b1);
-      reg_write(ADDR_CTRL, value);
-      wait_core_running();
-      if (host_ack_time < rst_rise_time) begin
-        early++;
-        expect_reg(ADDR_CTRL, '1, 0, $sformatf("write acknowledged before the reset ended, start %0d", k));
-      end else begin
-        late++;
-        expect_reg(ADDR_CTRL, '1, value, $sformatf("write acknowledged after the reset ended, start %0d", k));
+    // writes, at three phases of cfg_clk against clk
+    for (int third = 0; third < 3; third++) begin
+      early = 0;
+      late = 0;
+      for (int k = 0; k <= span; k++) begin
+        logic [31:0] value;
+        value = {24'd0, 4'(k % 15 + 1), 3'd0, 1'b1};
+        core_reset(k, 1'b1);
+        align_request(third);
+        reg_write(ADDR_CTRL, value);
+        wait_core_running();
+        if (host_ack_time < rst_rise_time) begin
+          early++;
+          expect_reg(ADDR_CTRL, '1, 0, $sformatf("write acknowledged before the reset ended, start %0d", k));
+        end else begin
+          late++;
+          expect_reg(ADDR_CTRL, '1, value, $sformatf("write acknowledged after the reset ended, start %0d", k));
+        end
       end
+      note($sformatf("CTRL writes at phase %0d: %0d undone by the reset, %0d carried out after it", third, early, late));
+      if (early == 0 || late == 0) fail("the write sweep did not reach both outcomes");
     end
-    note($sformatf("CTRL writes: %0d undone by the reset, %0d carried out after it", early, late));
-    if (early == 0 || late == 0) fail("the write sweep did not reach both outcomes");
 
-    // reads
+    // reads, with the phase turning from trial to trial
     early = 0;
     late = 0;
     for (int k = 0; k <= span; k++) begin
@@ -1144,6 +1158,7 @@ module npd_tb;
       value = {24'd0, 4'(k % 15 + 1), 3'd0, 1'b1};
       reg_write(ADDR_CTRL, value);
       core_reset(k, 1'b1);
+      align_request(k % 3);
       reg_read(ADDR_CTRL, data);
       wait_core_running();
       if (host_ack_time < rst_rise_time) begin
@@ -1251,50 +1266,49 @@ module npd_tb;
     check_counters("after the enable case");
   endtask
 
-  // weights by the segment rule, then one weight write inside a pass
+  // one weight write inside a pass, then the case by the segment rule
   task automatic run_weights();
-    logic [31:0] last_value [256];
-    logic [47:0] restore [$];
+    logic [47:0] entry, changed;
     int tail_rounds;
     load_case(case_name("weights"));
     sink_mode = SINK_ALWAYS;
-    play_case(SRC_BURST);
-    check_counters("after the weights case");
 
-    // words that differ from segment 0
-    for (int i = 0; i < case_regs.size(); i++)
-      if (case_regs[i][47:40] == 8'h10) begin
-        last_value[case_regs[i][39:32]] = case_regs[i][31:0];
-      end
-    for (int i = 0; i < seg_regs[0]; i++) begin
-      logic [47:0] entry;
+    // pick a word of segment 0 that segment 1 changes
+    changed = '0;
+    for (int i = 0; i < seg_regs[0] && changed == 0; i++) begin
       entry = case_regs[regs_base[0] + i];
-      if (entry[47:40] == 8'h10 && last_value[entry[39:32]] != entry[31:0]) begin
-        restore.push_back(entry);
-        last_value[entry[39:32]] = entry[31:0];
-      end
+      if (entry[47:40] == 8'h10 && seg_count > 1)
+        for (int j = 0; j < seg_regs[1]; j++)
+          if (case_regs[regs_base[1] + j][47:32] == entry[47:32] && case_regs[regs_base[1] + j][31:0] != entry[31:0])
+            changed = case_regs[regs_base[1] + j];
     end
-    if (restore.size() == 0) fail("the weights case never changes a weight of segment 0");
-    note($sformatf("%0d weight words differ from segment 0", restore.size()));
-    for (int i = 1; i < restore.size(); i++) reg_write(restore[i][47:32], restore[i][31:0]);
+    if (changed == 0) fail("segment 1 of the weights case changes no weight of segment 0");
 
-    // back-to-back passes, so the last word is written inside one
+    // segment 0 writes with that word at its segment 1 value
+    for (int i = 0; i < seg_regs[0]; i++) begin
+      entry = case_regs[regs_base[0] + i];
+      if (entry[47:32] == changed[47:32]) reg_write(changed[47:32], changed[31:0]);
+      else reg_write(entry[47:32], entry[31:0]);
+      if (entry[47:32] == ADDR_CTRL) ctrl_value = entry[31:0];
+    end
+
+    // passes run back to back, so the write lands inside one
     track_events = 1'b1;
-    struct_round = markers_since_reset;
-    struct_last_key = -1;
     sb_mode = SB_STRUCT;
     tail_rounds = (seg_beats[0] / 8 < 16) ? seg_beats[0] / 8 : 16;
     load_source(beats_base[0], 8 * tail_rounds, SRC_BURST);
     start_source();
     wait (src_next >= 40);
-    reg_write(restore[0][47:32], restore[0][31:0]);
-    note($sformatf("weight %h written during a pass, %0d beats sent", restore[0][47:32], src_next));
+    for (int i = 0; i < seg_regs[0]; i++)
+      if (case_regs[regs_base[0] + i][47:32] == changed[47:32]) entry = case_regs[regs_base[0] + i];
+    reg_write(entry[47:32], entry[31:0]);
+    note($sformatf("weight %h written back to %h during a pass, %0d beats sent", entry[47:32], entry[31:0], src_next));
     wait (src_next == src_list.size());
     wait (markers_since_reset == rounds_since_reset - 1);
     note($sformatf("%0d rounds around the write passed the structural checks", tail_rounds));
     track_events = 1'b0;
 
-    // a later pass must use every new value
+    // every later pass must use the value written during traffic
     core_reset();
     wait_core_running();
     apply_writes(0, 1'b0, 1'b1);
@@ -1303,8 +1317,9 @@ module npd_tb;
     load_source(beats_base[0], seg_beats[0], SRC_BURST);
     start_source();
     wait_segment_done(0);
-    note("segment 0 matched with the weights written during traffic");
-    check_counters("after the weight write test");
+    note("segment 0 matched with the weight written during traffic");
+    for (int seg = 1; seg < seg_count; seg++) play_segment(seg, SRC_BURST);
+    check_counters("after the weights case");
   endtask
 
   task automatic run_framing();
