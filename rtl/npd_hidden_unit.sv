@@ -54,20 +54,25 @@ module npd_hidden_unit
     end
   end
 
-  // add the weights of the set taps in groups, the bias in the last group
+  // Offset every term by +128 so that all 28 terms are unsigned and the
+  // adder trees carry no sign extension. Stage two takes the offsets back.
+  localparam logic [HIDDEN_SUM_BITS-1:0] OFFSET = HIDDEN_SUM_BITS'(-(TAPS + 1) * 128);
+
+  logic [TAPS:0][7:0]                  term;
   logic [GROUPS-1:0][PARTIAL_BITS-1:0] group_sum;
+
+  always_comb begin
+    for (int i = 0; i < TAPS; i++) begin
+      term[i] = {~(taps[i] & weight[i][7]), weight[i][6:0] & {7{taps[i]}}};
+    end
+    term[TAPS] = {~bias[7], bias[6:0]};
+  end
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_sum[g] = '0;
       for (int j = 0; j < GROUP_TERMS; j++) begin
-        if (g * GROUP_TERMS + j < TAPS) begin
-          if (taps[g*GROUP_TERMS+j]) begin
-            group_sum[g] = group_sum[g] + PARTIAL_BITS'($signed(weight[g*GROUP_TERMS+j]));
-          end
-        end else begin
-          group_sum[g] = group_sum[g] + PARTIAL_BITS'($signed(bias));
-        end
+        group_sum[g] = group_sum[g] + PARTIAL_BITS'(term[g*GROUP_TERMS+j]);
       end
     end
   end
@@ -90,9 +95,9 @@ module npd_hidden_unit
   logic signed [HIDDEN_SUM_BITS-1:0] total;
 
   always_comb begin
-    total = '0;
+    total = OFFSET;
     for (int g = 0; g < GROUPS; g++) begin
-      total = total + HIDDEN_SUM_BITS'($signed(partial_q[g]));
+      total = total + HIDDEN_SUM_BITS'(partial_q[g]);
     end
   end
 

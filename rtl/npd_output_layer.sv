@@ -15,7 +15,6 @@ module npd_output_layer
   localparam int WORDS = 3;
   localparam int BIAS_BYTE = 4 * WORDS - 1;
   localparam int LOWER_UNITS = HIDDEN_UNITS / 2;
-  localparam int PRODUCT_BITS = 13;
   localparam int PARTIAL_BITS = OUTPUT_SUM_BITS - 1;
 
   // weight and bias words, bytes past the last unit are ignored
@@ -55,13 +54,19 @@ module npd_output_layer
     end
   end
 
-  // form the products, INT8 by UINT4
-  logic signed [PRODUCT_BITS-1:0] product [OUTPUTS][HIDDEN_UNITS];
+  // Split each product into one row per hidden bit and offset every row by
+  // +128 times its weight, so that all rows are unsigned. The second stage
+  // takes the offsets back.
+  localparam logic [OUTPUT_SUM_BITS-1:0] OFFSET = OUTPUT_SUM_BITS'(-128 - 128 * 15 * HIDDEN_UNITS);
+
+  logic [OUTPUTS-1:0][HIDDEN_UNITS-1:0][3:0][7:0] row;
 
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
       for (int h = 0; h < HIDDEN_UNITS; h++) begin
-        product[o][h] = $signed(weight[o][h]) * $signed({1'b0, hidden[h]});
+        for (int b = 0; b < 4; b++) begin
+          row[o][h][b] = {~(hidden[h][b] & weight[o][h][7]), weight[o][h][6:0] & {7{hidden[h][b]}}};
+        end
       end
     end
   end
@@ -71,13 +76,15 @@ module npd_output_layer
 
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
-      half_sum[o][0] = PARTIAL_BITS'($signed(bias[o]));
+      half_sum[o][0] = PARTIAL_BITS'({~bias[o][7], bias[o][6:0]});
       half_sum[o][1] = '0;
       for (int h = 0; h < HIDDEN_UNITS; h++) begin
-        if (h < LOWER_UNITS) begin
-          half_sum[o][0] = half_sum[o][0] + PARTIAL_BITS'(product[o][h]);
-        end else begin
-          half_sum[o][1] = half_sum[o][1] + PARTIAL_BITS'(product[o][h]);
+        for (int b = 0; b < 4; b++) begin
+          if (h < LOWER_UNITS) begin
+            half_sum[o][0] = half_sum[o][0] + (PARTIAL_BITS'(row[o][h][b]) << b);
+          end else begin
+            half_sum[o][1] = half_sum[o][1] + (PARTIAL_BITS'(row[o][h][b]) << b);
+          end
         end
       end
     end
@@ -103,7 +110,7 @@ module npd_output_layer
 
   always_comb begin
     for (int o = 0; o < OUTPUTS; o++) begin
-      out_sum[o] = OUTPUT_SUM_BITS'($signed(partial_q[o][0])) + OUTPUT_SUM_BITS'($signed(partial_q[o][1]));
+      out_sum[o] = OFFSET + OUTPUT_SUM_BITS'(partial_q[o][0]) + OUTPUT_SUM_BITS'(partial_q[o][1]);
     end
   end
 
