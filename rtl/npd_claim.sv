@@ -59,7 +59,7 @@ module npd_claim
     rmap_sel_q <= rmap_sel;
   end
 
-  // step counter and round parity of the decision stage
+  // count the steps and track the round parity
   logic [5:0] step_q;
   logic       parity_q;
   logic       moved_q;
@@ -130,7 +130,7 @@ module npd_claim
   assign take_south = decide && !take_east && positive[1] && south_event && !south_claimed;
   assign take_time  = decide && !take_east && !take_south && positive[2] && time_event;
 
-  // claims made in this tile
+  // collect the claims of this tile
   logic [TILE_SITES-1:0] site_onehot;
   logic [TILE_SITES-1:0] own_claims;
 
@@ -245,7 +245,7 @@ module npd_claim
     assign bitmap[p] = bitmap_q;
   end
 
-  // output registers
+  // register the outputs
   logic [TILE_SIDE-1:0]  east_claim_q;
   logic [TILE_SIDE-1:0]  south_claim_q;
   logic                  east_parity_q;

@@ -23,7 +23,7 @@ module npd_event_store
 
   localparam int LAST = TILE_SIDE + 1;
 
-  // staging plane interior
+  // write the staging plane
   logic                                staging_clk;
   logic [TILE_SIDE-1:0][TILE_SIDE-1:0] staging_q;
 

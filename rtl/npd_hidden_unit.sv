@@ -19,7 +19,7 @@ module npd_hidden_unit
   localparam int GROUP_TERMS = (TAPS + 1) / GROUPS;
   localparam int PARTIAL_BITS = 11;
 
-  // weight and bias words
+  // hold the weight and bias words
   logic [TAPS-1:0][7:0] weight;
   logic [7:0]           bias;
 

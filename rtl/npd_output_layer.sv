@@ -17,7 +17,7 @@ module npd_output_layer
   localparam int LOWER_UNITS = HIDDEN_UNITS / 2;
   localparam int PARTIAL_BITS = OUTPUT_SUM_BITS - 1;
 
-  // weight and bias words, bytes past the last unit are ignored
+  // hold the weight and bias words, ignoring bytes past the last unit
   logic [7:0] weight [OUTPUTS][HIDDEN_UNITS];
   logic [7:0] bias [OUTPUTS];
 
@@ -55,8 +55,8 @@ module npd_output_layer
   end
 
   // Split each product into one row per hidden bit and offset every row by
-  // +128 times its weight, so that all rows are unsigned. The second stage
-  // takes the offsets back.
+  // +128, so that all rows are unsigned. The second stage takes the offsets
+  // back.
   localparam logic [OUTPUT_SUM_BITS-1:0] OFFSET = OUTPUT_SUM_BITS'(-128 - 128 * 15 * HIDDEN_UNITS);
 
   logic [OUTPUTS-1:0][HIDDEN_UNITS-1:0][3:0][7:0] row;

@@ -41,7 +41,7 @@ module npd_tile
 
   localparam int DECISION_STAGE = 6;
 
-  // Chains are stitched by the flow, so the scan outputs stay tied off here.
+  // Tie the scan outputs low. The flow stitches the chains after placement.
   assign scan_out = '0;
 
   // register reset and pass start
@@ -60,7 +60,7 @@ module npd_tile
     end
   end
 
-  // weight bus
+  // decode the weight bus
   logic [31:0]                         weight_data;
   logic [HIDDEN_UNITS-1:0][6:0]        hidden_word_we;
   logic [OUTPUTS-1:0][2:0]             output_word_we;
@@ -81,7 +81,7 @@ module npd_tile
     .shift         (shift)
   );
 
-  // ingress and halo
+  // form events and exchange the halo
   logic                                stage_write;
   logic [TILE_SITES-1:0]               stage_events;
   logic [TILE_SIDE-1:0]                halo_north;
@@ -113,7 +113,7 @@ module npd_tile
     .west_event_out (west_event_out)
   );
 
-  // stored rounds
+  // store the rounds
   logic [TILE_SIDE+1:0][TILE_SIDE+1:0] plane_a;
   logic [TILE_SIDE+1:0][TILE_SIDE+1:0] plane_b;
   logic [TILE_SIDE+1:0][TILE_SIDE+1:0] plane_c;
@@ -139,7 +139,7 @@ module npd_tile
     .sites_b      (sites_b)
   );
 
-  // window
+  // select the window
   logic [TAPS-1:0]             taps;
   logic [DECISION_STAGE:0]     stage_valid;
   logic [3:0]                  decision_events;
@@ -160,7 +160,7 @@ module npd_tile
     .decision_events(decision_events)
   );
 
-  // hidden units
+  // evaluate the hidden units
   logic [HIDDEN_UNITS-1:0][3:0] hidden;
 
   for (genvar h = 0; h < HIDDEN_UNITS; h++) begin : u_hidden
@@ -177,7 +177,7 @@ module npd_tile
     );
   end
 
-  // output layer
+  // evaluate the outputs
   logic [OUTPUTS-1:0] positive;
 
   npd_output_layer u_output (
@@ -190,7 +190,7 @@ module npd_tile
     .positive    (positive)
   );
 
-  // decision stage
+  // decide and claim
   npd_claim u_claim (
     .clk                   (clk),
     .reset_n               (reset_n),

@@ -72,7 +72,7 @@ module npd_tile_regs
     end
   end
 
-  // control copy
+  // keep the control copy
   logic control_clk;
   logic enable_q;
   logic [3:0] shift_q;

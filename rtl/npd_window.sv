@@ -23,7 +23,7 @@ module npd_window
   localparam int TAP_SOUTH = 16;
   localparam int TAP_TIME  = 22;
 
-  // site counter
+  // count the sites
   logic [5:0] site_q;
   logic       active_q;
   logic       enable_q;
@@ -103,7 +103,7 @@ module npd_window
 
   assign taps = taps_q;
 
-  // stage valid chain
+  // track the valid stages
   logic [DECISION_STAGE:1] valid_q;
 
   always_ff @(posedge clk) begin
