@@ -290,6 +290,8 @@ module npd_tb;
   // structural checks
   int struct_round = 0;
   int struct_last_key = -1;
+  int struct_records = 0;
+  bit struct_complete = 1'b0;
 
   // output protocol
   bit prev_res_valid = 1'b0;
@@ -358,8 +360,14 @@ module npd_tb;
       if (record == 16'hFFFF) fail($sformatf("FFFF before the marker in beat %h", beat));
       if (record[15:11] != 5'(struct_round)) fail($sformatf("record %h carries the wrong tag, round %0d", record, struct_round));
       if (is_marker(record)) begin
+        index = struct_round - round_events_first;
+        if (struct_complete && index >= 0 && index < round_events.size() &&
+            $countones(round_events[index]) != struct_records)
+          fail($sformatf("round %0d has %0d records for %0d events", struct_round, struct_records,
+                         $countones(round_events[index])));
         struct_round++;
         struct_last_key = -1;
+        struct_records = 0;
         filling = 1'b1;
         continue;
       end
@@ -369,6 +377,7 @@ module npd_tb;
       key = ((site / 256) * 4 + (site % 32) / 8) * 64 + ((site / 32) % 8) * 8 + site % 8;
       if (key <= struct_last_key) fail($sformatf("record %h is out of order", record));
       struct_last_key = key;
+      struct_records++;
       index = struct_round - round_events_first;
       if (index >= 0 && index < round_events.size() && !round_events[index][site])
         fail($sformatf("record %h is not an event of round %0d", record, struct_round));
@@ -391,6 +400,7 @@ module npd_tb;
             marker_cycle.push_back(at);
             struct_round++;
             struct_last_key = -1;
+            struct_records = 0;
           end
         void'(sb_expect.pop_front());
         void'(sb_segment.pop_front());
@@ -417,6 +427,7 @@ module npd_tb;
       sb_matched = 0;
       struct_round = 0;
       struct_last_key = -1;
+      struct_records = 0;
     end
     if (rst_n && rst_rose && rst_edges == 3) begin
       run_time = last_clk_rise;
@@ -543,6 +554,8 @@ module npd_tb;
   int host_retries = 0;
   bit host_started_in_reset = 1'b0;
   bit host_hold_for_release = 1'b0;
+  int host_retry_wait = 0;
+  int host_retry_left = 0;
   int host_wait = 0;
 
   int cfg_rst_edges = 0;
@@ -640,6 +653,7 @@ module npd_tb;
           host_state = HOST_WAIT_RELEASE;
         end else if (!cfg_rst_n && !host_started_in_reset && host_retry_on_cfg_reset) begin
           cfg_req = 1'b0;
+          host_retry_left = host_retry_wait;
           host_state = HOST_ABANDONED;
         end else if (++host_wait > 1000) begin
           fail($sformatf("no cfg_ack for the access to %h", host_addr));
@@ -654,7 +668,9 @@ module npd_tb;
           fail("cfg_ack stayed 1 after cfg_req fell");
         end
       end
-      HOST_ABANDONED: if (cfg_rst_n) begin
+      HOST_ABANDONED: if (cfg_rst_n && host_retry_left > 0) begin
+        host_retry_left--;
+      end else if (cfg_rst_n) begin
         cfg_req = 1'b1;
         acks_this_request = 0;
         host_req_time = $realtime;
@@ -741,7 +757,8 @@ module npd_tb;
     wait (rst_n && cfg_rst_n);
     wait_core_running();
     wait_cfg_running();
-    cycles(4);
+    // leave the port idle for a while, so that a spurious cfg_ack shows
+    repeat (20) @(negedge cfg_clk);
     note($sformatf("resets released, clk %0.3f ns, core reset %0d cycles", period_ns, core_reset_cycles));
   endtask
 
@@ -841,6 +858,7 @@ module npd_tb;
 
   function automatic void finish_pass();
     if (failed) return;
+    note($sformatf("run %s done after %0d clk cycles", test_name, cycle));
     $display("BENCH PASS");
     $finish;
   endfunction
@@ -953,6 +971,24 @@ module npd_tb;
     note($sformatf("core reset in mid-traffic, %0d residual beats matched", sb_matched));
     cut_into_segment(1);
     check_counters("after the mid-traffic reset");
+
+    // with no CTRL write after a reset, every event must pass through
+    reg_write(ADDR_CTRL, 32'h31);
+    core_reset();
+    wait_core_running();
+    track_events = 1'b1;
+    struct_complete = 1'b1;
+    sb_mode = SB_STRUCT;
+    flush_expected();
+    load_source(beats_base[0], 48, SRC_BURST);
+    start_source();
+    wait (src_next == src_list.size());
+    wait (markers_since_reset == rounds_since_reset - 1);
+    expect_reg(ADDR_CTRL, '1, 0, "CTRL after a core reset");
+    check_counters("after the pass-through rounds");
+    note($sformatf("%0d rounds passed every event through after the reset", rounds_since_reset - 1));
+    track_events = 1'b0;
+    struct_complete = 1'b0;
     play_segment(2, SRC_GAPS);
 
     // random traffic and CTRL writes, reset at a random time
@@ -1028,6 +1064,7 @@ module npd_tb;
       int kind;
       kind = k % 4;
       retries = host_retries;
+      host_retry_wait = (k % 2 == 1) ? 20 : 0;
       post_access(kind, weight);
       wait (cfg_req);
       cfg_reset(k);
@@ -1036,6 +1073,10 @@ module npd_tb;
       outcome = (host_retries > retries) ? "repeated after the reset" : "completed before the reset";
       note($sformatf("register port reset %0d cycles into access %0d: %s", k, kind, outcome));
       if (host_retries == retries) begin
+        if (k % 2 == 1) begin
+          wait_cfg_running();
+          repeat (20) @(negedge cfg_clk);
+        end
         host_hold_for_release = 1'b1;
         post_access(kind, weight);
         wait (!host_busy);
@@ -1044,6 +1085,7 @@ module npd_tb;
       wait_cfg_running();
       cycles(50 + next_random(control_random) % 100);
     end
+    host_retry_wait = 0;
     if (ctrl_value == 0 && weight == 0) note("segment 0 writes neither CTRL nor a weight");
 
     wait_segment_done(0);
