@@ -82,8 +82,11 @@ Output o       ``out = b2[o] + sum over h of w2[o][h] * hidden[h]`` for the
 =============  ==============================================================
 
 ``shift`` is one 4-bit field shared by all hidden units of all tiles. The
-number of hidden units, ``HIDDEN_UNITS`` in the RTL package, is 8. The
-specification allows 6 to 10 with the same throughput.
+number of hidden units, ``HIDDEN_UNITS`` in the RTL package, is 6. The
+specification allows 6 to 10 with the same throughput and plans about 23,000
+cells per tile. The first synthesis of the tile at 8 units gave 38,350 cells,
+about 2,900 of them per unit (hidden unit and its share of the output layer),
+so 6 units come nearest the plan.
 
 Pair removal
 ------------

@@ -3,7 +3,7 @@
 package npd_pkg;
 
   // network size
-  localparam int HIDDEN_UNITS = 8;
+  localparam int HIDDEN_UNITS = 6;
   localparam int TAPS = 27;
   localparam int OUTPUTS = 3;
   localparam int HIDDEN_SUM_BITS = 13;
