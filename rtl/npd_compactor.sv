@@ -39,6 +39,7 @@ module npd_compactor
   logic [4:0]            token_tag;
   logic [TILE_SITES-1:0] token_bits;
   logic                  token_free;
+  logic                  token_take;
   logic                  token_load;
   logic                  token_clk;
 
@@ -54,6 +55,7 @@ module npd_compactor
   logic                  work_fire;
   logic                  work_done;
   logic                  work_take;
+  logic                  work_load;
   logic                  work_clk;
 
   logic                  record_valid;
@@ -103,7 +105,7 @@ module npd_compactor
           capture_state <= CAPTURE_ACTIVE;
         end
         default: begin
-          if (token_load & ~|tile_pending) begin
+          if (token_take & ~|tile_pending) begin
             capture_state <= CAPTURE_EMPTY;
           end
         end
@@ -117,7 +119,7 @@ module npd_compactor
       for (int tile = 0; tile < TILES; tile++) begin
         tile_pending[tile] <= |captured_bits[tile];
       end
-    end else if (token_load) begin
+    end else if (token_take) begin
       tile_pending <= tile_pending & ~first_tile;
     end
   end
@@ -142,21 +144,24 @@ module npd_compactor
   end
 
   // Queue one tile, or the end marker once no tile is left
+  // With the token register empty, the tile goes straight to the working
+  // register, which saves a cycle at the start of every round.
   assign token_free = ~token_valid | work_take;
-  assign token_load = token_free & (capture_state == CAPTURE_ACTIVE);
+  assign token_take = token_free & (capture_state == CAPTURE_ACTIVE);
+  assign token_load = token_take & (token_valid | ~work_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_valid <= 1'b0;
     end else if (token_free) begin
-      token_valid <= capture_state == CAPTURE_ACTIVE;
+      token_valid <= token_load;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       round_tag <= 5'd0;
-    end else if (token_load & ~|tile_pending) begin
+    end else if (token_take & ~|tile_pending) begin
       round_tag <= round_tag + 5'd1;
     end
   end
@@ -197,27 +202,34 @@ module npd_compactor
   assign work_done = work_marker | ~|work_remaining;
   assign work_take = ~work_valid | (work_fire & work_done);
 
+  assign work_load = work_take & (token_valid | token_take);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       work_valid <= 1'b0;
     end else if (work_take) begin
-      work_valid <= token_valid;
+      work_valid <= work_load;
     end
   end
 
   npd_clock_gate u_work_gate (
     .clk         (clk),
-    .enable      ((work_take & token_valid) | work_fire),
+    .enable      (work_load | work_fire),
     .test_enable (scan_en),
     .gated_clk   (work_clk)
   );
 
   always_ff @(posedge work_clk) begin
-    if (work_take) begin
+    if (work_take & token_valid) begin
       work_marker <= token_marker;
       work_tile <= token_tile;
       work_tag <= token_tag;
       work_bits <= token_bits;
+    end else if (work_take) begin
+      work_marker <= ~|tile_pending;
+      work_tile <= first_tile_index;
+      work_tag <= round_tag;
+      work_bits <= first_tile_bits;
     end else begin
       work_bits <= work_remaining;
     end

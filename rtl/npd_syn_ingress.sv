@@ -26,6 +26,7 @@ module npd_syn_ingress (
   input  logic            round_freed,
   output logic            round_done,
   output logic            framing_error,
+  output logic            rounds_ready,
   output logic [6:0]      rounds_waiting
 );
 
@@ -114,6 +115,9 @@ module npd_syn_ingress (
       rounds_waiting <= rounds_waiting - 7'd1;
     end
   end
+
+  // Let the dealer start while the last beat is written
+  assign rounds_ready = round_done | (rounds_waiting != 7'd0);
 
   // Write the beat, ahead of any dealer read of the same SRAM
   assign write_beat = beat_first ? 3'd0 : beat_index;

@@ -43,6 +43,7 @@ module npd_top
   logic                  round_done;
   logic                  round_freed;
   logic                  framing_error;
+  logic                  rounds_ready;
   logic [6:0]            rounds_waiting;
 
   logic                  pass_start;
@@ -144,6 +145,7 @@ module npd_top
     .round_freed    (round_freed),
     .round_done     (round_done),
     .framing_error  (framing_error),
+    .rounds_ready   (rounds_ready),
     .rounds_waiting (rounds_waiting)
   );
 
@@ -171,7 +173,7 @@ module npd_top
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .tiles_live   (tiles_live),
-    .rounds_ready (rounds_waiting != 7'd0),
+    .rounds_ready (rounds_ready),
     .pass_start   (pass_start),
     .round_freed  (round_freed),
     .last_load    (last_load),
