@@ -1,0 +1,104 @@
+# Hachioji-NPD physical flow
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export FLOW_HOME NUM_CORES
+
+ROOT := $(CURDIR)
+OPENROAD ?= openroad
+BUILD_ROOT ?= build
+TILE := $(BUILD_ROOT)/npd_tile
+TOP := $(BUILD_ROOT)/npd_top
+export NPD_BUILD_ROOT := $(BUILD_ROOT)
+
+# The platform sets DONT_USE_CELLS itself, so the additions go on make's
+# command line: no DFFHQx4 (it has no scan twin), no RVT cell (the RVT view
+# is read only for the outside driver). After synthesis the scan flops and
+# clock gates may be resized.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+export NPD_DONT_USE := $(filter-out SDF* ICG*,$(DONT_USE))
+
+.PHONY: place synth-tile floorplan-tile pdn-tile scan-tile place-tile abstract-tile \
+        synth-top floorplan-top pdn-top scan-top place-top check-floorplan clean-tile clean-top
+
+place: place-tile place-top
+
+synth-tile: $(TILE)/1_synth.v
+floorplan-tile: $(TILE)/2_floorplan.odb
+pdn-tile: $(TILE)/3_pdn.odb
+scan-tile: $(TILE)/4_scan.odb
+place-tile: $(TILE)/5_place.odb
+abstract-tile: $(TILE)/views/npd_tile.lef
+
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+pdn-top: $(TOP)/3_pdn.odb
+scan-top: $(TOP)/4_scan.odb
+place-top: $(TOP)/5_place.odb
+
+# Synthesis (ORFS)
+# Each level has its own work folder; the netlist is copied out beside the
+# stage databases. Only ORFS's netlist target runs: its database step would
+# need the tile's abstract at the top, and the own stages link the netlist.
+# The work folder is cleared first, since ORFS does not see a changed
+# configuration.
+.SECONDEXPANSION:
+$(BUILD_ROOT)/%/1_synth.v: flow/%/config.mk flow/npd_clock_gate_asap7.sv flow/rtl_files.py $$(shell python3 flow/rtl_files.py $$*)
+	@mkdir -p $(BUILD_ROOT)/$*/logs
+	@echo "== synthesis of $*, log in $(BUILD_ROOT)/$*/logs/1_synth.log"
+	rm -rf $(BUILD_ROOT)/$*/orfs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/$*/config.mk WORK_HOME=$(ROOT)/$(BUILD_ROOT)/$*/orfs \
+	    DONT_USE_CELLS="$(DONT_USE)" $(SYNTH_OVERRIDES) $(ROOT)/$(BUILD_ROOT)/$*/orfs/results/asap7/$*/base/1_2_yosys.v \
+	    > $(BUILD_ROOT)/$*/logs/1_synth.log 2>&1
+	cp $(BUILD_ROOT)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
+	cp $(BUILD_ROOT)/$*/orfs/reports/asap7/$*/base/synth_stat.txt $(BUILD_ROOT)/$*/synth_stat.txt
+	python3 flow/cell_count.py $@ $* | tee $(BUILD_ROOT)/$*/cell_count.txt
+
+# Own stages
+# Every stage reads the database of the one before and writes its own, so a
+# stage that changed restarts from there.
+STAGE = mkdir -p $(BUILD_ROOT)/$(1)/logs && echo "== $(2) of $(1), log in $(BUILD_ROOT)/$(1)/logs/$(2).log" && \
+    NPD_LEVEL=$(1) $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/$(2).tcl > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 || \
+    { tail -20 $(BUILD_ROOT)/$(1)/logs/$(2).log; exit 1; }
+
+COMMON := flow/common.tcl constraints/npd_tile.func.sdc
+
+$(TILE)/2_floorplan.odb: $(TILE)/1_synth.v flow/floorplan_tile.tcl $(COMMON)
+	@$(call STAGE,npd_tile,floorplan_tile)
+
+$(TILE)/3_pdn.odb: $(TILE)/2_floorplan.odb flow/pdn_tile.tcl $(COMMON)
+	@$(call STAGE,npd_tile,pdn_tile)
+
+$(TILE)/4_scan.odb: $(TILE)/3_pdn.odb flow/scan_swap.tcl $(COMMON)
+	@$(call STAGE,npd_tile,scan_swap)
+
+$(TILE)/5_place.odb: $(TILE)/4_scan.odb flow/place.tcl flow/slots.tcl flow/tile_slices.tcl flow/pin_flops.tcl $(COMMON)
+	@$(call STAGE,npd_tile,place)
+
+$(TILE)/views/npd_tile.lef: $(TILE)/5_place.odb flow/abstract_tile.tcl $(COMMON)
+	@$(call STAGE,npd_tile,abstract_tile)
+
+TOP_COMMON := flow/common.tcl constraints/npd_top.func.sdc $(TILE)/views/npd_tile.lef
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v flow/floorplan_top.tcl $(TOP_COMMON)
+	@$(call STAGE,npd_top,floorplan_top)
+
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pdn_top.tcl $(TOP_COMMON)
+	@$(call STAGE,npd_top,pdn_top)
+
+$(TOP)/4_scan.odb: $(TOP)/3_pdn.odb flow/scan_swap.tcl $(TOP_COMMON)
+	@$(call STAGE,npd_top,scan_swap)
+
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb flow/place.tcl flow/slots.tcl flow/pin_flops.tcl $(TOP_COMMON)
+	@$(call STAGE,npd_top,place)
+
+# Floorplan and scan targets
+check-floorplan:
+	python3 scripts/check_floorplan.py npd_tile
+	python3 scripts/check_floorplan.py npd_top
+
+clean-tile:
+	rm -rf $(TILE)
+
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,89 @@
+# npd_tile functional mode
+
+# Clock
+set period 943
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Scan off
+# The place-and-route flow sets npd_scan_free to leave these ports free, so
+# that shift paths through the scan muxes get hold repair in the same pass.
+if {![info exists ::npd_scan_free] || !$::npd_scan_free} {
+    # Func mode: no scan shift, and the clock gates' test enable is low
+    set_case_analysis 0 [get_ports scan_en]
+    # Func mode: test mode off
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads
+# A neighbor output sees 10 um of channel wire (about 2 fF) and the
+# neighbor's input buffer (under 1 fF); 5 fF leaves margin. Scan outputs
+# get the top's 10 fF.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {scan_out[*]}]
+
+# The bitmap drives the unbuffered over-array wire to the strip (270 um of
+# double-width M7), so it is loaded with that wire.
+set_load 60 [get_ports {rmap_bits[*]}]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Neighbor interface
+# Each path gets 150 ps from the sender's flop to its pin and 150 ps from the
+# receiver's pin to its flop at SS, so the other tile's side and the 10 um
+# channel hold 943 - 150 = 793 ps.
+set neighbor_inputs [get_ports {
+    north_event_in[*] north_claim_in[*] north_claim_parity_in
+    south_event_in[*] south_state_in[*]
+    east_event_in[*] east_state_in[*]
+    west_event_in[*] west_claim_in[*] west_claim_parity_in
+}]
+set neighbor_outputs [get_ports {
+    north_event_out[*] north_state_out[*]
+    south_event_out[*] south_claim_out[*] south_claim_parity_out
+    east_event_out[*] east_claim_out[*] east_claim_parity_out
+    west_event_out[*] west_state_out[*]
+}]
+set neighbor_budget [expr {$period - 150}]
+set_input_delay {*}$outside -max $neighbor_budget $neighbor_inputs
+set_output_delay {*}$outside -max $neighbor_budget $neighbor_outputs
+set_output_delay {*}$outside -min 0 $neighbor_outputs
+
+# A neighbor's clock can lead this tile's by the 25 ps inter-tile skew, and
+# its flop and the channel may add nothing. The minimum input delay is
+# therefore -25 ps, which makes this tile add the skew to its own hold delay.
+set inter_tile_skew 25
+set_input_delay {*}$outside -min [expr {-$inter_tile_skew}] $neighbor_inputs
+
+# Column bundle from the top
+# The strip's flop and up to 270 um of unbuffered wire take half the period,
+# 471.5 ps. A row-3 tile sees almost no wire, so the minimum is the same
+# -25 ps as for the neighbors (the tile places its own hold delay).
+set column_inputs [get_ports {
+    rst_n dist_data[*] dist_load[*] dist_start
+    wgt_we wgt_addr[*] wgt_data[*] rmap_sel
+}]
+set column_budget [expr {$period * 0.5}]
+set_input_delay {*}$outside -max $column_budget $column_inputs
+set_input_delay {*}$outside -min [expr {-$inter_tile_skew}] $column_inputs
+set_output_delay {*}$outside -max $column_budget [get_ports {rmap_bits[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {rmap_bits[*]}]
+
+# Scan ports
+# A quarter of the period, 235.75 ps, as at the top's own ports.
+set scan_budget [expr {$period * 0.25}]
+set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min [expr {-$inter_tile_skew}] $scan_inputs
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

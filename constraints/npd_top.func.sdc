@@ -1,0 +1,112 @@
+# npd_top functional mode
+
+# Clocks
+# clk and cfg_clk are asynchronous. The only paths between them are the
+# crossings in npd_reg_port, bounded below.
+set period 943
+set cfg_period 10000
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+set_clock_uncertainty -setup 28 [get_clocks {clk cfg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk cfg_clk}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Scan off
+# The place-and-route flow sets npd_scan_free to leave these ports free, so
+# that shift paths through the scan muxes get hold repair in the same pass.
+if {![info exists ::npd_scan_free] || !$::npd_scan_free} {
+    # Func mode: no scan shift, and the clock gates' test enable is low
+    set_case_analysis 0 [get_ports scan_en]
+    # Func mode: the reset synchronizers' outputs, not the reset pins, reset the registers
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set port_clock [at_mean_arrival cfg_clk]
+
+# Syndrome stream (west)
+set_input_delay {*}$core_clock -max 470 [get_ports {syn_valid syn_first syn_data[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {syn_valid syn_first syn_data[*]}]
+set_output_delay {*}$core_clock -max 470 [get_ports syn_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports syn_ready]
+
+# Residual stream (east)
+set_input_delay {*}$core_clock -max 420 [get_ports res_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports res_ready]
+set_output_delay {*}$core_clock -max 380 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {res_valid res_data[*]}]
+
+# Register port (south), half of cfg_clk's period on each side
+set_input_delay {*}$port_clock -max 5000 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$port_clock -min 0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$port_clock -max 5000 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$port_clock -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
+
+# Resets, scan and test (south), a quarter of their clock's period
+set quarter [expr {$period * 0.25}]
+set cfg_quarter [expr {$cfg_period * 0.25}]
+set_input_delay {*}$core_clock -max $quarter [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set_input_delay {*}$port_clock -max $cfg_quarter [get_ports cfg_rst_n]
+set_input_delay {*}$port_clock -min 0 [get_ports cfg_rst_n]
+set_output_delay {*}$core_clock -max $quarter [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# Asynchronous resets
+# rst_n and cfg_rst_n may change at any time; each enters a two-flop
+# synchronizer in its own domain, so only a bound of one period of that
+# domain is kept, and no hold check.
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+# rst_n is asynchronous at the pin: no hold check into its synchronizer
+set_false_path -hold -from [get_ports rst_n]
+# cfg_rst_n is bounded by one cfg_clk period for the same reason
+set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n]
+# cfg_rst_n is asynchronous at the pin: no hold check into its synchronizer
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# Register port crossings
+# Each crossing ends in a two-flop synchronizer or in a register whose
+# source was held since before the synchronized request or acknowledge
+# that enables it. The bound is one period of the capturing clock, and
+# hold is not checked across the asynchronous boundary.
+set request_sync [get_cells {u_reg_port/u_request_sync/first_stage*}]
+set held_registers [get_cells {u_reg_port/held_*}]
+set access_registers [get_cells {u_reg_port/access_write* u_reg_port/access_address* u_reg_port/access_data*}]
+set core_reset_sync [get_cells {u_reg_port/u_core_reset_sync/first_stage*}]
+set ack_sync [get_cells {u_reg_port/u_ack_sync/first_stage*}]
+set read_result [get_cells {u_reg_port/core_rdata*}]
+set read_capture [get_cells {u_reg_port/cfg_rdata*}]
+
+# Request into clk: first stage of its synchronizer, one clk period
+set_max_delay -ignore_clock_latency $period -from [get_clocks cfg_clk] -to $request_sync
+# Request into clk: asynchronous, no hold check
+set_false_path -hold -from [get_clocks cfg_clk] -to $request_sync
+# Held write flag, address and data into clk: stable from before the
+# request is synchronized until the acknowledge returns, one clk period
+set_max_delay -ignore_clock_latency $period -from $held_registers -to $access_registers
+# Held write flag, address and data into clk: no hold check
+set_false_path -hold -from $held_registers -to $access_registers
+# Core reset into cfg_clk: first stage of its synchronizer, one cfg_clk period
+set_max_delay -ignore_clock_latency $cfg_period -from [get_clocks clk] -to $core_reset_sync
+# Core reset into cfg_clk: asynchronous, no hold check
+set_false_path -hold -from [get_clocks clk] -to $core_reset_sync
+# Acknowledge into cfg_clk: first stage of its synchronizer, one cfg_clk period
+set_max_delay -ignore_clock_latency $cfg_period -from [get_clocks clk] -to $ack_sync
+# Acknowledge into cfg_clk: asynchronous, no hold check
+set_false_path -hold -from [get_clocks clk] -to $ack_sync
+# Read data into cfg_clk: held from the access until after the
+# acknowledge is synchronized, one cfg_clk period
+set_max_delay -ignore_clock_latency $cfg_period -from $read_result -to $read_capture
+# Read data into cfg_clk: no hold check
+set_false_path -hold -from $read_result -to $read_capture

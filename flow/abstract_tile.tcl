@@ -1,0 +1,54 @@
+# npd_tile early views
+
+source flow/common.tcl
+load_stage 5_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+# LEF abstract
+# Every used layer is blocked whole, since the tile is not routed yet,
+# except that M6 stays open over the reserved bands (the M6 obstructions
+# of the floorplan), where the top runs its own M6.
+write_abstract_lef -bloat_occupied_layers $view_dir/npd_tile.full.lef
+set width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set height [expr {[[$block getDieArea] dy] / double($dbu)}]
+set m6 [[ord::get_db_tech] findLayer M6]
+set bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m6} {
+        lappend bands [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+set bands [lsort -real -index 0 $bands]
+set open_rects {}
+set low 0.0
+foreach band $bands {
+    lappend open_rects [format "     RECT  0 %.3f %.3f %.3f ;" $low $width [lindex $band 0]]
+    set low [lindex $band 1]
+}
+lappend open_rects [format "     RECT  0 %.3f %.3f %.3f ;" $low $width $height]
+
+set source [open $view_dir/npd_tile.full.lef]
+set lef [read $source]
+close $source
+set pattern "(\n    LAYER M6 ;\n)\[^\n\]*\n"
+if {![regsub $pattern $lef "\\1[join $open_rects \n]\n" lef]} {
+    error "no M6 obstruction in the abstract"
+}
+set target [open $view_dir/npd_tile.lef w]
+puts -nonewline $target $lef
+close $target
+file delete $view_dir/npd_tile.full.lef
+puts "== $view_dir/npd_tile.lef, M6 open in [llength $bands] bands"
+
+# Timing view at SS
+# From placement with estimated wires and ideal clocks, for the top's
+# placement only. The ports get ideal transitions, so that the outside
+# driver of the constraints is not counted into every arc.
+estimate_parasitics -placement
+set_input_transition 0 [all_inputs]
+write_timing_model -scene ss -library_name npd_tile_slow -cell_name npd_tile $view_dir/npd_tile_slow.lib
+puts "== $view_dir/npd_tile_slow.lib"

@@ -1,0 +1,100 @@
+# Placement
+
+source flow/common.tcl
+source flow/slots.tcl
+source flow/pin_flops.tcl
+load_stage 4_scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+
+# Port buffers
+# Inserted ahead of placement, so that the cells at each pin are placed
+# as one chain.
+buffer_ports
+
+# Pre-placed registers
+slots_init
+set pin_flops {}
+if {$level eq "npd_tile"} {
+    # Neighbor flops within 5 um of their pins
+    set pin_flops [place_pin_flops {north_* south_* east_* west_*}]
+    source flow/tile_slices.tcl
+}
+set held [lmap inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || $inst in $pin_flops} continue
+    set inst
+}]
+puts "== [llength $held] registers held for global placement, [llength $pin_flops] pin flops held to the end"
+
+# Global placement
+# Target density 0.12 above the starting utilization, timing-driven
+# against the SS corner and routability-driven against the M2-M6 stack.
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} continue
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set density [expr {min(0.90, $cell_area / $core_area + 0.12)}]
+puts [format "== global placement at density %.2f" $density]
+global_placement -density $density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# Let repair and legalization move the held registers a little
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# Legalization
+# The pin chains stay where they are, so that the rest is legalized
+# around them.
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+foreach inst $pin_flops {
+    $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
+# Reports
+set report_dir $build_dir/reports
+file mkdir $report_dir
+report_checks -path_delay max -scenes ss -group_path_count 10 -format end > $report_dir/5_place_setup_ends.rpt
+report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew capacitance fanout} \
+    -digits 1 > $report_dir/5_place_setup_paths.rpt
+set cell_area 0.0
+set tap_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+set core_um2 [expr {$core_area / ($dbu * $dbu)}]
+set summary [open $report_dir/5_place_summary.txt w]
+puts $summary [format "cells %d" $cells]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "core_area_um2 %.1f" $core_um2]
+puts $summary [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_um2}]]
+puts $summary [format "utilization_with_taps_pct %.1f" [expr {100.0 * ($cell_area + $tap_area) / $core_um2}]]
+puts $summary [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $summary
+puts "== placement summary"
+puts [exec cat $report_dir/5_place_summary.txt]
+report_wns
+report_tns
+
+save_stage 5_place.odb
