@@ -540,7 +540,7 @@ module npd_tb;
   end
 
   // register port host
-  typedef enum int {HOST_IDLE, HOST_WAIT_ACK, HOST_WAIT_RELEASE, HOST_ABANDONED} host_state_t;
+  typedef enum int {HOST_IDLE, HOST_WAIT_ACK, HOST_WAIT_RELEASE} host_state_t;
 
   host_state_t host_state = HOST_IDLE;
   bit host_busy = 1'b0;
@@ -550,12 +550,9 @@ module npd_tb;
   logic [31:0] host_rdata = '0;
   realtime host_req_time = 0;
   realtime host_ack_time = 0;
-  bit host_retry_on_cfg_reset = 1'b1;
-  int host_retries = 0;
+  bit host_abandoned = 1'b0;
   bit host_started_in_reset = 1'b0;
   bit host_hold_for_release = 1'b0;
-  int host_retry_wait = 0;
-  int host_retry_left = 0;
   int host_wait = 0;
 
   int cfg_rst_edges = 0;
@@ -641,6 +638,7 @@ module npd_tb;
         acks_this_request = 0;
         host_req_time = $realtime;
         host_started_in_reset = !cfg_rst_n;
+        host_abandoned = 1'b0;
         host_wait = 0;
         host_state = HOST_WAIT_ACK;
       end
@@ -651,10 +649,12 @@ module npd_tb;
           cfg_req = 1'b0;
           host_wait = 0;
           host_state = HOST_WAIT_RELEASE;
-        end else if (!cfg_rst_n && !host_started_in_reset && host_retry_on_cfg_reset) begin
+        end else if (!cfg_rst_n && !host_started_in_reset) begin
+          // drop a request cut by the register port reset, the caller decides how to repeat it
           cfg_req = 1'b0;
-          host_retry_left = host_retry_wait;
-          host_state = HOST_ABANDONED;
+          host_abandoned = 1'b1;
+          host_busy = 1'b0;
+          host_state = HOST_IDLE;
         end else if (++host_wait > 1000) begin
           fail($sformatf("no cfg_ack for the access to %h", host_addr));
         end
@@ -667,17 +667,6 @@ module npd_tb;
         end else if (++host_wait > 1000) begin
           fail("cfg_ack stayed 1 after cfg_req fell");
         end
-      end
-      HOST_ABANDONED: if (cfg_rst_n && host_retry_left > 0) begin
-        host_retry_left--;
-      end else if (cfg_rst_n) begin
-        cfg_req = 1'b1;
-        acks_this_request = 0;
-        host_req_time = $realtime;
-        host_started_in_reset = 1'b0;
-        host_wait = 0;
-        host_retries++;
-        host_state = HOST_WAIT_ACK;
       end
       default: host_state = HOST_IDLE;
     endcase
@@ -696,12 +685,14 @@ module npd_tb;
   endtask
 
   task automatic reg_access(bit we, logic [15:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
-    wait (!host_busy);
-    host_we = we;
-    host_addr = addr;
-    host_wdata = wdata;
-    host_busy = 1'b1;
-    wait (!host_busy);
+    do begin
+      wait (!host_busy);
+      host_we = we;
+      host_addr = addr;
+      host_wdata = wdata;
+      host_busy = 1'b1;
+      wait (!host_busy);
+    end while (host_abandoned);
     rdata = host_rdata;
     if (we && addr == ADDR_STATUS && wdata[0]) framing_expected = 1'b0;
   endtask
@@ -818,6 +809,7 @@ module npd_tb;
     if (seg_flags[seg][0]) begin
       core_reset();
       wait_core_running();
+      repeat (20) @(negedge cfg_clk);
     end
     apply_writes(seg, 1'b1, 1'b1);
     sb_mode = SB_EXACT;
@@ -976,6 +968,7 @@ module npd_tb;
     reg_write(ADDR_CTRL, 32'h31);
     core_reset();
     wait_core_running();
+    repeat (20) @(negedge cfg_clk);
     track_events = 1'b1;
     struct_complete = 1'b1;
     sb_mode = SB_STRUCT;
@@ -1043,7 +1036,6 @@ module npd_tb;
   // register port reset alone, while the streams run
   task automatic run_reset_cfg();
     logic [47:0] weight;
-    int retries;
     string outcome;
     load_case(case_name("workload"));
     apply_writes(0, 1'b1, 1'b1);
@@ -1060,32 +1052,37 @@ module npd_tb;
     cycles(300);
 
     // sweep the reset start over the cycles of an access
-    for (int k = 0; k < 12; k++) begin
-      int kind;
-      kind = k % 4;
-      retries = host_retries;
-      host_retry_wait = (k % 2 == 1) ? 20 : 0;
-      post_access(kind, weight);
-      wait (cfg_req);
-      cfg_reset(k);
-      wait (!host_busy);
-      check_access(kind, weight);
-      outcome = (host_retries > retries) ? "repeated after the reset" : "completed before the reset";
-      note($sformatf("register port reset %0d cycles into access %0d: %s", k, kind, outcome));
-      if (host_retries == retries) begin
-        if (k % 2 == 1) begin
+    for (int k = 0; k < 8; k++)
+      for (int idle = 0; idle < 2; idle++) begin
+        int kind, other;
+        kind = k % 4;
+        other = (kind == 0) ? 1 : 0;
+        post_access(kind, weight);
+        wait (cfg_req);
+        cfg_reset(k);
+        wait (!host_busy);
+        if (!host_abandoned) check_access(kind, weight);
+        outcome = host_abandoned ? "cut" : "completed before the reset";
+        note($sformatf("register port reset %0d cycles into access %0d: %s", k, kind, outcome));
+
+        // a different read in the first cycle after the reset, or after 20 idle cycles
+        if (idle) begin
           wait_cfg_running();
           repeat (20) @(negedge cfg_clk);
         end
         host_hold_for_release = 1'b1;
+        post_access(other, weight);
+        wait (!host_busy);
+        if (host_abandoned) fail("an access after the register port reset was cut");
+        check_access(other, weight);
+
+        // repeat the access
         post_access(kind, weight);
         wait (!host_busy);
         check_access(kind, weight);
+        wait_cfg_running();
+        cycles(50 + next_random(control_random) % 100);
       end
-      wait_cfg_running();
-      cycles(50 + next_random(control_random) % 100);
-    end
-    host_retry_wait = 0;
     if (ctrl_value == 0 && weight == 0) note("segment 0 writes neither CTRL nor a weight");
 
     wait_segment_done(0);
