@@ -292,6 +292,9 @@ module npd_tb;
   int struct_last_key = -1;
   int struct_records = 0;
   bit struct_complete = 1'b0;
+  bit struct_same_tiles = 1'b0;
+  int records_kept = 0;
+  logic [63:0] tile_residual [16];
 
   // output protocol
   bit prev_res_valid = 1'b0;
@@ -365,6 +368,12 @@ module npd_tb;
             $countones(round_events[index]) != struct_records)
           fail($sformatf("round %0d has %0d records for %0d events", struct_round, struct_records,
                          $countones(round_events[index])));
+        if (struct_same_tiles)
+          for (int t = 1; t < 16; t++)
+            if (tile_residual[t] != tile_residual[0])
+              fail($sformatf("round %0d: tile %0d keeps %h where tile 0 keeps %h", struct_round, t,
+                             tile_residual[t], tile_residual[0]));
+        for (int t = 0; t < 16; t++) tile_residual[t] = '0;
         struct_round++;
         struct_last_key = -1;
         struct_records = 0;
@@ -378,6 +387,8 @@ module npd_tb;
       if (key <= struct_last_key) fail($sformatf("record %h is out of order", record));
       struct_last_key = key;
       struct_records++;
+      tile_residual[key / 64][key % 64] = 1'b1;
+      records_kept++;
       index = struct_round - round_events_first;
       if (index >= 0 && index < round_events.size() && !round_events[index][site])
         fail($sformatf("record %h is not an event of round %0d", record, struct_round));
@@ -1359,6 +1370,51 @@ module npd_tb;
     note("segment 0 matched with the weight written during traffic");
     for (int seg = 1; seg < seg_count; seg++) play_segment(seg, SRC_BURST);
     check_counters("after the weights case");
+
+    // the last weights at several shifts, the same rounds in every tile
+    for (int shift = 0; shift < 4; shift++) begin
+      int events;
+      core_reset();
+      wait_core_running();
+      reg_write(ADDR_CTRL, {24'd0, 4'(shift), 3'd0, 1'b1});
+      track_events = 1'b1;
+      struct_same_tiles = 1'b1;
+      sb_mode = SB_STRUCT;
+      records_kept = 0;
+      send_tile_rounds(8);
+      events = 0;
+      for (int i = 0; i < round_events.size() - 1; i++) events += $countones(round_events[i]);
+      note($sformatf("shift %0d: the same residuals in all sixteen tiles, %0d of %0d events kept",
+                     shift, records_kept, events));
+    end
+    struct_same_tiles = 1'b0;
+    track_events = 1'b0;
+  endtask
+
+  // identical rounds inside every tile, away from its edges, must leave identical residuals
+  task automatic send_tile_rounds(int rounds);
+    logic [63:0] local_state;
+    logic [63:0] inner;
+    inner = '0;
+    for (int r = 1; r < 7; r++)
+      for (int c = 1; c < 7; c++) inner[r * 8 + c] = 1'b1;
+    local_state = '0;
+    src_enable = 1'b0;
+    src_list.delete();
+    for (int n = 0; n < rounds; n++) begin
+      logic [1023:0] grid;
+      local_state ^= {next_random(control_random), next_random(control_random)} &
+                     {next_random(control_random), next_random(control_random)} & inner;
+      for (int s = 0; s < 1024; s++)
+        grid[s] = local_state[((s / 32) % 8) * 8 + s % 8];
+      for (int b = 0; b < 8; b++) src_list.push_back({b == 0, grid[128 * b +: 128]});
+    end
+    src_next = 0;
+    src_mode = SRC_BURST;
+    src_accept_cycle.delete();
+    start_source();
+    wait (src_next == src_list.size());
+    wait (markers_since_reset == rounds_since_reset - 1);
   endtask
 
   task automatic run_framing();
