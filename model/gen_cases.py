@@ -68,6 +68,26 @@ def full_range_weights(rng, hidden_units=npd.HIDDEN_UNITS):
     return npd.Weights.from_arrays(w1, b1, w2, b2)
 
 
+def balanced_weights(w1_rows, b1_pairs, scale, out_bias, hidden_units=npd.HIDDEN_UNITS):
+    """Hidden units 2p and 2p+1 share w1_rows[p] and b1_pairs[p]. Every output
+    weighs unit 2p with scale[o] and unit 2p+1 with -scale[o], so each output
+    sum equals out_bias until the two units of a pair differ."""
+    w1 = np.zeros((hidden_units, npd.TAPS), dtype=np.int64)
+    b1 = np.zeros(hidden_units, dtype=np.int64)
+    w2 = np.zeros((npd.OUTPUTS, hidden_units), dtype=np.int64)
+    for unit in range(hidden_units // 2 * 2):
+        w1[unit] = w1_rows[unit // 2]
+        b1[unit] = b1_pairs[unit // 2]
+        w2[:, unit] = [value if unit % 2 == 0 else -value for value in scale]
+    return npd.Weights.from_arrays(w1, b1, w2, np.full(npd.OUTPUTS, out_bias))
+
+
+def changed_writes(old, new):
+    """Register writes of the weight words that differ between two sets."""
+    before = dict(old.register_writes())
+    return [(address, data) for address, data in new.register_writes() if before[address] != data]
+
+
 def ctrl_word(enable, shift):
     return enable | (shift << 4)
 
@@ -93,6 +113,20 @@ def random_events(rng, rounds, data_pairs, time_pairs, singles):
             row, col = USED_SITES[rng.integers(len(USED_SITES))]
             planes[t][row, col] ^= 1
     return planes[:rounds]
+
+
+def inner_planes(rng, rounds, density):
+    """Random events, the same in every tile, at local rows and columns 1 to 6."""
+    planes = []
+    for _ in range(rounds):
+        local = (rng.random((npd.TILE_SIDE - 2, npd.TILE_SIDE - 2)) < density).astype(np.uint8)
+        plane = npd.zero_plane()
+        for tile_row in range(4):
+            for tile_col in range(4):
+                row, col = tile_row * npd.TILE_SIDE + 1, tile_col * npd.TILE_SIDE + 1
+                plane[row:row + npd.TILE_SIDE - 2, col:col + npd.TILE_SIDE - 2] = local
+        planes.append(plane)
+    return planes
 
 
 def quiet_around(planes, t, sites):
@@ -558,6 +592,47 @@ def case_framing():
     return segments, note
 
 
+def case_balanced():
+    rng = np.random.default_rng(909)
+    pairs = npd.HIDDEN_UNITS // 2
+    rows = rng.integers(0, 3, (pairs, npd.TAPS))
+
+    # The self tap, always set where a site decides, carries a large weight
+    # that the bias takes back, so that the bias bits also take both values.
+    self_weight = [105 - pair for pair in range(pairs)]
+    low_bias = [1 + pair % 3 - self_weight[pair] for pair in range(pairs)]
+    high_bias = [22 - pair % 3 + self_weight[pair] for pair in range(pairs)]
+    rows[:, TAP_SELF] = self_weight
+
+    # give every weight bit both values over the four sets (85 is 0x55, -86 is 0xAA)
+    scale, inverse = (85, -85, 85), (-86, 86, -86)
+    sets = [
+        balanced_weights(rows, low_bias, scale, 0),
+        balanced_weights(rows, low_bias, inverse, 1),
+        balanced_weights(~rows, high_bias, inverse, 0),
+        balanced_weights(~rows, high_bias, scale, 1),
+    ]
+    stream = Stream(rng, garbage=0.05)
+    segments = []
+    for index, weights in enumerate(sets):
+        if index == 0:
+            writes = weights.register_writes() + [(npd.ADDR_CTRL, ctrl_word(1, 0))]
+        else:
+            writes = changed_writes(sets[index - 1], weights)
+        segments.append(segment(writes, stream.round_beats(inner_planes(rng, 16, 0.25))))
+    note = ("Four segments of 16 rounds with the same random events in every tile, a "
+            "quarter of local rows and columns 1 to 6, at shift 0. Hidden units 2p and "
+            "2p+1 have equal weights, and every output weighs them with opposite signs "
+            "(85 or 86), so each output sum equals its bias until the two units differ. "
+            "The output bias is 0 in segments 0 and 2, which remove no pairs, and 1 in "
+            "segments 1 and 3, where every edge is positive. The hidden weights are 0 to "
+            "2 with a self weight near 104 in segments 0 and 1 and their complements in "
+            "segments 2 and 3, and the biases hold the sums of deciding sites near the "
+            "middle of 0 to 15. A weight or product bit that differs in one unit of one "
+            "tile then removes or keeps a pair against the expected beats.")
+    return segments, note
+
+
 CASES = [
     ("smoke", case_smoke),
     ("workload", case_workload),
@@ -567,6 +642,7 @@ CASES = [
     ("enable", case_enable),
     ("weights", case_weights),
     ("framing", case_framing),
+    ("balanced", case_balanced),
 ]
 
 
