@@ -60,7 +60,8 @@
    "+test=boundary",
    "+test=enable",
    "+test=weights",
-   "+test=framing"
+   "+test=framing",
+   "+test=balanced"
   ],
   "instance": "dut.u_tile_0_0"
  },

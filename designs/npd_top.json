@@ -72,7 +72,8 @@
    "+test=boundary",
    "+test=enable",
    "+test=weights",
-   "+test=framing"
+   "+test=framing",
+   "+test=balanced"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1417,6 +1417,14 @@ module npd_tb;
     wait (markers_since_reset == rounds_since_reset - 1);
   endtask
 
+  // hidden units in equal pairs, so that a fault in one unit of one tile moves a pair
+  task automatic run_balanced();
+    load_case(case_name("balanced"));
+    sink_mode = SINK_ALWAYS;
+    play_case(SRC_BURST);
+    check_counters("after the balanced case");
+  endtask
+
   task automatic run_framing();
     load_case(case_name("framing"));
     sink_mode = SINK_RANDOM;
@@ -1456,6 +1464,7 @@ module npd_tb;
       "enable":         run_enable();
       "weights":        run_weights();
       "framing":        run_framing();
+      "balanced":       run_balanced();
       default:         fail({"unknown test ", test_name});
     endcase
     finish_pass();
