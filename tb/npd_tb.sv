@@ -261,6 +261,7 @@ module npd_tb;
   int src_next = 0;
   longint src_pace_start = 0;
   longint src_accept_cycle [$];
+  realtime src_accept_time = 0;
 
   sink_mode_t sink_mode = SINK_ALWAYS;
   int sink_percent = 50;
@@ -516,6 +517,7 @@ module npd_tb;
     if (syn_valid && syn_ready === 1'b1 && reset_seen) begin
       track_beat_accepted(syn_first, syn_data);
       src_accept_cycle.push_back(at);
+      src_accept_time = last_clk_rise + period_ns;
       src_next++;
       progress = 1'b1;
     end
@@ -1436,8 +1438,66 @@ module npd_tb;
     end
     if (!framing_expected) fail("the framing case leaves no framing error");
     check_counters("after the framing case");
+    clear_during_errors();
+    check_counters("after the clears during framing errors");
     reg_write(ADDR_STATUS, 32'h1);
     expect_reg(ADDR_STATUS, 32'h1, 0, "STATUS.framing_error after a write of 1");
+  endtask
+
+  // Clear framing_error while every beat is a framing error, and stop the
+  // errors at each clk cycle of the access in turn. The acknowledge reaches
+  // cfg_ack through a two-flop synchronizer, so the clear was carried out at
+  // least one cfg_clk period before cfg_ack rose, and an error accepted after
+  // that must leave the flag set.
+  task automatic clear_during_errors();
+    int span, kept, cleared;
+    logic [31:0] status;
+    sink_mode = SINK_ALWAYS;
+
+    // measure a clear without errors
+    reg_write(ADDR_STATUS, 32'h1);
+    span = int'($ceil((host_ack_time - host_req_time) / period_ns));
+    note($sformatf("STATUS write takes %0d clk cycles from cfg_req to cfg_ack", span));
+
+    kept = 0;
+    cleared = 0;
+    for (int k = 0; k <= span; k++) begin
+      bit done;
+      realtime last_error, ack_time;
+
+      // syn_first on every beat, so that each one is a framing error
+      src_enable = 1'b0;
+      src_list.delete();
+      for (int i = 0; i <= span; i++) src_list.push_back({1'b1, next_random(control_random), 96'd0});
+      src_next = 0;
+      src_mode = SRC_BURST;
+      src_accept_cycle.delete();
+
+      done = 1'b0;
+      fork
+        begin
+          reg_write(ADDR_STATUS, 32'h1);
+          done = 1'b1;
+        end
+      join_none
+      wait (cfg_req);
+      start_source();
+      cycles(k);
+      src_enable = 1'b0;
+      wait (done);
+      last_error = src_accept_time;
+      ack_time = host_ack_time;
+
+      reg_read(ADDR_STATUS, status);
+      framing_expected = status[0];
+      if (status[0]) kept++;
+      else cleared++;
+      if (!status[0] && last_error > ack_time - CFG_PERIOD_NS)
+        fail($sformatf("framing_error cleared by a write acknowledged %0.3f ns after the last error",
+                       ack_time - last_error));
+    end
+    note($sformatf("clears during framing errors: %0d left the flag set, %0d cleared it", kept, cleared));
+    if (kept == 0 || cleared == 0) fail("the clear sweep did not reach both outcomes");
   endtask
 
   initial begin : control
