@@ -1250,13 +1250,15 @@ module npd_tb;
       logic [31:0] status;
       bit rose;
 
-      // stall until syn_ready has stayed low
+      // Stall until syn_ready has stayed low for 2,000 cycles. Every pass frees
+      // a buffer round and raises syn_ready within a few hundred cycles while
+      // the residual queue takes beats, so only a full queue holds it low.
       low = 0;
-      while (low < 200 && src_next < src_list.size()) begin
+      while (low < 2000 && src_next < src_list.size()) begin
         cycles(1);
         low = (syn_ready === 1'b0) ? low + 1 : 0;
       end
-      if (low < 200) break;
+      if (low < 2000) break;
       fills++;
       for (int r = 0; r < 3; r++) begin
         rose = 1'b0;
