@@ -19,7 +19,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 export NPD_DONT_USE := $(filter-out SDF* ICG*,$(DONT_USE))
 
 .PHONY: place synth-tile floorplan-tile pdn-tile scan-tile place-tile abstract-tile \
-        synth-top floorplan-top pdn-top scan-top place-top check-floorplan clean-tile clean-top
+        synth-top floorplan-top pdn-top scan-top place-top check-floorplan check-floorplan-bad \
+        clean-tile clean-top
 
 place: place-tile place-top
 
@@ -27,14 +28,14 @@ synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 pdn-tile: $(TILE)/3_pdn.odb
 scan-tile: $(TILE)/4_scan.odb
-place-tile: $(TILE)/5_place.odb
+place-tile: $(TILE)/5_place.odb $(TILE)/5_place.png
 abstract-tile: $(TILE)/views/npd_tile.lef
 
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
 scan-top: $(TOP)/4_scan.odb
-place-top: $(TOP)/5_place.odb
+place-top: $(TOP)/5_place.odb $(TOP)/5_place.png
 
 # Synthesis (ORFS)
 # Each level has its own work folder; the netlist is copied out beside the
@@ -43,7 +44,7 @@ place-top: $(TOP)/5_place.odb
 # The work folder is cleared first, since ORFS does not see a changed
 # configuration.
 .SECONDEXPANSION:
-$(BUILD_ROOT)/%/1_synth.v: flow/%/config.mk flow/npd_clock_gate_asap7.sv flow/rtl_files.py $$(shell python3 flow/rtl_files.py $$*)
+$(BUILD_ROOT)/%/1_synth.v: flow/%/config.mk $$(wildcard flow/%/canonicalize.tcl) flow/npd_clock_gate_asap7.sv flow/rtl_files.py $$(shell python3 flow/rtl_files.py $$*)
 	@mkdir -p $(BUILD_ROOT)/$*/logs
 	@echo "== synthesis of $*, log in $(BUILD_ROOT)/$*/logs/1_synth.log"
 	rm -rf $(BUILD_ROOT)/$*/orfs
@@ -89,13 +90,28 @@ $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pdn_top.tcl $(TOP_COMMON)
 $(TOP)/4_scan.odb: $(TOP)/3_pdn.odb flow/scan_swap.tcl $(TOP_COMMON)
 	@$(call STAGE,npd_top,scan_swap)
 
-$(TOP)/5_place.odb: $(TOP)/4_scan.odb flow/place.tcl flow/slots.tcl flow/pin_flops.tcl $(TOP_COMMON)
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb flow/place.tcl flow/slots.tcl flow/pin_flops.tcl flow/top_strip.tcl $(TOP_COMMON)
 	@$(call STAGE,npd_top,place)
 
+# Layout images: the placed cells coloured by unit, with the M5/M6 straps
+$(BUILD_ROOT)/%/5_place.png: $(BUILD_ROOT)/%/5_place.odb flow/layout_image.tcl flow/layout_image.py
+	@$(call STAGE,$*,layout_image)
+	NPD_IMAGE_DIR=$(BUILD_ROOT)/$* klayout -zz -r flow/layout_image.py > $(BUILD_ROOT)/$*/logs/layout_image.py.log 2>&1
+	@tail -1 $(BUILD_ROOT)/$*/logs/layout_image.py.log
+	@rm -f $(BUILD_ROOT)/$*/5_place.def
+
 # Floorplan and scan targets
+CHECK = CHECK_BUILD=$(BUILD_ROOT) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
 check-floorplan:
-	python3 scripts/check_floorplan.py npd_tile
-	python3 scripts/check_floorplan.py npd_top
+	CHECK_LEVEL=npd_tile $(CHECK)
+	CHECK_LEVEL=npd_top $(CHECK)
+
+# The check must fail on the broken settings in tests/cases/floorplan_bad
+check-floorplan-bad:
+	@if CHECK_LEVEL=npd_tile CHECK_FLOW=tests/cases/floorplan_bad $(CHECK); then \
+	    echo "check_floorplan passed a bad input"; exit 1; \
+	else echo "check_floorplan failed on the bad input, as it must"; fi
 
 clean-tile:
 	rm -rf $(TILE)

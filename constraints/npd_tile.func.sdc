@@ -12,14 +12,16 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# Test off
+# Func mode: test mode off, as the top drives it
+set_case_analysis 0 [get_ports test_mode]
+
 # Scan off
-# The place-and-route flow sets npd_scan_free to leave these ports free, so
+# The place-and-route flow sets npd_scan_free to leave scan_en free, so
 # that shift paths through the scan muxes get hold repair in the same pass.
 if {![info exists ::npd_scan_free] || !$::npd_scan_free} {
     # Func mode: no scan shift, and the clock gates' test enable is low
     set_case_analysis 0 [get_ports scan_en]
-    # Func mode: test mode off
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 # Drivers and loads
@@ -87,3 +89,14 @@ set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min [expr {-$inter_tile_skew}] $scan_inputs
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Scan enable in the flow
+# With scan_en free in the flow, its own paths would be held to the
+# functional period, but it only switches while clk runs at the 10 ns
+# shift period, so they get ten cycles for setup and keep their hold check.
+if {[info exists ::npd_scan_free] && $::npd_scan_free} {
+    # Let scan_en settle within one shift period
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    # Keep its hold check at the launching edge
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+}

@@ -16,14 +16,16 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# Test off
+# Func mode: the reset synchronizers' outputs, not the reset pins, reset the registers
+set_case_analysis 0 [get_ports test_mode]
+
 # Scan off
-# The place-and-route flow sets npd_scan_free to leave these ports free, so
+# The place-and-route flow sets npd_scan_free to leave scan_en free, so
 # that shift paths through the scan muxes get hold repair in the same pass.
 if {![info exists ::npd_scan_free] || !$::npd_scan_free} {
     # Func mode: no scan shift, and the clock gates' test enable is low
     set_case_analysis 0 [get_ports scan_en]
-    # Func mode: the reset synchronizers' outputs, not the reset pins, reset the registers
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 # Drivers and loads
@@ -110,3 +112,17 @@ set_false_path -hold -from [get_clocks clk] -to $ack_sync
 set_max_delay -ignore_clock_latency $cfg_period -from $read_result -to $read_capture
 # Read data into cfg_clk: no hold check
 set_false_path -hold -from $read_result -to $read_capture
+
+# Scan enable in the flow
+# With scan_en free in the flow, its own paths would be held to the
+# functional period, but it only switches while clk runs at the 10 ns
+# shift period, so they get ten cycles for setup and keep their hold check.
+if {[info exists ::npd_scan_free] && $::npd_scan_free} {
+    # Let scan_en settle within one shift period
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    # Keep its hold check at the launching edge
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+    # Leave its paths into the register port's cfg_clk clock gates to
+    # shift mode, which times them at 10 ns
+    set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
+}

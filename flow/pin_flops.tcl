@@ -4,11 +4,15 @@
 # AND in front of an input flop, the inverter behind a QN output), through
 # at most four cells.
 proc port_chain {bterm} {
-    set net [$bterm getNet]
+    return [net_chain [$bterm getNet] [expr {[$bterm getIoType] eq "OUTPUT"}]]
+}
+
+# The same from a net, towards its drivers (going_out, as behind an output)
+# or its loads; the search stops at macros.
+proc net_chain {net going_out} {
     if {$net eq "NULL"} {
         return {{} {}}
     }
-    set going_out [expr {[$bterm getIoType] eq "OUTPUT"}]
     set flops {}
     set parent [dict create]
     set frontier [list [list $net {}]]
@@ -19,7 +23,7 @@ proc port_chain {bterm} {
             foreach iterm [$net getITerms] {
                 if {$going_out != [$iterm isOutputSignal]} continue
                 set inst [$iterm getInst]
-                if {[dict exists $parent $inst]} continue
+                if {[dict exists $parent $inst] || [[$inst getMaster] isBlock]} continue
                 dict set parent $inst $from
                 if {[[$inst getMaster] isSequential]} {
                     lappend flops $inst
@@ -55,7 +59,6 @@ proc place_pin_flops {patterns} {
     set dbu [$block getDefUnits]
     set core [$block getCoreArea]
     set targets [dict create]
-    set flop_count 0
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         set match 0
@@ -79,10 +82,17 @@ proc place_pin_flops {patterns} {
         }
     }
 
-    # Flops first, so that the smaller cells fill in around them
+    place_targets $targets
+    return [dict keys $targets]
+}
+
+# Place every cell of a dict {inst {{x y} ...}} at the mean of its points,
+# flops first, so that the smaller cells fill in around them
+proc place_targets {targets} {
     set order [lsort -command {apply {{a b} {
         expr {[[$b getMaster] isSequential] - [[$a getMaster] isSequential]}
     }}} [dict keys $targets]]
+    set flop_count 0
     foreach inst $order {
         set points [dict get $targets $inst]
         set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
@@ -90,6 +100,5 @@ proc place_pin_flops {patterns} {
         place_near $inst $x $y
         if {[[$inst getMaster] isSequential]} { incr flop_count }
     }
-    puts "== $flop_count flops and [expr {[dict size $targets] - $flop_count}] cells between placed at their pins"
-    return [dict keys $targets]
+    puts "== $flop_count flops and [expr {[dict size $targets] - $flop_count}] cells between placed"
 }

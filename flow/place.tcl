@@ -20,6 +20,8 @@ if {$level eq "npd_tile"} {
     # Neighbor flops within 5 um of their pins
     set pin_flops [place_pin_flops {north_* south_* east_* west_*}]
     source flow/tile_slices.tcl
+} else {
+    source flow/top_strip.tcl
 }
 set held [lmap inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "FIRM" || $inst in $pin_flops} continue
@@ -28,8 +30,9 @@ set held [lmap inst [$block getInsts] {
 puts "== [llength $held] registers held for global placement, [llength $pin_flops] pin flops held to the end"
 
 # Global placement
-# Target density 0.12 above the starting utilization, timing-driven
-# against the SS corner and routability-driven against the M2-M6 stack.
+# Target density 0.12 above the starting utilization, and at least 0.55 so
+# that the top's sparse strip keeps its units together; timing-driven
+# against the SS corner and routability-driven.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set cell_area 0.0
@@ -38,9 +41,29 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
-set density [expr {min(0.90, $cell_area / $core_area + 0.12)}]
+set density [expr {max(0.55, min(0.90, $cell_area / $core_area + 0.12))}]
 puts [format "== global placement at density %.2f" $density]
-global_placement -density $density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+if {$level eq "npd_tile"} {
+    global_placement -density $density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+} else {
+    # The placer diverges (GPL-0305) with the strip's edge rows held, so
+    # the held registers only seed it here, and the edge cells go back to
+    # the nearest free sites to their seats afterwards (the placer's
+    # repair may have resized them).
+    set seats [lmap inst $edge_cells {list $inst {*}[$inst getLocation]}]
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    global_placement -density $density -skip_initial_place -timing_driven -routability_driven \
+        -pad_left 1 -pad_right 1
+    slots_init
+    foreach seat $seats {
+        lassign $seat inst x y
+        place_near $inst [expr {$x + [[$inst getMaster] getWidth] / 2}] $y
+    }
+    set pin_flops $edge_cells
+    set held {}
+}
 
 # Let repair and legalization move the held registers a little
 foreach inst $held {
@@ -71,11 +94,18 @@ report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew capac
     -digits 1 > $report_dir/5_place_setup_paths.rpt
 set cell_area 0.0
 set tap_area 0.0
+set macro_area 0.0
 set cells 0
+set core_box [$block getCoreArea]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core_box xMin] || [$box xMax] > [$core_box xMax] ||
+        [$box yMin] < [$core_box yMin] || [$box yMax] > [$core_box yMax]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-    if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
         set tap_area [expr {$tap_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
@@ -83,12 +113,14 @@ foreach inst [$block getInsts] {
     }
 }
 set core_um2 [expr {$core_area / ($dbu * $dbu)}]
+set free_um2 [expr {$core_um2 - $macro_area}]
 set summary [open $report_dir/5_place_summary.txt w]
 puts $summary [format "cells %d" $cells]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "macro_area_um2 %.1f" $macro_area]
 puts $summary [format "core_area_um2 %.1f" $core_um2]
-puts $summary [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_um2}]]
-puts $summary [format "utilization_with_taps_pct %.1f" [expr {100.0 * ($cell_area + $tap_area) / $core_um2}]]
+puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_um2}]]
+puts $summary [format "cell_utilization_of_free_core_pct %.1f" [expr {100.0 * $cell_area / $free_um2}]]
 puts $summary [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 close $summary

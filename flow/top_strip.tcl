@@ -1,0 +1,119 @@
+# Strip placement in data-flow order
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+
+# Flops at the tiles
+# Every flop that drives a tile input or takes a tile output goes to the
+# strip's north edge under that tile's pin, so the nets of each column's
+# bundle run straight up with no cell between. Tiles of one column share
+# x, so the flops of a column stack in the rows below the edge. Each such
+# net is held from repair, and its driver takes drive 4 to carry up to
+# 270 um of wire. Nets from the top's ports (scan, test) are left to
+# repair.
+set targets [dict create]
+set inset [expr {round(1.0 * $dbu)}]
+set held_nets 0
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "npd_tile"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+        lassign [net_chain $net [$iterm isInputSignal]] flops cells
+        if {![llength $flops]} continue
+        set box [$iterm getBBox]
+        set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, ([$box xMin] + [$box xMax]) / 2))}]
+        set y [expr {[$core yMax] - $inset}]
+        foreach cell [concat $flops $cells] {
+            dict lappend targets $cell [list $x $y]
+        }
+
+        # A net that reaches more than one column (synthesis merges equal
+        # registers across columns) is left to repair.
+        set tiles [llength [lsearch -all [lmap other [$net getITerms] {[[$other getInst] getMaster] getName}] npd_tile]]
+        if {[$net isDoNotTouch] || $tiles > 4} continue
+        $net setDoNotTouch 1
+        incr held_nets
+        foreach driver [$net getITerms] {
+            set cell [$driver getInst]
+            if {![$driver isOutputSignal] || [[$cell getMaster] isBlock]} continue
+            if {[regexp {^([A-Z]+)x[0-9a-z]+_ASAP7_75t_(L|SL)$} [[$cell getMaster] getName] -> kind vt]} {
+                set stronger [[ord::get_db] findMaster ${kind}x4_ASAP7_75t_$vt]
+                if {$stronger ne "NULL" && $stronger ne [$cell getMaster]} {
+                    $cell swapMaster $stronger
+                    incr upsized
+                }
+            }
+        }
+    }
+}
+puts "== $held_nets over-array nets held from repair, $upsized drivers set to drive 4"
+puts "== strip north edge, under the tile columns:"
+place_targets $targets
+set edge_cells [dict keys $targets]
+
+# Units west to east
+# Between the syndrome SRAMs and the queue SRAMs the units follow the
+# data: ingress, dealer, sequencer, compactor, residual queue. Each gets a
+# stretch of the strip in proportion to its cell area, and its remaining
+# registers are spread over the lower two thirds of that stretch. The
+# register port sits at the middle, by its pins on the south edge.
+set order {u_syn_ingress u_dealer u_sequencer u_compactor u_res_queue}
+set area [dict create]
+set flops [dict create]
+foreach unit [concat $order u_reg_port] {
+    dict set area $unit 0.0
+    dict set flops $unit {}
+}
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp {^(u_[a-z_]+)/} $name -> unit] || ![dict exists $area $unit]} continue
+    set master [$inst getMaster]
+    dict set area $unit [expr {[dict get $area $unit] + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isSequential] && [$inst getPlacementStatus] ne "FIRM"} {
+        dict lappend flops $unit [list $name $inst]
+    }
+}
+
+proc strip_spread {insts left bottom width height} {
+    global dbu
+    set count [llength $insts]
+    if {!$count} return
+    set rows [expr {max(1, int($height / 0.54))}]
+    set per_row [expr {int(ceil($count / double($rows)))}]
+    set rows [expr {int(ceil($count / double($per_row)))}]
+    set index 0
+    foreach inst $insts {
+        set x [expr {$left + ($index % $per_row + 0.5) * $width / $per_row}]
+        set y [expr {$bottom + $height - ($index / $per_row + 0.5) * $height / $rows}]
+        place_near $inst [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        incr index
+    }
+}
+
+set west 0
+set east [expr {[$core xMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    switch [[$inst getMaster] getName] {
+        fakeram_256x128 { set west [expr {max($west, [$box xMax] / double($dbu) + 2.16)}] }
+        fakeram_256x64 { set east [expr {min($east, [$box xMin] / double($dbu) - 2.16)}] }
+    }
+}
+set low [expr {[$core yMin] / double($dbu)}]
+set high [expr {[$core yMax] / double($dbu)}]
+set total [tcl::mathop::+ {*}[lmap unit $order {dict get $area $unit}]]
+set left $west
+foreach unit $order {
+    set width [expr {($east - $west) * [dict get $area $unit] / $total}]
+    set insts [lmap pair [lsort -index 0 [dict get $flops $unit]] {lindex $pair 1}]
+    strip_spread $insts $left $low $width [expr {($high - $low) * 2 / 3}]
+    puts [format "== %s: %d registers in x %.1f-%.1f um" $unit [llength $insts] $left [expr {$left + $width}]]
+    set left [expr {$left + $width}]
+}
+set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set insts [lmap pair [lsort -index 0 [dict get $flops u_reg_port]] {lindex $pair 1}]
+strip_spread $insts [expr {$middle - 20}] $low 40 [expr {($high - $low) / 3}]
+puts "== u_reg_port: [llength $insts] registers at the middle of the south edge"
