@@ -12,8 +12,8 @@ TOP := $(BUILD_ROOT)/npd_top
 export NPD_BUILD_ROOT := $(BUILD_ROOT)
 
 # The platform sets DONT_USE_CELLS itself, so the additions go on make's
-# command line: no DFFHQx4 (it has no scan twin), no RVT cell (the RVT view
-# is read only for the outside driver). After synthesis the scan flops and
+# command line. DFFHQx4 has no scan twin, and the RVT view is read only for
+# the outside driver. After synthesis the scan flops and
 # clock gates may be resized.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 export NPD_DONT_USE := $(filter-out SDF* ICG*,$(DONT_USE))
@@ -29,7 +29,7 @@ floorplan-tile: $(TILE)/2_floorplan.odb
 pdn-tile: $(TILE)/3_pdn.odb
 scan-tile: $(TILE)/4_scan.odb
 place-tile: $(TILE)/5_place.odb $(TILE)/5_place.png
-abstract-tile: $(TILE)/views/npd_tile.lef
+abstract-tile: $(TILE)/views/npd_tile.lef $(TILE)/views/npd_tile_slow.lib
 
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
@@ -38,9 +38,9 @@ scan-top: $(TOP)/4_scan.odb
 place-top: $(TOP)/5_place.odb $(TOP)/5_place.png
 
 # Synthesis (ORFS)
-# Each level has its own work folder; the netlist is copied out beside the
-# stage databases. Only ORFS's netlist target runs: its database step would
-# need the tile's abstract at the top, and the own stages link the netlist.
+# Each level has its own work folder, and the netlist is copied out beside
+# the stage databases. Only ORFS's netlist target runs, because its database
+# step would need the tile's abstract at the top, and the own stages link the netlist.
 # The work folder is cleared first, since ORFS does not see a changed
 # configuration.
 .SECONDEXPANSION:
@@ -79,7 +79,16 @@ $(TILE)/5_place.odb: $(TILE)/4_scan.odb flow/place.tcl flow/slots.tcl flow/tile_
 $(TILE)/views/npd_tile.lef: $(TILE)/5_place.odb flow/abstract_tile.tcl $(COMMON)
 	@$(call STAGE,npd_tile,abstract_tile)
 
-TOP_COMMON := flow/common.tcl constraints/npd_top.func.sdc $(TILE)/views/npd_tile.lef
+# One session a corner for the timing views
+$(TILE)/views/npd_tile_slow.lib: $(TILE)/5_place.odb flow/tile_view.tcl $(COMMON)
+	@mkdir -p $(TILE)/views
+	@for corner in ss ff tt; do \
+	    echo "== timing view of npd_tile at $$corner, log in $(TILE)/logs/tile_view_$$corner.log"; \
+	    NPD_LEVEL=npd_tile NPD_CORNERS=$$corner $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/tile_view.tcl \
+	        > $(TILE)/logs/tile_view_$$corner.log 2>&1 || { tail -20 $(TILE)/logs/tile_view_$$corner.log; exit 1; }; \
+	done
+
+TOP_COMMON := flow/common.tcl constraints/npd_top.func.sdc $(TILE)/views/npd_tile.lef $(TILE)/views/npd_tile_slow.lib
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v flow/floorplan_top.tcl $(TOP_COMMON)
 	@$(call STAGE,npd_top,floorplan_top)
@@ -93,7 +102,7 @@ $(TOP)/4_scan.odb: $(TOP)/3_pdn.odb flow/scan_swap.tcl $(TOP_COMMON)
 $(TOP)/5_place.odb: $(TOP)/4_scan.odb flow/place.tcl flow/slots.tcl flow/pin_flops.tcl flow/top_strip.tcl $(TOP_COMMON)
 	@$(call STAGE,npd_top,place)
 
-# Layout images: the placed cells coloured by unit, with the M5/M6 straps
+# Layout images of the placed cells, coloured by unit, with the M5/M6 straps
 $(BUILD_ROOT)/%/5_place.png: $(BUILD_ROOT)/%/5_place.odb flow/layout_image.tcl flow/layout_image.py
 	@$(call STAGE,$*,layout_image)
 	NPD_IMAGE_DIR=$(BUILD_ROOT)/$* klayout -zz -r flow/layout_image.py > $(BUILD_ROOT)/$*/logs/layout_image.py.log 2>&1

@@ -13,14 +13,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Test off
-# Func mode: test mode off, as the top drives it
+# Hold test mode off, as the top does in func mode
 set_case_analysis 0 [get_ports test_mode]
 
 # Scan off
 # The place-and-route flow sets npd_scan_free to leave scan_en free, so
 # that shift paths through the scan muxes get hold repair in the same pass.
 if {![info exists ::npd_scan_free] || !$::npd_scan_free} {
-    # Func mode: no scan shift, and the clock gates' test enable is low
+    # Hold scan shift off, which also keeps the clock gates' test enable low
     set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -12,9 +12,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Shift mode: every flop takes its scan input, every clock gate is open
+# Shift, so every flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: test mode on, as the top drives it
+# Hold test mode on, as the top does in shift
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads, as in func mode

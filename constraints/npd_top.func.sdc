@@ -16,15 +16,20 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# The SRAMs have a typical view only, so their delays get 10% each way
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
 # Test off
-# Func mode: the reset synchronizers' outputs, not the reset pins, reset the registers
+# Reset the registers from the synchronizers' outputs, not from the reset pins
 set_case_analysis 0 [get_ports test_mode]
 
 # Scan off
 # The place-and-route flow sets npd_scan_free to leave scan_en free, so
 # that shift paths through the scan muxes get hold repair in the same pass.
 if {![info exists ::npd_scan_free] || !$::npd_scan_free} {
-    # Func mode: no scan shift, and the clock gates' test enable is low
+    # Hold scan shift off, which also keeps the clock gates' test enable low
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -66,15 +71,15 @@ set_output_delay {*}$core_clock -max $quarter [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets
-# rst_n and cfg_rst_n may change at any time; each enters a two-flop
+# rst_n and cfg_rst_n may change at any time. Each enters a two-flop
 # synchronizer in its own domain, so only a bound of one period of that
-# domain is kept, and no hold check.
+# domain is kept, and no hold check. Bound rst_n by one clk period.
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
-# rst_n is asynchronous at the pin: no hold check into its synchronizer
+# No hold check from rst_n, which is asynchronous at the pin
 set_false_path -hold -from [get_ports rst_n]
-# cfg_rst_n is bounded by one cfg_clk period for the same reason
+# Bound cfg_rst_n by one cfg_clk period, for the same reason
 set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n]
-# cfg_rst_n is asynchronous at the pin: no hold check into its synchronizer
+# No hold check from cfg_rst_n, which is asynchronous at the pin
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # Register port crossings
@@ -90,27 +95,27 @@ set ack_sync [get_cells {u_reg_port/u_ack_sync/first_stage*}]
 set read_result [get_cells {u_reg_port/core_rdata*}]
 set read_capture [get_cells {u_reg_port/cfg_rdata*}]
 
-# Request into clk: first stage of its synchronizer, one clk period
+# Bound the request into the first stage of its clk synchronizer by one clk period
 set_max_delay -ignore_clock_latency $period -from [get_clocks cfg_clk] -to $request_sync
-# Request into clk: asynchronous, no hold check
+# No hold check on the request, which is asynchronous to clk
 set_false_path -hold -from [get_clocks cfg_clk] -to $request_sync
-# Held write flag, address and data into clk: stable from before the
-# request is synchronized until the acknowledge returns, one clk period
+# Bound the held write flag, address and data by one clk period. They are
+# stable from before the request is synchronized until the acknowledge returns.
 set_max_delay -ignore_clock_latency $period -from $held_registers -to $access_registers
-# Held write flag, address and data into clk: no hold check
+# No hold check on the held write flag, address and data
 set_false_path -hold -from $held_registers -to $access_registers
-# Core reset into cfg_clk: first stage of its synchronizer, one cfg_clk period
+# Bound the core reset into the first stage of its cfg_clk synchronizer by one cfg_clk period
 set_max_delay -ignore_clock_latency $cfg_period -from [get_clocks clk] -to $core_reset_sync
-# Core reset into cfg_clk: asynchronous, no hold check
+# No hold check on the core reset, which is asynchronous to cfg_clk
 set_false_path -hold -from [get_clocks clk] -to $core_reset_sync
-# Acknowledge into cfg_clk: first stage of its synchronizer, one cfg_clk period
+# Bound the acknowledge into the first stage of its cfg_clk synchronizer by one cfg_clk period
 set_max_delay -ignore_clock_latency $cfg_period -from [get_clocks clk] -to $ack_sync
-# Acknowledge into cfg_clk: asynchronous, no hold check
+# No hold check on the acknowledge, which is asynchronous to cfg_clk
 set_false_path -hold -from [get_clocks clk] -to $ack_sync
-# Read data into cfg_clk: held from the access until after the
-# acknowledge is synchronized, one cfg_clk period
+# Bound the read data by one cfg_clk period. It is held from the access
+# until after the acknowledge is synchronized.
 set_max_delay -ignore_clock_latency $cfg_period -from $read_result -to $read_capture
-# Read data into cfg_clk: no hold check
+# No hold check on the read data
 set_false_path -hold -from $read_result -to $read_capture
 
 # Scan enable in the flow

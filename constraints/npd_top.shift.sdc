@@ -16,9 +16,14 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Shift mode: every flop takes its scan input, every clock gate is open
+# The SRAMs have a typical view only, so their delays get 10% each way
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# Shift, so every flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: the reset pins drive the registers' resets directly
+# Let the reset pins drive the registers' resets directly, as in test mode
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
@@ -49,10 +54,10 @@ set_output_delay {*}$port_clock -max $cfg_budget $port_outputs
 set_output_delay {*}$port_clock -min 0 $port_outputs
 
 # Register port crossings
-# As in func mode: each crossing ends in a two-flop synchronizer or in a
+# As in func mode, each crossing ends in a two-flop synchronizer or in a
 # register whose source was held since before the synchronized request or
-# acknowledge that enables it, bounded by one period of the capturing
-# clock, without a hold check.
+# acknowledge that enables it. It is bounded by one period of the
+# capturing clock, without a hold check.
 set request_sync [get_cells {u_reg_port/u_request_sync/first_stage*}]
 set held_registers [get_cells {u_reg_port/held_*}]
 set access_registers [get_cells {u_reg_port/access_write* u_reg_port/access_address* u_reg_port/access_data*}]
@@ -61,23 +66,23 @@ set ack_sync [get_cells {u_reg_port/u_ack_sync/first_stage*}]
 set read_result [get_cells {u_reg_port/core_rdata*}]
 set read_capture [get_cells {u_reg_port/cfg_rdata*}]
 
-# Request into clk: first stage of its synchronizer, one clk period
+# Bound the request into the first stage of its clk synchronizer by one clk period
 set_max_delay -ignore_clock_latency $period -from [get_clocks cfg_clk] -to $request_sync
-# Request into clk: asynchronous, no hold check
+# No hold check on the request, which is asynchronous to clk
 set_false_path -hold -from [get_clocks cfg_clk] -to $request_sync
-# Held write flag, address and data into clk, one clk period
+# Bound the held write flag, address and data by one clk period
 set_max_delay -ignore_clock_latency $period -from $held_registers -to $access_registers
-# Held write flag, address and data into clk: no hold check
+# No hold check on the held write flag, address and data
 set_false_path -hold -from $held_registers -to $access_registers
-# Core reset into cfg_clk: first stage of its synchronizer, one cfg_clk period
+# Bound the core reset into the first stage of its cfg_clk synchronizer by one cfg_clk period
 set_max_delay -ignore_clock_latency $cfg_period -from [get_clocks clk] -to $core_reset_sync
-# Core reset into cfg_clk: asynchronous, no hold check
+# No hold check on the core reset, which is asynchronous to cfg_clk
 set_false_path -hold -from [get_clocks clk] -to $core_reset_sync
-# Acknowledge into cfg_clk: first stage of its synchronizer, one cfg_clk period
+# Bound the acknowledge into the first stage of its cfg_clk synchronizer by one cfg_clk period
 set_max_delay -ignore_clock_latency $cfg_period -from [get_clocks clk] -to $ack_sync
-# Acknowledge into cfg_clk: asynchronous, no hold check
+# No hold check on the acknowledge, which is asynchronous to cfg_clk
 set_false_path -hold -from [get_clocks clk] -to $ack_sync
-# Read data into cfg_clk, one cfg_clk period
+# Bound the read data by one cfg_clk period
 set_max_delay -ignore_clock_latency $cfg_period -from $read_result -to $read_capture
-# Read data into cfg_clk: no hold check
+# No hold check on the read data
 set_false_path -hold -from $read_result -to $read_capture

@@ -1,4 +1,4 @@
-# npd_tile early views
+# npd_tile early abstract
 
 source flow/common.tcl
 load_stage 5_place.odb
@@ -43,12 +43,3 @@ puts -nonewline $target $lef
 close $target
 file delete $view_dir/npd_tile.full.lef
 puts "== $view_dir/npd_tile.lef, M6 open in [llength $bands] bands"
-
-# Timing view at SS
-# From placement with estimated wires and ideal clocks, for the top's
-# placement only. The ports get ideal transitions, so that the outside
-# driver of the constraints is not counted into every arc.
-estimate_parasitics -placement
-set_input_transition 0 [all_inputs]
-write_timing_model -scene ss -library_name npd_tile_slow -cell_name npd_tile $view_dir/npd_tile_slow.lib
-puts "== $view_dir/npd_tile_slow.lib"

@@ -9,20 +9,22 @@ set_thread_count $::env(NUM_CORES)
 puts "== $level, [file tail [info script]], $::env(NUM_CORES) threads"
 
 # Routing layers
-# The tile keeps to M6 (the top owns M7 over it); the top routes to M7, and
-# M8 and M9 carry only its power mesh.
+# The tile keeps to M6, since the top owns M7 over it. The top routes to
+# M7, and M8 and M9 carry only its power mesh.
 if {$level eq "npd_tile"} {
     set max_layer M6
 } else {
     set max_layer M7
 }
 
-# Corners
+# Libraries
+# Slow (SS, 0.63 V, 100 C) is where setup closes, fast (FF) where hold
+# does. A session for one timing view reads a single corner (NPD_CORNERS).
 source $platform_dir/liberty_suppressions.tcl
-
-# Slow (SS, 0.63 V, 100 C) is where setup closes, fast (FF) where hold does.
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
+set corners [expr {[info exists ::env(NPD_CORNERS)] ? $::env(NPD_CORNERS) : "ss ff"}]
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [dict get {ss SS ff FF tt TT} $corner]
     foreach vt {LVT SLVT} {
         foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
             read_liberty -corner $corner $lib
@@ -32,18 +34,12 @@ foreach {corner tag} {ss SS ff FF} {
     # Read the RVT buffers only for the outside driver named in the constraints
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
 
-    # The SRAM views are typical only, so both corners read the same one
+    # The SRAM views are typical only, so every corner reads the same one
     if {$level eq "npd_top"} {
         foreach ram {fakeram_256x128 fakeram_256x64} {
             read_liberty -corner $corner $lib_dir/$ram.lib
         }
-        # The tile's early view is the slow one; both corners read it until
-        # a fast view is written
-        set tile_view $build_root/npd_tile/views/npd_tile_[dict get {ss slow ff fast} $corner].lib
-        if {![file exists $tile_view]} {
-            set tile_view $build_root/npd_tile/views/npd_tile_slow.lib
-        }
-        read_liberty -corner $corner $tile_view
+        read_liberty -corner $corner $build_root/npd_tile/views/npd_tile_[dict get {ss slow ff fast tt typical} $corner].lib
     }
 }
 

@@ -13,7 +13,7 @@ set dbu [$block getDefUnits]
 
 # Core size
 # Every DFFHQN becomes the SDFH of the same drive in the scan stage, so the
-# core is sized for the scan netlist: 58% of the core is logic at the start.
+# core is sized for the scan netlist, with 58% of it logic at the start.
 set utilization 0.58
 set cell_area 0.0
 set scan_growth 0.0
@@ -86,11 +86,11 @@ proc place_pairs {pairs edge partner_edge start end} {
     }
 }
 
-# East and west, north to south in row order: row 0's claim state (its
-# flop also drives north_state_out[0], so it sits at the north-west
-# corner) first, then per row the claim pair and the event pairs (event
-# index = row + 1), and last the claim parity (its flop also drives
-# south_claim_parity_out, so it sits at the south-east corner).
+# East and west pins run north to south in row order. Row 0's claim state
+# comes first, because its flop also drives north_state_out[0] and so sits
+# at the north-west corner. Then come each row's claim pair and event pairs
+# (event index = row + 1), and last the claim parity, whose flop also drives
+# south_claim_parity_out from the south-east corner.
 set pairs {{"east_state_in[0]" "west_state_out[0]"} {"east_claim_out[0]" "west_claim_in[0]"}}
 for {set i 0} {$i < 10} {incr i} {
     set row [expr {$i - 1}]
@@ -104,11 +104,11 @@ for {set i 0} {$i < 10} {incr i} {
 lappend pairs {east_claim_parity_out west_claim_parity_in}
 place_pairs $pairs east west [expr {$die_side - 1.5}] 1.5
 
-# North and south, west to east in column order, in two groups at the
-# ends of the edge so that the middle of the south edge stays free for the
-# column bundle: columns 0 to 3 in the west group, starting with row 0's
-# claim state at the corner, columns 4 to 7 in the east group, ending with
-# the claim parity at the corner.
+# North and south pins run west to east in column order, in two groups at
+# the ends of the edge, so that the middle of the south edge stays free for
+# the column bundle. Columns 0 to 3 form the west group, starting with row
+# 0's claim state at the corner, and columns 4 to 7 the east group, ending
+# with the claim parity at the corner.
 proc column_pairs {columns} {
     set pairs {}
     foreach c $columns {
@@ -125,7 +125,7 @@ set east_pairs [column_pairs {4 5 6 7}]
 lappend east_pairs {north_claim_parity_in south_claim_parity_out}
 place_pairs $east_pairs north south [expr {$die_side - 1.5 - $group_span}] [expr {$die_side - 1.5}]
 
-# Column bundle: one group in the middle of the south edge, in data-flow
+# The column bundle is one group in the middle of the south edge, in data-flow
 # order from the distribution and weight inputs to the bitmap outputs, with
 # the clock at the centre.
 set column_pins {}

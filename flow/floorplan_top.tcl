@@ -37,8 +37,8 @@ proc snap_up {value step} {
 # Tiles and SRAMs sit on multiples of 0.048 um, so that their M4 and M5
 # pins land on the top's tracks. The channels are 10.08 um, the nearest
 # such width to 10 um, and the same keep-out rings the array on its west,
-# east and north sides. The strip is the core: rows exist only there, so
-# no cell can enter a channel or a keep-out.
+# east and north sides. The strip is the core and rows exist only there,
+# so no cell can enter a channel or a keep-out.
 set tile_master [$db findMaster npd_tile]
 set tile_side [expr {[$tile_master getWidth] / double($dbu)}]
 if {abs($tile_side - [$tile_master getHeight] / double($dbu)) > 0.001} {
@@ -76,9 +76,9 @@ for {set row 0} {$row < 4} {incr row} {
 }
 
 # SRAMs
-# West end: the two syndrome SRAMs with their pins facing east (MY),
-# beyond a column for the syndrome input registers at the pins. East end:
-# the four queue SRAMs, two stacks of two, with their pins facing west
+# The two syndrome SRAMs sit at the west end with their pins facing east
+# (MY), beyond a column for the syndrome input registers at the pins. The
+# four queue SRAMs sit at the east end, two stacks of two, with their pins facing west
 # (R0), short of a column for the output registers at the residual pins.
 # Each gap in front of a pin edge is 12.96 um wide for the pin escapes.
 set sram_gap 12.96
@@ -150,8 +150,8 @@ set strip_middle [expr {($margin + $strip_top) / 2}]
 place_edge_pins [concat syn_valid syn_first [bus syn_data 128] syn_ready] west $strip_middle 0.624
 place_edge_pins [concat res_valid [bus res_data 64] res_ready] east $strip_middle 0.96
 
-# South edge: each tile column's scan pins under that column, the register
-# port, clocks, resets and the top's own scan chains in the middle.
+# On the south edge each tile column's scan pins sit under that column, and
+# the register port, clocks, resets and the top's own scan chains in the middle.
 set tiles_per_column 4
 set chains 5
 set column_scan {}

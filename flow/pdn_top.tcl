@@ -12,9 +12,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strip grid and die mesh
-# The core is the strip: rails, M5 and M6 straps as in the tile, and an
-# M8/M9 mesh. M9 runs over the whole die height; over the array M8 comes
-# from the tiles' own grids below. M6 and M8 run the same way, so M7
+# The core is the strip, with rails, M5 and M6 straps as in the tile, and
+# an M8/M9 mesh. M9 runs over the whole die height, and over the array M8
+# comes from the tiles' own grids below. M6 and M8 run the same way, so M7
 # straps join them in the strip. The cut pitches keep the via arrays to
 # the deck's spacing.
 define_pdn_grid -name strip -voltage_domains CORE -pins {M8 M9}
@@ -33,7 +33,7 @@ add_pdn_connect -grid strip -layers {M7 M8}
 add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
-# M8 straps over each tile complete the mesh; M9 reaches the tile's M6
+# M8 straps over each tile complete the mesh, and M9 reaches the tile's M6
 # power pins by stacked vias wherever it crosses them.
 define_pdn_grid -name tiles -macro -cells npd_tile -voltage_domains CORE -halo {0 0 0 0} -grid_over_boundary
 add_pdn_stripe -grid tiles -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0

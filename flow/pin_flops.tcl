@@ -8,7 +8,7 @@ proc port_chain {bterm} {
 }
 
 # The same from a net, towards its drivers (going_out, as behind an output)
-# or its loads; the search stops at macros.
+# or its loads. The search stops at macros.
 proc net_chain {net going_out} {
     if {$net eq "NULL"} {
         return {{} {}}

@@ -31,8 +31,8 @@ puts "== [llength $held] registers held for global placement, [llength $pin_flop
 
 # Global placement
 # Target density 0.12 above the starting utilization, and at least 0.55 so
-# that the top's sparse strip keeps its units together; timing-driven
-# against the SS corner and routability-driven.
+# that the top's sparse strip keeps its units together. The placement is
+# timing-driven against the SS corner and routability-driven.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set cell_area 0.0

@@ -1,6 +1,6 @@
 # Legal sites for pre-placed cells
 
-# Rows are kept by height: each level holds its row segments (macros cut
+# Rows are kept by height. Each level holds its row segments (macros cut
 # the top's rows) and the occupied site ranges, from the fixed cells (taps,
 # endcaps) and from every cell placed through place_near. Sites count from
 # the leftmost row origin.

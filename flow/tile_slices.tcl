@@ -59,7 +59,7 @@ puts [format "== %d hidden units, %d sum bits, %d weight bits; logic %s um2" \
     $unit_count $sum_bits $weight_bits [dict map {key value} $area {format %.0f $value}]]
 
 # Grid
-# The grid's height follows the hidden units' share of the logic; the
+# The grid's height follows the hidden units' share of the logic. The
 # units that are neither north nor south (ingress, event store, register
 # decode) count half to each side.
 set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]

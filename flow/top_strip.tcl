@@ -56,7 +56,8 @@ set edge_cells [dict keys $targets]
 
 # Units west to east
 # Between the syndrome SRAMs and the queue SRAMs the units follow the
-# data: ingress, dealer, sequencer, compactor, residual queue. Each gets a
+# data, from ingress and dealer through sequencer and compactor to the
+# residual queue. Each gets a
 # stretch of the strip in proportion to its cell area, and its remaining
 # registers are spread over the lower two thirds of that stretch. The
 # register port sits at the middle, by its pins on the south edge.

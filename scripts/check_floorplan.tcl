@@ -198,7 +198,7 @@ if {[llength $wrong]} {
     pass "$signal_pins pins on their sides"
 }
 
-# Tile: partners across each channel at the same offset, reserved M6 bands
+# Tile pin partners and reserved M6 bands
 if {$level eq "npd_tile"} {
     proc pin_center {name} {
         global block
@@ -288,7 +288,7 @@ if {$level eq "npd_tile"} {
     if {[llength $far]} { fail "neighbor flops over 5 um from their pins: [lrange $far 0 9]" } else { pass "neighbor flops within 5 um of their pins" }
 }
 
-# Top: macro orientations
+# Top macro orientations
 if {$level eq "npd_top"} {
     set wrong {}
     set found 0

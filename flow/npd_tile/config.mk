@@ -20,9 +20,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# No adder cells: the adder trees map faster as plain gates
+# No adder cells, since the adder trees map faster as plain gates. With
+# -noabc the 8-unit tile placed at -28.9 ps WNS and -164 ps TNS at SS,
+# against -31.8 ps and -208 ps with the generic ABC pass.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS ?= -noabc
 
-# The outside driver of the constraints is an RVT buffer: read its view, use none of its cells
+# Read the RVT view for the outside driver of the constraints, and use none of its cells
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
