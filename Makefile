@@ -18,7 +18,7 @@ export NPD_BUILD_ROOT := $(BUILD_ROOT)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 export NPD_DONT_USE := $(filter-out SDF* ICG*,$(DONT_USE))
 
-.PHONY: place synth-tile floorplan-tile pdn-tile scan-tile place-tile abstract-tile \
+.PHONY: ci check-place check-place-bad early signoff-function place synth-tile floorplan-tile pdn-tile scan-tile place-tile abstract-tile \
         synth-top floorplan-top pdn-top scan-top place-top check-floorplan check-floorplan-bad \
         clean-tile clean-top
 
@@ -127,3 +127,38 @@ clean-tile:
 
 clean-top:
 	rm -rf $(TOP)
+
+# Placement checks: unconstrained endpoints, constraints that match nothing,
+# illegal macros and unconnected supplies
+PLACE_CHECK = NPD_BUILD_ROOT=$(BUILD_ROOT) $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/place_check.tcl
+
+check-place: $(TILE)/5_place.odb $(TOP)/5_place.odb
+	NPD_LEVEL=npd_tile $(PLACE_CHECK) > $(TILE)/logs/place_check.log 2>&1 || { grep -E "FAIL|Error" $(TILE)/logs/place_check.log; exit 1; }
+	@grep -E "^(PASS|FAIL|==)" $(TILE)/logs/place_check.log
+	NPD_LEVEL=npd_top $(PLACE_CHECK) > $(TOP)/logs/place_check.log 2>&1 || { grep -E "FAIL|Error" $(TOP)/logs/place_check.log; exit 1; }
+	@grep -E "^(PASS|FAIL|==)" $(TOP)/logs/place_check.log
+
+# The placement check must fail on a constraint that names no port
+check-place-bad: $(TILE)/5_place.odb
+	@if NPD_LEVEL=npd_tile NPD_EXTRA_SDC=tests/cases/place_check_bad/extra.sdc $(PLACE_CHECK) > $(TILE)/logs/place_check_bad.log 2>&1; then \
+	    echo "place_check passed a bad input"; exit 1; \
+	else grep "^FAIL" $(TILE)/logs/place_check_bad.log; echo "place_check failed on the bad input, as it must"; fi
+
+# Sign-off groups that need only the sources, at both levels
+signoff-function:
+	signoff run signoff/npd_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD_ROOT)/ci/npd_tile-function
+	signoff run signoff/npd_top.toml --only lock,design,bench,mutants -j 6 --out $(BUILD_ROOT)/ci/npd_top-function
+
+# Early sign-off on the placed databases
+early: $(TILE)/5_place.odb $(TOP)/5_place.odb
+	signoff run signoff/npd_tile.toml --early $(TILE)/5_place.odb -j 4 --out $(BUILD_ROOT)/ci/npd_tile-early
+	signoff run signoff/npd_top.toml --early $(TOP)/5_place.odb -j 4 --out $(BUILD_ROOT)/ci/npd_top-early
+
+# Continuous integration
+ci:
+	python3 model/test_model.py
+	$(MAKE) signoff-function
+	$(MAKE) place-tile abstract-tile place-top
+	$(MAKE) check-place check-place-bad
+	$(MAKE) early
+	$(MAKE) check-floorplan check-floorplan-bad

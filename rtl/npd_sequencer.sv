@@ -113,14 +113,24 @@ module npd_sequencer
   end
 
   // Launch to every tile
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dist_start <= '0;
-      rmap_sel <= '0;
-    end else begin
-      dist_start <= {TILES{pass_start}};
-      rmap_sel <= rmap_sel ^ {TILES{capture}};
+  // Each tile gets its own pair of flops under its column, because one
+  // shared flop cannot drive the over-array wires of all sixteen tiles.
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_launch
+    logic start;
+    logic select;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        start <= 1'b0;
+        select <= 1'b0;
+      end else begin
+        start <= pass_start;
+        select <= select ^ capture;
+      end
     end
+
+    assign dist_start[tile] = start;
+    assign rmap_sel[tile] = select;
   end
 
 endmodule
