@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Figures are at the
+slow corner (SS) with 5% OCV and 28 ps setup uncertainty, on estimated
+parasitics after placement. Hold, overflow and DRC counts come from routing,
+which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - tile H8 first
+     - npd_tile
+     - placement
+     - -103.0
+     - -6,429.6
+     - not run
+     - not run
+     - not run
+     - 5,381
+     - tile-first-synthesis.rst
+   * - tile H6
+     - npd_tile
+     - placement
+     - -5.7
+     - -8.8
+     - not run
+     - not run
+     - not run
+     - 3,034
+     - tile-first-synthesis.rst
+   * - top, merged launch flops
+     - npd_top
+     - placement
+     - -206.0
+     - -999.1
+     - not run
+     - not run
+     - not run
+     - 1,565
+     - top-launch-copies.rst
+   * - top, launch copies kept
+     - npd_top
+     - placement
+     - +118.8
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 1,586
+     - top-launch-copies.rst
+
+Cell counts at synthesis are in ``cell-counts.rst``. The pictures
+``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's
+``build/LEVEL/5_place.png`` (``flow/layout_image.py``, run by
+``make place-tile`` and ``make place-top``), reduced with ImageMagick
+(``convert -resize 360x360 -colors 32`` for the tile, ``-resize 420x -colors
+64`` for the top). Cell area at the top counts standard cells only, without
+the tiles and the SRAMs.
