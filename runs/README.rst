@@ -59,6 +59,16 @@ which no run has reached yet.
      - not run
      - 1,586
      - top-launch-copies.rst
+   * - tile, neighbor copies kept
+     - npd_tile
+     - placement
+     - +16.4
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 3,035
+     - tile-first-synthesis.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's

@@ -37,6 +37,17 @@ placed setup WNS (SS) -103.0 ps       -5.7 ps
 placed setup TNS (SS) -6,429.6 ps     -8.8 ps
 ====================  ==============  ==============
 
-The second run's last misses are the neighbor outputs, which have 122 ps
-for the flop, its output inverter and the port buffer (150 ps less the
-28 ps uncertainty).
+The second run's last misses were two neighbor outputs, which have 122 ps
+for the flop, its output inverter and the port buffer (150 ps less the 28 ps
+uncertainty)::
+
+    u_claim/north_state_out[0] -> west_state_out[0]        -6.0 ps
+    u_claim/south_claim_parity_out -> south_claim_parity_out  -3.9 ps
+
+Synthesis had merged the output registers that hold the same bit for two
+edges (site (0,0) of the claim state on the north and west edges, the round
+parity on the east and south edges), so each merged flop sat near one pin and
+drove the other across the tile. The tile's synthesis
+(``flow/npd_tile/canonicalize.tcl``) now keeps the ten neighbor output
+registers apart. The tile then has 21,159 cells and 3,044 flops, and places at
++16.4 ps WNS and 0 ps TNS at SS.

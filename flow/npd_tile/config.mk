@@ -28,3 +28,4 @@ export SYNTH_ARGS ?= -noabc
 
 # Read the RVT view for the outside driver of the constraints, and use none of its cells
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export SYNTH_CANONICALIZE_TCL = $(NPD_ROOT)/flow/npd_tile/canonicalize.tcl

@@ -28,11 +28,11 @@ both levels is the next work.
 | marker latency, worst cycles | at most 160 | 137 | bench `workload`, `signoff --only bench` |
 | bench runs on the RTL | all pass | 12 of 12 at both levels | `signoff --only lock,design,bench` |
 | mutants | 26 of 30 and 14 of 20 | tile 28/30, 16/20; top 28/30, 20/20 | `signoff --only mutants` |
-| tile cells (synthesis) | about 23,000 planned | 21,112 | `make synth-tile` |
-| tile SLVT share | at most 28% | 22.8% | `make synth-tile` |
-| tile placed setup WNS at SS | within 47 ps (5%) | -6.0 ps | `make place-tile` |
+| tile cells (synthesis) | about 23,000 planned | 21,159 | `make synth-tile` |
+| tile SLVT share | at most 28% | 23.1% | `make synth-tile` |
+| tile placed setup WNS at SS | within 47 ps (5%) | +16.4 ps | `make place-tile` |
 | top cells (synthesis, tiles and SRAMs as macros) | about 15,000 planned | 8,534 | `make synth-top` |
-| top placed setup WNS at SS | within 47 ps (5%) | +118.8 ps | `make place-top` |
+| top placed setup WNS at SS | within 47 ps (5%) | +118.0 ps | `make place-top` |
 | routed timing, DRC, LVS, IR drop, power | sign-off | not run | |
 
 Closed: the specification and interface description, the reference model
@@ -44,8 +44,7 @@ both modes at both levels, and the flow through placement with both levels
 within 5% of the period.
 
 Open: clock trees, scan stitching, routing, timing repair at SS and FF,
-GDS, hand-off views and the full sign-off run of both levels. The tile's
-placed timing still misses by 6 ps on two neighbor outputs. The surviving
+GDS, hand-off views and the full sign-off run of both levels. The surviving
 mutants that no port-level test can reach are listed, each with its reason,
 in `tb/README.rst`. The tile's `test_mode` input is unused and listed under
 `[[allow]]`. `check_floorplan`'s bad case fails on a parse error rather than
