@@ -1,4 +1,8 @@
-# Stage setup with a lost level branch
+# Stage setup with the tile on the top's layers
 
-# The tile would route to M8, over the top's layers
-set max_layer M8
+# The tile would route to M7, over the top's own layer
+if {$level eq "npd_tile"} {
+    set max_layer M7
+} else {
+    set max_layer M7
+}

@@ -47,8 +47,7 @@ Open: clock trees, scan stitching, routing, timing repair at SS and FF,
 GDS, hand-off views and the full sign-off run of both levels. The surviving
 mutants that no port-level test can reach are listed, each with its reason,
 in `tb/README.rst`. The tile's `test_mode` input is unused and listed under
-`[[allow]]`. `check_floorplan`'s bad case fails on a parse error rather than
-on a wrong setting.
+`[[allow]]`.
 
 ## Layout of the repository
 
