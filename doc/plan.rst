@@ -376,6 +376,13 @@ south strip            92 um tall (84 um SRAMs plus halo), full die width
 die                    about 332 x 434 um
 =====================  ======================================================
 
+The first placement (``make place``) sets these sizes. The tile is 75.6 um
+square with a 73.44 um core, which the tile's 3,035 um2 of cells fill to
+56.5% at the start. The side is a multiple of 2.16 um, so that the pins stay
+on their tracks, which is why the start is a little under 58%. The array is
+332.64 um square with channels of 10.08 um (a whole number of M4 and M5
+tracks), the strip's core is 91 um tall, and the die is 352.8 by 444.9 um.
+
 Channels are 10 um wide and hold no cells. The top places cells only in the
 strip, which runs west to east in data-flow order: the syndrome pins and the
 two syndrome SRAMs at the west end (pins facing east, ``MY``), ingress and

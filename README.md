@@ -47,7 +47,10 @@ Open: clock trees, scan stitching, routing, timing repair at SS and FF,
 GDS, hand-off views and the full sign-off run of both levels. The surviving
 mutants that no port-level test can reach are listed, each with its reason,
 in `tb/README.rst`. The tile's `test_mode` input is unused and listed under
-`[[allow]]`.
+`[[allow]]`. The top's placed slack rests on the tile's early views, written
+from its placed database with ideal clocks, so it does not yet count the
+tile's clock insertion delay. Netlist simulations (gatesim) and coverage in
+CI are not run yet.
 
 ## Layout of the repository
 
