@@ -162,3 +162,19 @@ ci:
 	$(MAKE) check-place check-place-bad
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-bad
+
+# Clock tree and routing of the tile
+.PHONY: cts-tile grt-tile route-tile
+
+cts-tile: $(TILE)/6_cts.odb
+grt-tile: $(TILE)/7_grt.odb
+route-tile: $(TILE)/8_route.odb
+
+$(TILE)/6_cts.odb: $(TILE)/5_place.odb flow/cts.tcl $(COMMON)
+	@$(call STAGE,npd_tile,cts)
+
+$(TILE)/7_grt.odb: $(TILE)/6_cts.odb flow/grt.tcl $(COMMON)
+	@$(call STAGE,npd_tile,grt)
+
+$(TILE)/8_route.odb: $(TILE)/7_grt.odb flow/route.tcl $(COMMON)
+	@$(call STAGE,npd_tile,route)

@@ -1,0 +1,54 @@
+# Tile global route
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage 6_cts.odb
+
+# Slack figures at both corners
+proc report_corners {stage} {
+    foreach corner {ss ff} {
+        set scene [sta::find_scene $corner]
+        puts [format "== %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+}
+
+# Layers and capacity
+# The reserved M6 bands are obstructions in the floorplan, so the router
+# sees them already.
+set adjustment [expr {[info exists ::env(NPD_GRT_ADJUST)] ? $::env(NPD_GRT_ADJUST) : 0.25}]
+set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer $adjustment
+puts "== layer adjustment $adjustment on M2-$max_layer"
+
+# Route
+set report_dir $build_dir/reports
+file mkdir $report_dir
+pin_access
+global_route -congestion_report_file $report_dir/7_grt_congestion.rpt -congestion_iterations 50 -verbose
+
+# Timing on routed estimates
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# Repair on routed estimates
+# The tree's gated branches pick up more wire than placement estimated,
+# so setup is repaired again here and the moved cells are rerouted.
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -max_utilization 75
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners "after repair"
+foreach corner {ss ff} {
+    report_clock_skew -scenes $corner
+}
+report_checks -path_delay max -scenes ss -group_path_count 10 -format end > $report_dir/7_grt_setup_ends.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format end > $report_dir/7_grt_hold_ends.rpt
+
+save_stage 7_grt.odb
