@@ -18,8 +18,10 @@ proc report_corners {stage} {
 
 # Layers and capacity
 # The reserved M6 bands are obstructions in the floorplan, so the router
-# sees them already.
-set adjustment [expr {[info exists ::env(NPD_GRT_ADJUST)] ? $::env(NPD_GRT_ADJUST) : 0.25}]
+# sees them already. The platform's 0.25 is kept, because M2 and M3 end
+# below half full with no overflow and heavier M2 and M3 adjustments cost
+# setup at this stage.
+set adjustment 0.25
 set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer $adjustment
 puts "== layer adjustment $adjustment on M2-$max_layer"

@@ -69,6 +69,16 @@ which no run has reached yet.
      - not run
      - 3,035
      - tile-first-synthesis.rst
+   * - tile, routed
+     - npd_tile
+     - detailed route
+     - -5.7
+     - -5.7
+     - -49.9 (FF)
+     - 0
+     - 0
+     - not counted
+     - tile-route.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's
