@@ -113,7 +113,8 @@ Hold at the ports
 
 Every hold miss left after repair is a flop that captures a neighbor input
 (``u_ingress/halo_*``, ``u_claim/*_claim_q``, ``*_state_q`` and the claim
-parity), 70 endpoints after routing. Internal paths meet hold at both corners. The
+parity), 70 endpoints at FF after routing. No internal path is among the
+100 worst hold endpoints at FF, and the SS hold endpoints were not listed. The
 worst one at FF after the tree::
 
     -25.00  107.39 v input external delay
