@@ -111,7 +111,7 @@ routed, extracted   -5.7 / -5.7      -51.1 / -3000.0  +48.3 / 0.0      -49.9 / -
 Hold at the ports
 -----------------
 
-Every hold miss left after repair is a flop that captures a neighbor input
+Every hold miss left at FF after repair is a flop that captures a neighbor input
 (``u_ingress/halo_*``, ``u_claim/*_claim_q``, ``*_state_q`` and the claim
 parity), 70 endpoints at FF after routing. No internal path is among the
 100 worst hold endpoints at FF, and the SS hold endpoints were not listed. The
