@@ -33,7 +33,8 @@ both levels is the next work.
 | tile placed setup WNS at SS | within 47 ps (5%) | +16.4 ps | `make place-tile` |
 | top cells (synthesis, tiles and SRAMs as macros) | about 15,000 planned | 8,534 | `make synth-top` |
 | top placed setup WNS at SS | within 47 ps (5%) | +118.0 ps | `make place-top` |
-| routed timing, DRC, LVS, IR drop, power | sign-off | not run | |
+| tile routed (one run) | no DRC, timing met | 0 router violations, setup -5.7 ps at SS, hold -49.9 ps at FF | `make route-tile` |
+| top routed, DRC, LVS, IR drop, power, sign-off | sign-off | not run | |
 
 Closed: the specification and interface description, the reference model
 and its cases, the full RTL at both levels (6 hidden units per tile), the
@@ -43,8 +44,13 @@ and 100% at the tile, from `signoff --only coverage`), the constraints of
 both modes at both levels, and the flow through placement with both levels
 within 5% of the period.
 
-Open: clock trees, scan stitching, routing, timing repair at SS and FF,
-GDS, hand-off views and the full sign-off run of both levels. The surviving
+Open: scan stitching, the top's clock tree and routing, GDS, hand-off views
+and the full sign-off run of both levels. The tile has been taken once
+through its clock tree and detailed routing (`make route-tile`, record in
+`runs/tile-route.rst`): 0 router violations and 0 overflow, but setup misses
+by 5.7 ps at SS and 70 neighbor-input flops miss hold by up to 49.9 ps at
+FF, because the neighbor input budget leaves too little setup slack for the
+hold delay. That budget is the next item to settle. The surviving
 mutants that no port-level test can reach are listed, each with its reason,
 in `tb/README.rst`. The tile's `test_mode` input is unused and listed under
 `[[allow]]`. The top's placed slack rests on the tile's early views, written
