@@ -18,9 +18,9 @@ in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 ## Status
 
 These figures come from the commit that this README was last changed in,
-with the runs named in the last column. The design is not signed off: it has
-been taken through placement only, and the routed, extracted sign-off of
-both levels is the next work.
+with the runs named in the last column. The design is not signed off. The
+top has been taken through placement and the tile through one routed run,
+and the routed, extracted sign-off of both levels is the next work.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
