@@ -37,7 +37,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin 5 -repair_tns 100 -max_utilization 80
+# Buffer removal is left out: OpenROAD stopped with a segmentation fault in
+# it (UnbufferMove, estimateSlewsAfterBufferRemoval) on a 4-thread rebuild.
+repair_timing -setup -hold -hold_margin 5 -repair_tns 100 -max_utilization 80 -skip_buffer_removal
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

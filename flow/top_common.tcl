@@ -123,8 +123,11 @@ proc add_clock_cell {name master_name x y} {
     return $inst
 }
 
+# The net takes the suffix _net, so that no net shares the name of the
+# cell that drives it: the Verilog writer and the SPEF reader then keep
+# the two apart.
 proc add_clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     if {$net eq "NULL"} {
         error "cannot create net $name"
     }

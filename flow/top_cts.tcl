@@ -110,7 +110,10 @@ foreach iterm $sram_pins {
 # makes a shape that is not a rectangle, which the router could not
 # clear (195 "Rect Only" violations on these nets, sticking through
 # 45 iterations, on a top routed with the rule on every layer).
-create_ndr -name tile_clock -width {M6:M7 *2} -spacing {M6:M7 *2}
+# M6 takes three times its minimum width, not two: the deck bars an M6
+# width that is an even multiple of the minimum (M6.W.3, 26 markers on
+# the 64 nm M6 of a top routed with double width).
+create_ndr -name tile_clock -width {M6 *3 M7 *2} -spacing {M6:M7 *2}
 set column_x {}
 foreach iterm $tile_pins {
     regexp {u_tile_(\d)_(\d)} [[$iterm getInst] getName] -> row column
