@@ -82,15 +82,24 @@ set_output_delay {*}$port_clock -min 0 [get_ports {scan_out[83]}]
 
 # Asynchronous resets
 # rst_n and cfg_rst_n may change at any time. Each enters a two-flop
-# synchronizer in its own domain, so only a bound of one period of that
-# domain is kept, and no hold check. Bound rst_n by one clk period.
-set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
-# No hold check from rst_n, which is asynchronous at the pin
-set_false_path -hold -from [get_ports rst_n]
-# Bound cfg_rst_n by one cfg_clk period, for the same reason
+# synchronizer in its own domain, so only a bound of about one period of
+# that domain is kept, and no hold check. The input delay counts from the
+# reference register's clock arrival (up to about 0.65 ns at SS), which
+# -ignore_clock_latency leaves in the data arrival, so the bound on rst_n
+# is two clk periods: about one period then remains for the pin's quarter
+# and the path to the synchronizer.
+set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports rst_n]
+# Bound cfg_rst_n by one cfg_clk period, which is long against its arrival
 set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n]
-# No hold check from cfg_rst_n, which is asynchronous at the pin
-set_false_path -hold -from [get_ports cfg_rst_n]
+# Shift mode times both resets as ordinary inputs, with a hold check. The
+# place-and-route flow keeps that check here too, so that hold repair
+# covers them. Sign-off drops it in func.
+if {![info exists ::npd_scan_free] || !$::npd_scan_free} {
+    # No hold check from rst_n, which is asynchronous at the pin
+    set_false_path -hold -from [get_ports rst_n]
+    # No hold check from cfg_rst_n, which is asynchronous at the pin
+    set_false_path -hold -from [get_ports cfg_rst_n]
+}
 
 # Register port crossings
 # Each crossing ends in a two-flop synchronizer or in a register whose

@@ -1,11 +1,4 @@
 # npd_top timing ECO on the routed database
-#
-# As flow/eco.tcl for the tile, with two differences: the repair has no
-# utilization limit, because the resizer counts the tiles outside the
-# strip into it, and the tile clock figures are reported before and
-# after. The tile clock distribution, the over-array nets and the
-# neighbor nets are dont_touch from the earlier stages, so the repair
-# works on the strip only.
 
 source flow/common.tcl
 source flow/top_common.tcl
@@ -23,10 +16,6 @@ foreach corner {ss ff} {
 report_corners "routed"
 report_tile_clocks "routed" $insertion
 
-# Repair
-# Only new and resized cells may move, so every placed cell is locked
-# around legalization, and the clock cells that the global-route stage
-# locked stay locked.
 set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
 set before [dict create]
 set locked {}
@@ -37,6 +26,100 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+
+# Tile clock balance on extracted parasitics
+# The global route's estimate gives the short nets between the delay
+# cells too much wire, so the tiles are balanced once more here, with
+# BUFx2 cells added or taken out in front of each tile driver. A new
+# cell's nets have no parasitics until the extraction below, which leaves
+# out a few um of wire, since each cell stands next to its driver.
+foreach inst [$block getInsts] {
+    if {[string match tile_clock_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        foreach pin {A Y} {
+            [[$inst findITerm $pin] getNet] setDoNotTouch 0
+        }
+    }
+}
+proc clock_net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+set clock_pins_before [clock_net_pins]
+set dbu [$block getDefUnits]
+for {set round 1} {$round <= 3} {incr round} {
+    set target [expr {[mean_clock_arrival clk ss] - [dict get $insertion ss]}]
+    set target_ff [expr {[mean_clock_arrival clk ff] - [dict get $insertion ff]}]
+    set step [delay_cell_step ss]
+    set step_ff [delay_cell_step ff]
+    set added 0
+    set removed 0
+    dict for {key times} [tile_arrivals] {
+        set tile [string map {, _} $key]
+        set driver [$block findInst tile_clock_driver_$tile]
+        set error_ss [expr {$target - [dict get $times ss]}]
+        set error_ff [expr {$target_ff - [dict get $times ff]}]
+
+        # Pick the cell count with the smaller of the two corners' errors
+        set first [expr {int(round($error_ss / $step))}]
+        set count $first
+        set best 1e9
+        for {set trial [expr {$first - 3}]} {$trial <= $first + 3} {incr trial} {
+            set worst [expr {max(abs($error_ss - $trial * $step), abs($error_ff - $trial * $step_ff))}]
+            if {$worst < $best} {
+                set best $worst
+                set count $trial
+            }
+        }
+        lassign [$driver getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_delay [unique_name tile_clock_delay_$tile] BUFx2_ASAP7_75t_L \
+                [list [$driver findITerm A]] [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 0.54}]
+            incr added
+        }
+        for {set index 0} {$index < -$count} {incr index} {
+            set cells [tile_delays $key]
+            if {![llength $cells]} break
+            remove_delay [lindex $cells end]
+            incr removed
+        }
+    }
+    puts [format "== balance round %d: target %.1f ps at SS and %.1f ps at FF, one cell %.1f and %.1f ps, %d delay cells added, %d removed" \
+        $round $target $target_ff $step $step_ff $added $removed]
+    if {!$added && !$removed} break
+}
+global_connect
+
+# Drop the old wires of every clock net whose pins changed, so that the
+# router builds them again from their new guides
+set rewired 0
+dict for {name pins} [clock_net_pins] {
+    if {[dict exists $clock_pins_before $name] && [dict get $clock_pins_before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+    }
+}
+puts "== $rewired clock nets to route again"
+foreach inst [$block getInsts] {
+    if {[string match tile_clock_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+}
+report_tile_clocks "balanced, new nets without parasitics" $insertion
+
+# Repair
+# Only new and resized cells may move, so every placed cell is locked
+# around legalization, and the clock cells that the global-route stage
+# locked stay locked. New delay cells are placed first and locked after.
 repair_timing -setup -hold -hold_margin 5 -repair_tns 100
 set changed {}
 foreach inst [$block getInsts] {
@@ -52,6 +135,9 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] && $name ni $locked} {
         $inst setPlacementStatus PLACED
+    }
+    if {[string match tile_clock_* $name]} {
+        $inst setPlacementStatus LOCKED
     }
 }
 puts "== [llength $changed] cells added or resized"

@@ -8,9 +8,8 @@ set block [ord::get_db_block]
 set insertion [tile_insertion]
 
 # M7 wire
-# M7 is estimated at half its resistance, as for double width. Only the
-# tile clock nets have that width, so the over-array nets' estimates are
-# optimistic until extraction.
+# M7 is estimated at half its resistance, as for double width, which the
+# tile clock nets and the over-array nets have at least.
 set_layer_rc -layer M7 -resistance 6.27E-03 -capacitance 1.47030E-01
 
 # Over-array nets
@@ -18,15 +17,19 @@ set_layer_rc -layer M7 -resistance 6.27E-03 -capacitance 1.47030E-01
 # is free for vertical wire (the tiles block M1 to M5, and M6 outside
 # the reserved bands), so the runs over the array land on M7 by
 # themselves, and only the ends in the strip and the channels can use
-# other layers. The nets keep the default width: with a rule of double
-# width and spacing on M7 (create_ndr, assign_ndr) the global route did
-# not converge in 50 iterations, and without it the route ends with no
-# overflow. The far-end slew of these nets is checked after routing.
+# other layers. These nets get three times the minimum width on M7 at
+# the default spacing. With double width and double spacing the global
+# route did not converge in 50 iterations, and a width of two minimum
+# widths is one that the deck bars at a wire's end (M7.W.3).
 set over_array [over_array_nets]
 if {![llength $over_array]} {
     error "no over-array nets found"
 }
-puts "== [llength $over_array] over-array nets at default width"
+create_ndr -name over_array -width {M7 *3}
+foreach net $over_array {
+    assign_ndr -ndr over_array -net [$net getName]
+}
+puts "== [llength $over_array] over-array nets on the over_array rule"
 
 # Layers and capacity
 # M7 is the only vertical layer over the tiles and carries every run over
