@@ -7,10 +7,11 @@ load_stage $routed
 set block [ord::get_db_block]
 
 # Net names
-# The top's clock stages name each added cell's output net after the cell.
 # A Verilog module cannot hold a wire and a cell of one name (Yosys stops
 # on it), and a SPEF reader takes such a net's nodes for the cell's pins,
-# so each such net gets the suffix _net.
+# so a net that shares a cell's name gets the suffix _net. The top's clock
+# stages once named each added cell's output net after the cell, and
+# this stays as a guard.
 set renamed 0
 foreach net [$block getNets] {
     if {[$block findInst [$net getName]] ne "NULL"} {
