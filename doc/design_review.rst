@@ -143,6 +143,22 @@ the top-level testbench (``+test=NAME``) or model tests.
        delay is 0.
      - flat timing (``scripts/flat_timing.tcl``), the tile's sign-off
        timing
+   * - R15
+     - A tile's ``scan_out`` crosses two quarter-period budgets in func. The
+       tile keeps three quarters of the period for itself and leaves a
+       quarter outside, with a 10 fF load, and the top's ``scan_out`` port
+       has its own quarter. Between them lie up to 300 um of over-array M7
+       from the north tiles and the strip's buffers to the port. The
+       routed top missed the port by 267 ps at SS (run record "Top: clock
+       tree, routing and finish"), with each tile driving the wire from a
+       BUFx2.
+     - serious
+     - Open. The proposed fix gives the tile's ``scan_out`` the budget of
+       ``rmap_bits``: output delay 50% of the period and a 60 fF load, so
+       that the tile drives the wire from a strong buffer and the top has
+       half the period for the wire, the strip and its port. It needs a new
+       tile build.
+     - the top's sign-off timing, ``output_setup``
 
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. The first full run measures it.

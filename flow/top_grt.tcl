@@ -8,8 +8,9 @@ set block [ord::get_db_block]
 set insertion [tile_insertion]
 
 # M7 wire
-# M7 is estimated at half its resistance, as for double width, which the
-# tile clock nets and the over-array nets have at least.
+# M7 is estimated at half its resistance, as for double width. Only the
+# tile clock nets and the tiles' scan_out nets are that wide, so the other
+# over-array nets' estimates are optimistic until extraction.
 set_layer_rc -layer M7 -resistance 6.27E-03 -capacitance 1.47030E-01
 
 # Over-array nets
@@ -17,19 +18,32 @@ set_layer_rc -layer M7 -resistance 6.27E-03 -capacitance 1.47030E-01
 # is free for vertical wire (the tiles block M1 to M5, and M6 outside
 # the reserved bands), so the runs over the array land on M7 by
 # themselves, and only the ends in the strip and the channels can use
-# other layers. These nets get three times the minimum width on M7 at
-# the default spacing. With double width and double spacing the global
-# route did not converge in 50 iterations, and a width of two minimum
-# widths is one that the deck bars at a wire's end (M7.W.3).
+# other layers. The tiles' scan_out nets, which a BUFx2 in each tile
+# drives over up to 300 um, get three times the minimum width on M7. The
+# other over-array nets keep the default width. With the wide rule on
+# all 1,380 of them the global route still converged, but the detailed
+# route's first pass was four times slower, with five times the
+# violations, and was stopped. Double width and double spacing on all of
+# them had not converged in global route.
 set over_array [over_array_nets]
 if {![llength $over_array]} {
     error "no over-array nets found"
 }
 create_ndr -name over_array -width {M7 *3}
-foreach net $over_array {
-    assign_ndr -ndr over_array -net [$net getName]
+set wide 0
+foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "npd_tile" && [string match scan_out* [[$iterm getMTerm] getName]]} {
+            assign_ndr -ndr over_array -net [$net getName]
+            incr wide
+            break
+        }
+    }
 }
-puts "== [llength $over_array] over-array nets on the over_array rule"
+if {!$wide} {
+    error "no tile scan_out net found"
+}
+puts "== [llength $over_array] over-array nets, $wide tile scan_out nets on the over_array rule"
 
 # Layers and capacity
 # M7 is the only vertical layer over the tiles and carries every run over
