@@ -9,8 +9,8 @@ set insertion [tile_insertion]
 
 # M7 wire
 # M7 is estimated at half its resistance, as for double width. Only the
-# tile clock nets and the tiles' scan_out nets are that wide, so the other
-# over-array nets' estimates are optimistic until extraction.
+# tile clock nets have that width, so the over-array nets' estimates are
+# optimistic until extraction.
 set_layer_rc -layer M7 -resistance 6.27E-03 -capacitance 1.47030E-01
 
 # Over-array nets
@@ -18,32 +18,18 @@ set_layer_rc -layer M7 -resistance 6.27E-03 -capacitance 1.47030E-01
 # is free for vertical wire (the tiles block M1 to M5, and M6 outside
 # the reserved bands), so the runs over the array land on M7 by
 # themselves, and only the ends in the strip and the channels can use
-# other layers. The tiles' scan_out nets, which a BUFx2 in each tile
-# drives over up to 300 um, get three times the minimum width on M7. The
-# other over-array nets keep the default width. With the wide rule on
-# all 1,380 of them the global route still converged, but the detailed
-# route's first pass was four times slower, with five times the
-# violations, and was stopped. Double width and double spacing on all of
-# them had not converged in global route.
+# other layers. These nets keep the default width. A rule of three times
+# the minimum width on M7 was tried twice. On all 1,380 nets the detailed
+# route's first pass ran four times slower, and on the 80 tile scan_out
+# nets alone it still ended its first pass with 462 M7 shorts and 110 M7
+# "Rect Only" markers, against 11 and 3 without the rule, and was stopped
+# in its sixth pass with 427 violations. Double width and double spacing
+# on all of them had not converged in global route.
 set over_array [over_array_nets]
 if {![llength $over_array]} {
     error "no over-array nets found"
 }
-create_ndr -name over_array -width {M7 *3}
-set wide 0
-foreach net [$block getNets] {
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq "npd_tile" && [string match scan_out* [[$iterm getMTerm] getName]]} {
-            assign_ndr -ndr over_array -net [$net getName]
-            incr wide
-            break
-        }
-    }
-}
-if {!$wide} {
-    error "no tile scan_out net found"
-}
-puts "== [llength $over_array] over-array nets, $wide tile scan_out nets on the over_array rule"
+puts "== [llength $over_array] over-array nets at default width"
 
 # Layers and capacity
 # M7 is the only vertical layer over the tiles and carries every run over
