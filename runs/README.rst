@@ -161,6 +161,26 @@ block's.
      - 35
      - not counted
      - top-route.rst
+   * - top, second route (c069a6c)
+     - npd_top
+     - detailed route, stopped in its sixth pass
+     - -9.3 (global route)
+     - -9.3 (global route)
+     - -37.5 (FF, global route)
+     - 0
+     - 427 (after pass 5)
+     - not counted
+     - top-second-route.rst
+   * - clean rebuild (48765e9)
+     - npd_tile
+     - sign-off (OPEN), run by hand beside ``make signoff``
+     - -4.0
+     - -19.6
+     - -16.1 (FF)
+     - 0
+     - 0
+     - not counted
+     - top-second-route.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's

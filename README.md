@@ -50,6 +50,28 @@ FAIL, every miss listed in `signoff/pending` and `runs/top-route.rst`).
 | inter-tile clock skew | 25 ps at every corner | 89.7 ps SS, 81.9 ps TT, 78.4 ps FF (routed) | `make check-clock-skew` |
 | over-array nets (R7) | flops at both ends, double-width M7, 270 um | 6 kinds of miss on 1,544 nets | `make check-over-array` |
 
+The flow has changed since those runs, and the changes are not yet
+measured by sign-off, because the top's second detailed route (flow of
+commit c069a6c) did not converge and was stopped
+(`runs/top-second-route.rst`). The flow as it stands (commit a0638c2):
+
+- The top's grid feeds each SRAM through M6 straps from the strip's M7,
+  with M8 at half the pitch in the strip, and caps the tiles' via stacks at
+  four columns (widest M7 pad 0.630 um). OpenROAD's own static analysis of
+  the grid, at 14 mW an SRAM, reads 1.23% on VDD and 1.18% on VSS, against
+  33.5% and 13.9% for the old grid under the same load.
+- The tile clock rule's M6 is three times the minimum width (M6.W.3).
+- Every net that the top's clock stages add has a name of its own, so the
+  route stage's SPEF holds the tile clock nets.
+- The flow repairs hold from `rst_n` and `cfg_rst_n`, and `rst_n` is
+  bounded by two clk periods, since its input delay counts the reference
+  register's clock arrival.
+- The top's ECO stage balances the tiles' clocks on extracted parasitics
+  before its repair. A trial on the first route's database brought the
+  tiles to within 22 ps (SS) and 19 ps (FF) of the strip's registers before
+  the new cells were routed.
+- The tile's ECO leaves buffer removal out, after a crash in it.
+
 Closed: the specification and interface description, the reference model
 and its cases, the full RTL at both levels (6 hidden units per tile), the
 self-checking testbench, mutants and coverage (coverage runs in CI), the
@@ -77,26 +99,38 @@ Open, each with its record:
   the tile skew; `rst_n` misses hold in shift by 46 ps; 313 pins miss the
   slew limit (over-array nets).
 - Top constraints: the top was built and signed off without the one-period
-  max delay on `rst_n` and `cfg_rst_n` (commit c10de1e), and sign-off's
-  `constrained` check failed for it. The bound is restored (commit
-  ceec9ff), but it counts the reference register's clock arrival as data
-  delay, which failed by 119 ps at one global route; a bound that leaves
-  that arrival out is still to come.
-- Top IR drop: 17.4% on VDD at the queue SRAMs, against 2%.
+  max delay on `rst_n` and `cfg_rst_n` (commit c10de1e). The bound is now
+  two clk periods on `rst_n`, so that the reference register's clock
+  arrival, which the input delay counts, leaves about one period for the
+  path; not yet measured.
+- Top IR drop: 17.4% on VDD at the queue SRAMs, against 2%. The new grid
+  is not yet measured by sign-off.
+- Top `scan_out` in func (review row R15): the tile's and the top's
+  quarter-period budgets leave nothing for the wire from the north tiles.
+  The proposed fix needs a new tile build.
+- Top second route: did not converge (427 violations after five passes,
+  most of them M6 and M7 shorts), so it was stopped. A scratch route of the
+  same database showed that a wide M7 rule on the 80 tile `scan_out` nets
+  caused the M7 markers, and the rule is out of the flow again (commit
+  a0638c2). The new grid adds about 80 M6 shorts in the router's first
+  pass.
 - Top DRC: 26 markers of M6.W.3 (the tile clock rule's 64 nm M6 is an
   even multiple of the minimum width, which the deck bars) and 72 of M7.W.2
-  (horizontal M7 over 640 nm over the tiles), on 324 of the die's 1,620
-  windows.
+  (horizontal M7 over 640 nm over the tiles: the pads of the grid's via
+  stacks down to the tiles' M6), on 324 of the die's 1,620 windows. Both
+  have a fix in the flow, not yet measured.
 - Top routing: 35 router violations, 34 of them shorts of the tie net that
   feeds the array's edge inputs against the tiles' edge obstructions; the
   `macros` check reports the tile's M6 obstructions, which the top's
   routing abstract leaves out by design (`runs/top-route.rst`).
 - Over-array nets (R7): an INVx4 beside each launch flop (the scan flop has
   only QN), default width, and 459 nets over 270 um.
-- `make signoff` from a clean clone of commit ef7e951 with 4 threads
-  stopped after 68 minutes: OpenROAD crashed (segmentation fault in
-  `repair_timing`, buffer removal) in the tile's ECO stage. It has not run
-  to its end.
+- `make signoff` has not run to its end. From a clean clone of commit
+  ef7e951 it stopped in the tile's ECO (OpenROAD crashed in buffer
+  removal). From a clean clone of commit 48765e9, with buffer removal left
+  out, it took the tile to GDS and views and the top through detailed route
+  (37 router violations), and had not reached its sign-off runs when this
+  page was written.
 - The surviving mutants that no port-level test can reach are listed, each
   with its reason, in `tb/README.rst`.
 
