@@ -181,6 +181,16 @@ block's.
      - 0
      - not counted
      - top-second-route.rst
+   * - clean rebuild (48765e9), ``make signoff``
+     - npd_top
+     - sign-off (FAIL)
+     - -28.9 (-274.5 at scan_out)
+     - not read
+     - -9.7 (FF, flow)
+     - 0
+     - 37
+     - not counted
+     - top-second-route.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's

@@ -1,8 +1,9 @@
 Top: second route, with the tile clock balance in the ECO
 ==========================================================
 
-The top was built again from its floorplan to GDS on the tile of commit
-dadb492 (``make gds-top``, 8 threads), with the flow of commit c069a6c. The
+The top was built again from its floorplan on the tile of commit dadb492
+(``make gds-top``, 8 threads), with the flow of commit c069a6c, and stopped
+in detailed route (below). The
 tile's ECO script has changed since dadb492 (buffer removal left out, after
 a crash), but the tile was not rebuilt in this build folder: its final
 database and views were touched, not remade. A clean clone of commit
@@ -87,8 +88,8 @@ M6 short        184             192              108
 The wide ``scan_out`` nets caused the M7 markers, and the rule is taken out
 of the flow again (commit a0638c2). The M6 shorts grow by about 80 with the
 new grid's M6 straps over the SRAMs, which the next route must watch. The
-scratch route without the rule was still in its second pass when this
-record was written.
+scratch route without the rule was stopped in its second pass, to free the
+machine for the clean rebuild's sign-off.
 
 Clean rebuild
 -------------
@@ -118,6 +119,67 @@ hold, TT                    -9.9 ps, 50 endpoints        -9.7 ps
 hold, SS                    -7.0 ps, 16 endpoints        -7.5 ps
 ==========================  ===========================  =====================
 
-``make signoff`` was still in the top's ECO when this record was written,
-so it has not yet run to its end: its sign-off runs and own checks were not
-reached.
+The top of that clone went on through its ECO (the repair-only ECO of that
+commit, 99 cells added or resized, 37 router violations after 30 passes),
+finish and GDS. Its finish stage renamed no net, since the clock stages
+now name their nets apart. The flow's own figures for that final top:
+
+====================  ===============  ===============
+Figure (final)        SS               FF
+====================  ===============  ===============
+setup WNS             -313.1 ps        -153.5 ps
+hold WNS              +15.0 ps         -9.7 ps
+worst tile to strip   63.1 ps          85.8 ps
+====================  ===============  ===============
+
+The ECO of that commit has no tile clock balance, so the tiles stay as far
+apart as the route left them. ``make signoff`` then ran the tile's sign-off
+(OPEN, 25 passed, as above) and started the top's.
+
+The top's sign-off run of that clone (``-j 6``):
+
+- Passed: design, placement, size, structure, equiv, crossings,
+  parasitics, grid, corners, constrained, exceptions, sdc, rtl, bench,
+  coverage, power, gatesim (24 of 24), mutants, and clocks apart from its
+  pending row (port skew and clock slew now pass, so the row
+  ``npd_top:clocks:*`` fails as unused).
+- LVS failed on one short, VSS to ``rmap_bits[522]`` on M7 at (286.224,
+  121.656) um, over a tile where the old grid's 1.542 um M7 pads stand. The
+  router's 37 violations include it (three M7 shorts on that net).
+- Slack: ``rst_n`` to its synchronizer missed the one-period bound by
+  28.9 ps at SS (now two periods in the flow); ``scan_out[16]`` missed its
+  port by 274.5 ps at SS, 179.4 ps at TT and 119.2 ps at FF (R15).
+- Electrical: 316 pins over the slew limit at SS, worst 1.316 ns at
+  ``wire10184/A`` (over-array nets).
+- Routing: the tie net's 33 shorts at the array's edge, 2 spacings at SRAM
+  pins, and the M7 short above.
+- IR: 17.4% on VDD and 7.5% on VSS, as before (old grid).
+- macros: the routing abstract's M6 obstructions, as before.
+- DRC: M6.W.3 is clean, so the three-times-width M6 of the tile clock rule
+  cleared it (and its pending row fails as unused). Left: 71 markers of
+  M7.W.2 from the old grid's via pads, and 4 of M7.AUX.3 ("M7 may not
+  bend") at (286.21, 157.53) um, on the shorted net.
+
+The verdict was FAIL (19 passed; failed drc, lvs, clocks; open macros,
+routing, ir, slack, electrical, levels, record).
+
+``make signoff`` then ran the own checks and ended, 307 minutes after it
+began, with exit status 2, since some of its steps failed:
+
+===============  =============================================================
+Step             Result
+===============  =============================================================
+checks           Vt share (tile 18.7%, top 5.8%), utilization (63.4%) and
+                 slice bands (1,422 of 1,422) pass; inter-tile skew fails
+                 (86.5 ps SS, 77.5 ps TT, 72.8 ps FF); over-array nets fail
+                 (6 kinds of miss on 1,544 nets)
+flat-timing      fails: func SS setup -259.0 ps, hold -24.9 ps; func FF
+                 setup -81.3 ps, hold -38.3 ps; neighbor hold -9.3 ps (SS)
+                 and -38.3 ps (FF); shift hold -49.1 ps (SS)
+reset-x          passes at both levels
+scan-shift       passes at both levels
+===============  =============================================================
+
+So ``make signoff`` has run to its end from a clean clone, and each of its
+failures is a miss of the design that is also listed above or in the
+pending list, not a failure of the target.

@@ -125,12 +125,13 @@ Open, each with its record:
   routing abstract leaves out by design (`runs/top-route.rst`).
 - Over-array nets (R7): an INVx4 beside each launch flop (the scan flop has
   only QN), default width, and 459 nets over 270 um.
-- `make signoff` has not run to its end. From a clean clone of commit
-  ef7e951 it stopped in the tile's ECO (OpenROAD crashed in buffer
-  removal). From a clean clone of commit 48765e9, with buffer removal left
-  out, it took the tile to GDS and views and the top through detailed route
-  (37 router violations), and had not reached its sign-off runs when this
-  page was written.
+- `make signoff` ran to its end from a clean clone of commit 48765e9 in
+  307 minutes with 6 threads (`runs/top-second-route.rst`). Its tile
+  sign-off was OPEN (slack only: setup -4.0 ps at SS, hold -16.1 ps at FF).
+  Its top sign-off was FAIL. M6.W.3 and the clock port skew now pass there,
+  but LVS found one short (VSS to `rmap_bits[522]` on M7, at an old-grid
+  via pad over a tile), with 71 M7.W.2 markers left. Reset-x and scan-shift
+  passed, and skew, over-array nets and flat timing failed as listed here.
 - The surviving mutants that no port-level test can reach are listed, each
   with its reason, in `tb/README.rst`.
 
