@@ -21,3 +21,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at the RTL freeze: square tile at 58% starting utilization on the
+# placement and track grids (75.6 um square)
+[[goal]]
+figure = "die_area_um2"
+max = 5716
