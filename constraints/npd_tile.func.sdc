@@ -26,28 +26,27 @@ if {![info exists ::npd_scan_free] || !$::npd_scan_free} {
 
 # Drivers and loads
 # A neighbor output sees 10 um of channel wire (about 2 fF) and the
-# neighbor's input buffer (under 1 fF); 5 fF leaves margin. Scan outputs
-# get the top's 10 fF.
+# neighbor's input buffer (under 1 fF); 5 fF leaves margin.
 # The tile's timing views are written without the outside driver, which
 # write_timing_model would count into every arc from the clock pin.
 if {![info exists ::npd_view] || !$::npd_view} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
-set_load 10 [get_ports {scan_out[*]}]
 
-# The bitmap drives the unbuffered over-array wire to the strip (270 um of
-# double-width M7), so it is loaded with that wire.
-set_load 60 [get_ports {rmap_bits[*]}]
+# The bitmap and the scan outputs drive the unbuffered over-array wire to
+# the strip (up to 300 um of M7), so they are loaded with that wire.
+set_load 60 [get_ports {rmap_bits[*] scan_out[*]}]
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Neighbor interface
-# Each path gets 150 ps from the sender's flop to its pin and 150 ps from the
-# receiver's pin to its flop at SS, so the other tile's side and the 10 um
-# channel hold 943 - 150 = 793 ps.
+# The period is split along the path: 300 ps from the sender's flop to its
+# pin, 100 ps for the 10 um channel and the 25 ps inter-tile skew, and the
+# remaining 543 ps from the receiver's pin to its flop, which leaves the
+# receiver room for the hold delay its flops need at FF.
 set neighbor_inputs [get_ports {
     north_event_in[*] north_claim_in[*] north_claim_parity_in
     south_event_in[*] south_state_in[*]
@@ -60,17 +59,18 @@ set neighbor_outputs [get_ports {
     east_event_out[*] east_claim_out[*] east_claim_parity_out
     west_event_out[*] west_state_out[*]
 }]
-set neighbor_budget [expr {$period - 150}]
-set_input_delay {*}$outside -max $neighbor_budget $neighbor_inputs
-set_output_delay {*}$outside -max $neighbor_budget $neighbor_outputs
+set sender_budget 300
+set channel_budget 100
+set_input_delay {*}$outside -max [expr {$sender_budget + $channel_budget}] $neighbor_inputs
+set_output_delay {*}$outside -max [expr {$period - $sender_budget}] $neighbor_outputs
 
 # The sender covers the 25 ps inter-tile skew. Its pin holds the old value
 # until 25 ps after its mean clock arrival, so a neighbor whose clock leads
 # by the skew still sees the change no earlier than its own mean arrival,
-# and the receiver's minimum input delay is 0. A receiver-side minimum of
-# -25 ps needs about 45 ps of hold delay at FF, which costs more than the
-# 150 ps setup budget leaves at SS. The sender's output flop sits at its pin
-# and has about 37 ps of hold slack at FF with no delay added.
+# and the receiver's minimum input delay is 0. The sender's output flop
+# sits at its pin and has about 37 ps of hold slack at FF with no delay
+# added, while the receiver's flops already need hold delay for the tile's
+# own clock skew.
 set inter_tile_skew 25
 set_output_delay {*}$outside -min [expr {-$inter_tile_skew}] $neighbor_outputs
 set_input_delay {*}$outside -min 0 $neighbor_inputs
@@ -90,7 +90,8 @@ set_output_delay {*}$outside -max $column_budget [get_ports {rmap_bits[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rmap_bits[*]}]
 
 # Scan ports
-# A quarter of the period, 235.75 ps, as at the top's own ports.
+# A quarter of the period, 235.75 ps, as at the top's own ports. The scan
+# outputs are gated by scan_en, so they hold 0 in this mode.
 set scan_budget [expr {$period * 0.25}]
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs

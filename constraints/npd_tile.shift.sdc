@@ -20,10 +20,9 @@ set_case_analysis 1 [get_ports test_mode]
 # Drivers and loads, as in func mode
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
-set_load 10 [get_ports {scan_out[*]}]
 
-# The bitmap drives the over-array wire to the strip
-set_load 60 [get_ports {rmap_bits[*]}]
+# The bitmap and the scan outputs drive the over-array wire to the strip
+set_load 60 [get_ports {rmap_bits[*] scan_out[*]}]
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -67,10 +67,11 @@ if {$level eq "npd_tile"} {
 }
 
 # Scan chains
-# The tile's five chains are on clk. The top's clk flops take three
-# chains and its cfg_clk flops the fourth.
+# The tile's five chains are on clk, and their outputs are gated with the
+# scan enable, since they drive the wire above the array. The top's clk
+# flops take three chains and its cfg_clk flops the fourth.
 if {$level eq "npd_tile"} {
-    scan_stitch {{clk 5 0}} $build_dir/scan_chains.txt
+    scan_stitch {{clk 5 0}} $build_dir/scan_chains.txt 1
 } else {
     scan_stitch {{clk 3 80} {cfg_clk 1 83}} $build_dir/scan_chains.txt
 }

@@ -28,10 +28,10 @@ proc scan_new_net {name} {
     return $net
 }
 
-# Insert a port buffer between net and a new net, placed at (x, y)
-proc scan_port_buffer {name x y} {
+# Insert a port cell, placed at (x, y)
+proc scan_port_buffer {name x y {kind BUFx2_ASAP7_75t_L}} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set master [[ord::get_db] findMaster $kind]
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -96,7 +96,10 @@ proc scan_split {items count} {
 # Stitch the level's chains
 # chains is a list of {clock count first_port}: count chains of the
 # clock's flops on scan_in/scan_out ports first_port onwards.
-proc scan_stitch {chains report} {
+# With gate_outputs set, each scan_out is the AND of the chain's end and the
+# scan enable, so that the port holds 0 in func mode and the wire above the
+# array stops toggling.
+proc scan_stitch {chains report {gate_outputs 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
 
@@ -218,7 +221,12 @@ proc scan_stitch {chains report} {
                 set old $next
             }
             set box [$out_term getBBox]
-            set buffer [scan_port_buffer scan_out_buffer_$port [$box xMin] [$box yMin]]
+            if {$gate_outputs} {
+                set buffer [scan_port_buffer scan_out_gate_$port [$box xMin] [$box yMin] AND2x4_ASAP7_75t_L]
+                [$buffer findITerm B] connect $enable
+            } else {
+                set buffer [scan_port_buffer scan_out_buffer_$port [$box xMin] [$box yMin]]
+            }
             [$buffer findITerm A] connect $previous
             set out_net [odb::dbNet_create $block "scan_out\[$port\]"]
             if {$out_net eq "NULL"} {

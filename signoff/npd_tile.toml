@@ -28,17 +28,18 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "kept for a uniform scan interface across the levels; nothing in the tile needs it"
 
-# neighbor ports: 150 ps from the sender's flop to its pin and 150 ps from the
-# receiver's pin to its flop, the rest of the period is the channel
+# neighbor ports: 300 ps from the sender's flop to its pin, 100 ps for the
+# channel and the inter-tile skew, and the rest from the receiver's pin to
+# its flop
 [[timing.port]]
 name = ["north_event_in", "north_claim_in", "north_claim_parity_in", "south_event_in", "south_state_in", "east_event_in", "east_state_in", "west_event_in", "west_claim_in", "west_claim_parity_in"]
 modes = ["func"]
-input_ns = [0.0, 0.793]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["north_event_out", "north_state_out", "south_event_out", "south_claim_out", "south_claim_parity_out", "east_event_out", "east_claim_out", "east_claim_parity_out", "west_event_out", "west_state_out"]
 modes = ["func"]
-output_ns = [0.0, 0.793]
+output_ns = [0.0, 0.643]
 
 # top-facing ports: strip flop and up to 270 um of over-array wire
 [[timing.port]]
@@ -50,6 +51,11 @@ input_pct = [0.0, 50.0]
 name = ["rmap_bits"]
 modes = ["func"]
 output_pct = [0.0, 50.0]
+load_ff = 60.0
+
+[[timing.port]]
+name = ["scan_out"]
+output_pct = [0.0, 25.0]
 load_ff = 60.0
 
 # every other port, and every port in scan shift
