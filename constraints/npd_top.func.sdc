@@ -84,11 +84,18 @@ set_output_delay {*}$port_clock -min 0 [get_ports {scan_out[83]}]
 # rst_n and cfg_rst_n may change at any time. Each enters a two-flop
 # synchronizer in its own domain, so only a bound of about one period of
 # that domain is kept, and no hold check. The input delay counts from the
-# reference register's clock arrival (up to about 0.65 ns at SS), which
-# -ignore_clock_latency leaves in the data arrival, so the bound on rst_n
-# is two clk periods: about one period then remains for the pin's quarter
-# and the path to the synchronizer.
-set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports rst_n]
+# reference register's clock arrival, which -ignore_clock_latency leaves
+# in the data arrival, so the bound on rst_n is one clk period past that
+# arrival. A session with several corners takes the latest of them.
+if {[catch {mean_clock_arrival clk} reset_reference]} {
+    set reset_reference 0.0
+    foreach corner {ss tt ff} {
+        if {![catch {mean_clock_arrival clk $corner} arrival]} {
+            set reset_reference [expr {max($reset_reference, $arrival)}]
+        }
+    }
+}
+set_max_delay -ignore_clock_latency [expr {$period + $reset_reference}] -from [get_ports rst_n]
 # Bound cfg_rst_n by one cfg_clk period, which is long against its arrival
 set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n]
 # Shift mode times both resets as ordinary inputs, with a hold check. The

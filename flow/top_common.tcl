@@ -14,28 +14,27 @@ proc report_corners {stage} {
 
 # Tile clock insertion in ps, one value a corner
 # The tile's routed views come with a file of one line per corner
-# ("ss 0.250", in ns). Until it exists the routed tile's own figures stand in.
+# ("ss 0.250", in ns).
 proc tile_insertion {} {
     set path [expr {[info exists ::env(NPD_TILE_INSERTION)] ? $::env(NPD_TILE_INSERTION) :
         "$::build_root/npd_tile/views/npd_tile_insertion.txt"}]
-    set insertion [dict create ss 250.0 ff 150.0]
-    if {[file exists $path]} {
-        set file [open $path]
-        foreach line [split [read $file] "\n"] {
-            if {[string trim $line] eq ""} continue
-            if {![regexp {^\s*(\w+)\s+([0-9.]+)\s*$} $line -> corner value]} {
-                error "cannot parse '$line' in $path"
-            }
-            dict set insertion $corner [expr {$value * 1000.0}]
-        }
-        close $file
-        puts "== tile insertion from $path: $insertion ps"
-    } else {
-        puts "== no $path, tile insertion taken as $insertion ps"
+    if {![file exists $path]} {
+        error "no tile clock insertion file $path, which the tile's routed views write"
     }
+    set insertion [dict create]
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^\s*(\w+)\s+([0-9.]+)\s*$} $line -> corner value]} {
+            error "cannot parse '$line' in $path"
+        }
+        dict set insertion $corner [expr {$value * 1000.0}]
+    }
+    close $file
+    puts "== tile insertion from $path: $insertion ps"
     foreach corner {ss ff} {
         if {![dict exists $insertion $corner]} {
-            error "no tile insertion for corner $corner"
+            error "no tile insertion for corner $corner in $path"
         }
     }
     return $insertion

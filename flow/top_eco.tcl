@@ -116,59 +116,87 @@ foreach inst [$block getInsts] {
 }
 report_tile_clocks "balanced, new nets without parasitics" $insertion
 
-# Repair
-# Only new and resized cells may move, so every placed cell is locked
-# around legalization, and the clock cells that the global-route stage
-# locked stay locked. New delay cells are placed first and locked after.
-repair_timing -setup -hold -hold_margin 5 -repair_tns 100
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-        $inst setPlacementStatus LOCKED
+# Legalize new and resized cells only
+# Every other placed cell is locked around legalization, and the clock
+# cells that the global-route stage locked stay locked.
+proc legalize_changes {before locked} {
+    set block [ord::get_db_block]
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            incr changed
+        } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            $inst setPlacementStatus LOCKED
+        }
     }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] && $name ni $locked} {
+            $inst setPlacementStatus PLACED
+        }
+        if {[string match tile_clock_* $name]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    return $changed
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] && $name ni $locked} {
-        $inst setPlacementStatus PLACED
-    }
-    if {[string match tile_clock_* $name]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-puts "== [llength $changed] cells added or resized"
 
-global_route -end_incremental
-# As in the route stage, the router stops after 30 iterations
-detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 30 -verbose 1
-
-# Router violations
-set violations 0
-if {[file exists $report_dir/9_eco_drc.rpt]} {
-    set report [open $report_dir/9_eco_drc.rpt]
+# Count the router's violations
+proc router_violations {path} {
+    if {![file exists $path]} {
+        error "no router report $path"
+    }
+    set violations 0
+    set report [open $path]
     foreach line [split [read $report] "\n"] {
         if {[string match "violation type:*" $line]} {
             incr violations
         }
     }
     close $report
+    return $violations
 }
+
+proc extract_again {spef} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Route the balanced clock nets
+# The router runs to convergence here and after the repair, so that it
+# also clears what the route stage left.
+puts "== [legalize_changes $before $locked] delay cells placed"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/9_eco_balance_drc.rpt -verbose 1
+puts "== [router_violations $report_dir/9_eco_balance_drc.rpt] router violations after the balance"
+
+# Repair on extracted parasitics
+# The rebuilt clock nets are extracted before hold is repaired, with the
+# 10 ps margin of the other stages.
+extract_again $build_dir/9_eco_balance.spef
+report_corners "balanced"
+report_tile_clocks "balanced" $insertion
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin 10 -repair_tns 100
+puts "== [legalize_changes $before $locked] cells added or resized"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
+set violations [router_violations $report_dir/9_eco_drc.rpt]
 puts "== $violations router violations"
 
 # Save before extraction, which drops the router's patch wires
 save_stage 9_eco.odb
 
 # Extract again
-set spef $build_dir/9_eco.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-}
+extract_again $build_dir/9_eco.spef
 report_corners "after ECO"
 report_tile_clocks "after ECO" $insertion
 report_checks -path_delay max -scenes ss -group_path_count 10 -format end > $report_dir/9_eco_setup_ends.rpt

@@ -8,10 +8,9 @@ set block [ord::get_db_block]
 set insertion [tile_insertion]
 
 # M7 wire
-# M7 is estimated at half its resistance, as for double width. Only the
-# tile clock nets have that width, so the over-array nets' estimates are
-# optimistic until extraction.
-set_layer_rc -layer M7 -resistance 6.27E-03 -capacitance 1.47030E-01
+# The estimate takes every net at the default width, which is what the
+# over-array nets are routed with. The wider tile clock nets come out
+# slower than they are, and the ECO balances them again on extraction.
 
 # Over-array nets
 # The router has no layer range for single nets. Over the tiles only M7

@@ -14,6 +14,47 @@ set core [$block getCoreArea]
 # repair.
 set targets [dict create]
 set inset [expr {round(1.0 * $dbu)}]
+
+# Tie cells for the array's edge
+# The edge tiles' unused neighbor inputs shared one tie net round the
+# whole array, which the router could not reach without shorts at the
+# tiles' edges. Each tile gets tie cells of its own, placed at the strip's
+# north edge under the tile's tied pins.
+set ties 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    set by_tile [dict create]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "npd_tile"} {
+            dict lappend by_tile [[$iterm getInst] getName] $iterm
+        }
+    }
+    set master [[$driver getInst] getMaster]
+    set output [[$driver getMTerm] getName]
+    dict for {tile iterms} $by_tile {
+        set name tile_tie_${ties}
+        set cell [odb::dbInst_create $block $master $name]
+        set tie_net [odb::dbNet_create $block ${name}_net]
+        set xs {}
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $tie_net
+            lappend xs [[$iterm getBBox] xCenter]
+        }
+        [$cell findITerm $output] connect $tie_net
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, $x))}]
+        dict lappend targets $cell [list $x [expr {[$core yMax] - $inset}]]
+        incr ties
+    }
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+    }
+}
+global_connect
+puts "== $ties tie cells for the tiles' edge inputs"
 set held_nets 0
 set upsized 0
 foreach inst [$block getInsts] {

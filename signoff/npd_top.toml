@@ -24,9 +24,11 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# the tile as the top's database holds it: the routing abstract, whose M6
+# rows the top's floorplan blocks as obstructions of its own
 [[macro]]
 name = "npd_tile"
-lef = "build/npd_tile/views/npd_tile.lef"
+lef = "build/npd_tile/views/npd_tile.route.lef"
 gds = "build/npd_tile/final.gds"
 lib = { slow = "build/npd_tile/views/npd_tile_slow.lib", fast = "build/npd_tile/views/npd_tile_fast.lib", typical = "build/npd_tile/views/npd_tile_typical.lib" }
 
