@@ -270,6 +270,18 @@ class Cell:
             return "inverter"
         return None
 
+    def and_inputs(self):
+        """The two input pins of a two-input AND cell, else None"""
+        if self.sequential or self.clock_gate:
+            return None
+        inputs, outputs = self.inputs(), self.outputs()
+        if len(inputs) != 2 or len(outputs) != 1:
+            return None
+        function = re.sub(r"[\s()]", "", self.functions.get(outputs[0], ""))
+        if sorted(re.split(r"[*&]", function)) != sorted(inputs):
+            return None
+        return inputs
+
 
 CELL = re.compile(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)')
 PIN = re.compile(r'^\s*(pin|bus)\s*\(\s*"?([\w$\[\]]+)"?\s*\)')

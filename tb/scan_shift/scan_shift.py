@@ -134,11 +134,13 @@ def check_level(level, netlists, build):
         os.remove(chains)
     patterns = CELL_LIBERTY + (MACRO_LIBERTY if level == "npd_top" else [])
     try:
-        passed, modules, cells = trace_design(level, netlists, patterns, LIMITS[level], chains)
+        passed, modules, cells, trace = trace_design(level, netlists, patterns, LIMITS[level], chains)
     except NetlistError as error:
         raise CheckError(str(error))
     if not passed:
         raise CheckError("the chains are broken or out of limits")
+    gated = sum(chain.gated for chain in trace.chains.values())
+    say(f"{gated} of {len(trace.chains)} chains end in a scan_en gate, so their scan_out must hold 0 in functional mode")
 
     # Build the simulation
     cell_models, modelled = write_cell_models(work)
@@ -160,7 +162,7 @@ def check_level(level, netlists, build):
     if not os.path.isfile(image):
         raise CheckError("verilator built no simulation")
 
-    # Shift
+    # Shift, then run in functional mode
     lines = run_tool([image, f"+chains={chains}"], os.path.join(work, "sim.log"), 600, echo=True)
     failures = [line for line in lines if line.startswith("SCAN_SHIFT FAIL")]
     if failures:

@@ -28,6 +28,10 @@ def port_index(bit, name):
     return int(match.group(1)) if match else None
 
 
+def is_scan_enable(result):
+    return result[0] == "port" and result[1] == "scan_en" and result[2] % 2 == 0
+
+
 def source_name(source):
     if source[0] == "flop":
         return source[1]
@@ -45,6 +49,7 @@ class Chain:
         self.first = None
         self.last = None
         self.end = None
+        self.gated = False
 
 
 class ModuleTrace:
@@ -184,6 +189,44 @@ class ModuleTrace:
         instance, pin = what
         return f"{instance.name}/{pin} ({instance.cell})"
 
+    def chain_source(self, result, scan_in):
+        """The chain element behind a traced net, or None"""
+        if result[0] == "port" and result[1] in scan_in:
+            return ("in", scan_in[result[1]])
+        if result[0] == "pin":
+            instance, pin = result[1]
+            if instance in self.scan_flops and pin == "QN":
+                return ("flop", instance.name)
+            if instance.cell in self.subtraces:
+                index = self.subtraces[instance.cell].scan_out_bits.get(pin)
+                if index is not None:
+                    return ("sub_out", instance.name, index)
+        return None
+
+    def output_gate(self, index, result, scan_in):
+        """Step back through the AND that holds scan_out[index] at 0 outside shift"""
+        instance = result[1][0]
+        cell = self.cells.get(instance.cell)
+        pins = cell.and_inputs() if cell is not None else None
+        if pins is None:
+            return result, None
+        traced = [self.trace_back(instance.bits.get(pin)) for pin in pins]
+
+        # Tell the enable from the chain's data by what each input reaches
+        enabled = [is_scan_enable(item) for item in traced]
+        if enabled.count(True) == 1:
+            data = enabled.index(False)
+        else:
+            sources = [self.chain_source(item, scan_in) is not None for item in traced]
+            data = sources.index(True) if sources.count(True) == 1 else 0
+        enable = traced[1 - data]
+        if not enabled[1 - data]:
+            inverted = " inverted" if enable[0] == "port" and enable[2] % 2 else ""
+            self.error(f"scan_out[{index}] gate {instance.name} is enabled by {self.describe(enable)}{inverted}, "
+                       f"not by scan_en", "scan enable")
+        kind, what, inversions = traced[data]
+        return (kind, what, inversions + result[2]), instance
+
     def clock_domain(self, instance, pin):
         result = self.trace_back(instance.bits.get(pin), through_gates=True)
         if result[0] != "port":
@@ -219,20 +262,17 @@ class ModuleTrace:
             sinks.append((("out", index), bit, f"port scan_out[{index}]"))
 
         # Find the source of each sink
+        # A scan_out bit may come through one AND with scan_en, a link never.
         successor = {}
+        gated_ends = set()
         for sink, net, label in sinks:
             result = self.trace_back(net)
-            source = None
-            if result[0] == "port" and result[1] in scan_in:
-                source = ("in", scan_in[result[1]])
-            elif result[0] == "pin":
-                instance, pin = result[1]
-                if instance in self.scan_flops and pin == "QN":
-                    source = ("flop", instance.name)
-                elif instance.cell in self.subtraces:
-                    index = self.subtraces[instance.cell].scan_out_bits.get(pin)
-                    if index is not None:
-                        source = ("sub_out", instance.name, index)
+            if sink[0] == "out" and result[0] == "pin":
+                result, gate = self.output_gate(sink[1], result, scan_in)
+                if gate is not None:
+                    gated_ends.add(sink[1])
+                    label = f"{label} through {gate.name}"
+            source = self.chain_source(result, scan_in)
             if source is None:
                 self.error(f"{label} is driven by {self.describe(result)}", "broken link")
                 continue
@@ -247,6 +287,7 @@ class ModuleTrace:
             chain = Chain(index)
             source = ("in", index)
             seen = set()
+            inner_gated = False
             while True:
                 if source not in successor:
                     self.error(f"chain {index} is open after {chain.length} flops, "
@@ -256,6 +297,7 @@ class ModuleTrace:
                 chain.parity ^= inversions % 2
                 if sink[0] == "out":
                     chain.end = sink[1]
+                    chain.gated = sink[1] in gated_ends or inner_gated
                     break
                 if sink in seen:
                     self.error(f"chain {index} loops back to {label}", "chain loop")
@@ -269,6 +311,7 @@ class ModuleTrace:
                     chain.last = flop.name
                     chain.domains.add(self.clock_domain(flop, "CLK"))
                     on_chain.add(flop.name)
+                    inner_gated = False
                     source = sink
                 else:
                     instance = self.instances[sink[1]]
@@ -285,6 +328,7 @@ class ModuleTrace:
                     for domain in inner.domains:
                         chain.domains.add(self.clock_domain(instance, domain.split()[0]) +
                                           (" inverted" if domain.endswith("inverted") else ""))
+                    inner_gated = inner.gated
                     source = ("sub_out", instance.name, inner.end)
             self.chains[index] = chain
 
@@ -298,7 +342,7 @@ class ModuleTrace:
         enables += [(instance, "scan_en") for instance in self.instances.values() if instance.cell in self.subtraces]
         for instance, pin in enables:
             result = self.trace_back(instance.bits.get(pin))
-            if result[0] != "port" or result[1] != "scan_en" or result[2] % 2:
+            if not is_scan_enable(result):
                 self.error(f"{pin} of {instance.name} is driven by {self.describe(result)}, not by scan_en", "scan enable")
 
         self.scan_in_bits = {bit: index for bit, index in scan_in.items()}
@@ -323,11 +367,12 @@ def report(trace, limit, chains_path, sources):
     module = trace.module.name
     say(f"{module}: {len(trace.scan_flops)} scan flops, {len(trace.other_flops)} other flops, "
         f"{len(trace.latches)} latches, {len(trace.chains)} chains")
-    say(f"{'chain':>5}  {'length':>6}  {'inverts':>7}  {'domain':<16}  first and last flop")
+    say(f"{'chain':>5}  {'length':>6}  {'inverts':>7}  {'gated':>5}  {'domain':<16}  first and last flop")
     for index, chain in sorted(trace.chains.items()):
         domains = ", ".join(sorted(chain.domains)) or "-"
         length = chain.length if chain.end is not None else "open"
-        say(f"{index:>5}  {length:>6}  {'yes' if chain.parity else 'no':>7}  {domains:<16}  "
+        gated = "yes" if chain.gated else "no"
+        say(f"{index:>5}  {length:>6}  {'yes' if chain.parity else 'no':>7}  {gated:>5}  {domains:<16}  "
             f"{chain.first or '-'} .. {chain.last or '-'}")
 
     for index, chain in sorted(trace.chains.items()):
@@ -357,20 +402,22 @@ def report(trace, limit, chains_path, sources):
         return False
 
     lengths = [chain.length for chain in trace.chains.values()]
-    say(f"{module}: {len(lengths)} chains, {sum(lengths)} flops, longest {max(lengths)} (limit {limit})")
+    gated = sum(chain.gated for chain in trace.chains.values())
+    say(f"{module}: {len(lengths)} chains, {sum(lengths)} flops, longest {max(lengths)} (limit {limit}), "
+        f"{gated} ending in a scan_en gate")
     if chains_path:
         os.makedirs(os.path.dirname(os.path.abspath(chains_path)), exist_ok=True)
         with open(chains_path, "w") as handle:
             handle.write(f"# generated by tb/scan_shift/trace_chains.py from {' '.join(sources)}\n")
-            handle.write("# port length inverts clock\n")
+            handle.write("# port length inverts clock gated\n")
             for index, chain in sorted(trace.chains.items()):
-                handle.write(f"{index} {chain.length} {chain.parity} {next(iter(chain.domains))}\n")
+                handle.write(f"{index} {chain.length} {chain.parity} {next(iter(chain.domains))} {int(chain.gated)}\n")
         say(f"chains written to {chains_path}")
     return True
 
 
 def trace_design(top, netlists, liberty_patterns, limit, chains_path=None):
-    """Trace every chain of top, print the chains and return whether all pass"""
+    """Trace every chain of top, print the chains and return whether all pass and the trace"""
     liberty = []
     for pattern in liberty_patterns:
         found = sorted(glob.glob(pattern))
@@ -391,7 +438,7 @@ def trace_design(top, netlists, liberty_patterns, limit, chains_path=None):
         if name != top:
             passed &= report(subtrace, limit, None, netlists)
     passed &= report(trace, limit, chains_path, netlists)
-    return passed, modules, cells
+    return passed, modules, cells, trace
 
 
 def main():
@@ -404,7 +451,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        passed, _, _ = trace_design(args.top, args.netlist, args.liberty, args.limit, args.chains)
+        passed, _, _, _ = trace_design(args.top, args.netlist, args.liberty, args.limit, args.chains)
     except NetlistError as error:
         print(f"TRACE FAIL {args.top}: {error}")
         return 1

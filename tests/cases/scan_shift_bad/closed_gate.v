@@ -41,6 +41,9 @@ module npd_tile (clk, rst_n, dist_data, dist_load, dist_start, wgt_we, wgt_addr,
  input [4:0] scan_in;
  output [4:0] scan_out;
 
+ wire enable;
+ wire enable_4;
+ wire gated_4;
  wire chain_0_in;
  wire chain_0_a;
  wire chain_0_link;
@@ -69,39 +72,43 @@ module npd_tile (clk, rst_n, dist_data, dist_load, dist_start, wgt_we, wgt_addr,
  TIELOx1_ASAP7_75t_L tie (.L(tie_low));
  ICGx1_ASAP7_75t_L chain_3_gate (.CLK(clk), .ENA(tie_low), .SE(tie_low), .GCLK(gated_clk));
 
+ BUFx2_ASAP7_75t_L enable_buffer (.A(scan_en), .Y(enable));
+
  BUFx2_ASAP7_75t_L in_buffer_0 (.A(scan_in[0]), .Y(chain_0_in));
  SDFHx1_ASAP7_75t_L flop_0_a (.CLK(clk), .D(dist_data[0]), .SE(scan_en), .SI(chain_0_in), .QN(chain_0_a));
  BUFx2_ASAP7_75t_L logic_buffer_0 (.A(chain_0_a), .Y(rmap_bits[0]));
  INVx1_ASAP7_75t_L link_inverter_0 (.A(chain_0_a), .Y(chain_0_link));
  SDFHx1_ASAP7_75t_L flop_0_b (.CLK(clk), .D(dist_data[1]), .SE(scan_en), .SI(chain_0_link), .QN(chain_0_b));
- BUFx2_ASAP7_75t_L out_buffer_0 (.A(chain_0_b), .Y(scan_out[0]));
+ AND2x4_ASAP7_75t_L scan_out_gate_0 (.A(chain_0_b), .B(enable), .Y(scan_out[0]));
 
  BUFx2_ASAP7_75t_L in_buffer_1 (.A(scan_in[1]), .Y(chain_1_in));
  SDFHx1_ASAP7_75t_L flop_1_a (.CLK(clk), .D(dist_data[2]), .SE(scan_en), .SI(chain_1_in), .QN(chain_1_a));
  BUFx2_ASAP7_75t_L logic_buffer_1 (.A(chain_1_a), .Y(rmap_bits[1]));
  INVx1_ASAP7_75t_L link_inverter_1 (.A(chain_1_a), .Y(chain_1_link));
  SDFHx1_ASAP7_75t_L flop_1_b (.CLK(clk), .D(dist_data[3]), .SE(scan_en), .SI(chain_1_link), .QN(chain_1_b));
- BUFx2_ASAP7_75t_L out_buffer_1 (.A(chain_1_b), .Y(scan_out[1]));
+ AND2x2_ASAP7_75t_SL scan_out_gate_1 (.A(enable), .B(chain_1_b), .Y(scan_out[1]));
 
  BUFx2_ASAP7_75t_L in_buffer_2 (.A(scan_in[2]), .Y(chain_2_in));
  SDFHx1_ASAP7_75t_L flop_2_a (.CLK(clk), .D(dist_data[4]), .SE(scan_en), .SI(chain_2_in), .QN(chain_2_a));
  BUFx2_ASAP7_75t_L logic_buffer_2 (.A(chain_2_a), .Y(rmap_bits[2]));
  INVx1_ASAP7_75t_L link_inverter_2 (.A(chain_2_a), .Y(chain_2_link));
  SDFHx1_ASAP7_75t_L flop_2_b (.CLK(clk), .D(dist_data[5]), .SE(scan_en), .SI(chain_2_link), .QN(chain_2_b));
- BUFx2_ASAP7_75t_L out_buffer_2 (.A(chain_2_b), .Y(scan_out[2]));
+ AND2x4_ASAP7_75t_L scan_out_gate_2 (.A(chain_2_b), .B(enable), .Y(scan_out[2]));
 
  BUFx2_ASAP7_75t_L in_buffer_3 (.A(scan_in[3]), .Y(chain_3_in));
  SDFHx1_ASAP7_75t_L flop_3_a (.CLK(gated_clk), .D(dist_data[6]), .SE(scan_en), .SI(chain_3_in), .QN(chain_3_a));
  BUFx2_ASAP7_75t_L logic_buffer_3 (.A(chain_3_a), .Y(rmap_bits[3]));
  INVx1_ASAP7_75t_L link_inverter_3 (.A(chain_3_a), .Y(chain_3_link));
  SDFHx1_ASAP7_75t_L flop_3_b (.CLK(gated_clk), .D(dist_data[7]), .SE(scan_en), .SI(chain_3_link), .QN(chain_3_b));
- BUFx2_ASAP7_75t_L out_buffer_3 (.A(chain_3_b), .Y(scan_out[3]));
+ AND2x4_ASAP7_75t_L scan_out_gate_3 (.A(chain_3_b), .B(enable), .Y(scan_out[3]));
 
  BUFx2_ASAP7_75t_L in_buffer_4 (.A(scan_in[4]), .Y(chain_4_in));
  SDFHx1_ASAP7_75t_L flop_4_a (.CLK(clk), .D(dist_data[8]), .SE(scan_en), .SI(chain_4_in), .QN(chain_4_a));
  BUFx2_ASAP7_75t_L logic_buffer_4 (.A(chain_4_a), .Y(rmap_bits[4]));
  INVx1_ASAP7_75t_L link_inverter_4 (.A(chain_4_a), .Y(chain_4_link));
  SDFHx1_ASAP7_75t_L flop_4_b (.CLK(clk), .D(dist_data[9]), .SE(scan_en), .SI(chain_4_link), .QN(chain_4_b));
- BUFx2_ASAP7_75t_L out_buffer_4 (.A(chain_4_b), .Y(scan_out[4]));
+ BUFx2_ASAP7_75t_L enable_buffer_4 (.A(enable), .Y(enable_4));
+ AND2x6_ASAP7_75t_L scan_out_gate_4 (.A(chain_4_b), .B(enable_4), .Y(gated_4));
+ BUFx4_ASAP7_75t_L out_buffer_4 (.A(gated_4), .Y(scan_out[4]));
 
 endmodule
