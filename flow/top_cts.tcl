@@ -45,8 +45,12 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
 # Hang the SRAMs on the register tree
-# Each SRAM clock pin joins the nearest leaf net of the ungated tree, so
-# that the SRAM is clocked with the registers that talk to it.
+# Each SRAM clock pin gets a copy of the nearest leaf buffer of the ungated
+# tree, fed from that leaf's input, so that the SRAM is clocked with the
+# registers that talk to it. On the leaf's own net, the SRAM's pin and
+# wire made that leaf's registers late: 109 ps between launch and capture
+# at FF in the dealer, and the port registers on such a leaf outside the
+# port skew.
 proc ungated {net} {
     while {1} {
         if {[llength [$net getBTerms]]} {
@@ -94,8 +98,15 @@ foreach iterm $sram_pins {
     if {$best eq ""} {
         error "no leaf of the register tree for [[$iterm getInst] getName]"
     }
-    $iterm connect [[$best findITerm Y] getNet]
-    puts [format "== %s/clk on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    set name [[$iterm getInst] getName]
+    set leaf_x [expr {[lindex [$best getLocation] 0] / double($dbu)}]
+    set leaf_y [expr {[lindex [$best getLocation] 1] / double($dbu)}]
+    set buffer [add_clock_cell [unique_name clock_sram] [[$best getMaster] getName] $leaf_x $leaf_y]
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [add_clock_net [$buffer getName]]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "== %s/clk on %s beside %s, %.1f um away" $name [$buffer getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Tile clock distribution

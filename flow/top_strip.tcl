@@ -9,9 +9,11 @@ set core [$block getCoreArea]
 # strip's north edge under that tile's pin, so the nets of each column's
 # bundle run straight up with no cell between. Tiles of one column share
 # x, so the flops of a column stack in the rows below the edge. Each such
-# net is held from repair, and its driver takes drive 4 to carry up to
-# 270 um of wire. Nets from the top's ports (scan, test) are left to
-# repair.
+# net is held from repair, and an inverter or buffer that drives it takes
+# the strongest size of its kind (INVx13, BUFx16f), since repair cannot
+# reach it and up to 270 um of wire must stay within the slew limit. With
+# drive 4 the routed top had 316 pins over the limit at SS. Nets from the
+# top's ports (scan, test) are left to repair.
 set targets [dict create]
 set inset [expr {round(1.0 * $dbu)}]
 
@@ -80,8 +82,8 @@ foreach inst [$block getInsts] {
         foreach driver [$net getITerms] {
             set cell [$driver getInst]
             if {![$driver isOutputSignal] || [[$cell getMaster] isBlock]} continue
-            if {[regexp {^([A-Z]+)x[0-9a-z]+_ASAP7_75t_(L|SL)$} [[$cell getMaster] getName] -> kind vt]} {
-                set stronger [[ord::get_db] findMaster ${kind}x4_ASAP7_75t_$vt]
+            if {[regexp {^(INV|BUF)x[0-9a-z]+_ASAP7_75t_(L|SL)$} [[$cell getMaster] getName] -> kind vt]} {
+                set stronger [[ord::get_db] findMaster [dict get {INV INVx13 BUF BUFx16f} $kind]_ASAP7_75t_$vt]
                 if {$stronger ne "NULL" && $stronger ne [$cell getMaster]} {
                     $cell swapMaster $stronger
                     incr upsized
@@ -90,7 +92,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "== $held_nets over-array nets held from repair, $upsized drivers set to drive 4"
+puts "== $held_nets over-array nets held from repair, $upsized drivers upsized"
 puts "== strip north edge, under the tile columns:"
 place_targets $targets
 set edge_cells [dict keys $targets]
