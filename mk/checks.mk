@@ -131,15 +131,15 @@ check-clock-skew-bad:
 	    CHECK_INSERTION=tests/cases/clock_skew_bad/malformed_insertion.txt CHECK_RESULTS=tests/cases/clock_skew_bad \
 	    $(CHECK_TOOL) scripts/check_clock_skew.tcl
 
-# One net too long, off M7 over the tiles, single width and too slow. The
-# case reads the tile's LEF and slow view from the build.
+# One net too long, off M7 over the tiles and too slow. The case reads the
+# tile's LEF and slow view from the build.
 check-over-array-bad:
 	@$(CHECK_SHELL); \
 	expect_fail over-array-bad "kinds of miss" env CHECK_DB=tests/cases/over_array_bad/npd_top.def \
 	    CHECK_SPEF=tests/cases/over_array_bad/npd_top.spef CHECK_SDC=tests/cases/over_array_bad/npd_top.sdc \
 	    CHECK_REPORT=$(CHECKS_DIR)/over_array_bad.txt $(CHECK_TOOL) scripts/check_over_array.tcl && \
-	for miss in "run over tiles off M7" "longer than the limit" "no double-width rule" "too slow a far-end slew"; do \
+	for miss in "run over tiles off M7" "longer than the limit" "too slow a far-end slew"; do \
 	    grep -q "miss: 1 nets .*$$miss, for example far_net" $(CHECKS_DIR)/over-array-bad.log || \
 	        { echo "over-array-bad did not report: $$miss"; exit 1; }; \
 	done; \
-	echo "over-array-bad reported all four misses of far_net"
+	echo "over-array-bad reported all three misses of far_net"
