@@ -120,6 +120,9 @@ set reach 0
 foreach tile $tiles {
     set reach [expr {max($reach, [[$tile getBBox] yMin] - $core_top)}]
 }
+if {$reach <= 0} {
+    stop "no tile lies north of the core's rows, so no length ceiling"
+}
 set length_limit [expr {$reach / double($dbu) + $lateral_allowance}]
 puts [format "== length ceiling %.1f um: %.1f um from the strip to the north row, %.0f um lateral" \
     $length_limit [expr {$reach / double($dbu)}] $lateral_allowance]
