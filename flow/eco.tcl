@@ -38,35 +38,6 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Top-facing output drivers
-# rmap_bits and scan_out drive up to 300 um of unbuffered M7 at the top, for
-# which the lumped 60 fF of the constraints left BUFx3 cells, so each
-# driver takes the strongest size of its kind. Its nets lose their wires,
-# and the incremental route below builds them again.
-set upsized 0
-foreach bterm [$block getBTerms] {
-    if {![string match rmap_bits* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
-    set driver [[$bterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-        error "no driver on [$bterm getName]"
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|AND2)x[0-9a-z]+_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> kind vt]} {
-        error "[$bterm getName] is driven by [[$inst getMaster] getName]"
-    }
-    set stronger [[ord::get_db] findMaster [dict get {BUF BUFx16f AND2 AND2x6} $kind]_ASAP7_75t_$vt]
-    if {$stronger eq [$inst getMaster]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    $inst swapMaster $stronger
-    incr upsized
-}
-puts "== $upsized top-facing output drivers upsized"
-
 # Buffer removal is left out: OpenROAD stopped with a segmentation fault in
 # it (UnbufferMove, estimateSlewsAfterBufferRemoval) on a 4-thread rebuild.
 repair_timing -setup -hold -hold_margin 5 -repair_tns 100 -max_utilization 80 -skip_buffer_removal

@@ -66,12 +66,14 @@ report_corners "tiles balanced"
 report_tile_clocks "tiles balanced" $insertion
 
 # Repair on routed estimates
-global_route -start_incremental
+# The repair runs outside the router's incremental mode and the design is
+# routed again after it: in that mode the setup repair stopped on a
+# corrupted edge usage (GRT-0228, usage 65535 over a tile).
 repair_design
 repair_timing -setup -hold -hold_margin 10 -repair_tns 100
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_repair.rpt
+global_route -congestion_report_file $report_dir/7_grt_congestion_repair.rpt -congestion_iterations 50
 estimate_parasitics -global_routing
 report_corners "after repair, incremental route"
 report_tile_clocks "after repair, incremental route" $insertion
