@@ -55,8 +55,56 @@ foreach net [$block getNets] {
         odb::dbNet_destroy $net
     }
 }
-global_connect
 puts "== $ties tie cells for the tiles' edge inputs"
+
+# Column trees for scan_en and test_mode
+# Both ports reach all 16 tiles. test_mode is constant in every mode, so
+# repair leaves its net alone, and the port drove all the tiles unbuffered
+# (890 ps of slew at SS). Each port gets a BUFx16f at its pin, which feeds
+# one BUFx16f a tile column at the strip's north edge, held from repair
+# like the other over-array nets. The strip's own loads stay on the port
+# net.
+foreach port {scan_en test_mode} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    # Step past the port buffer, if there is one
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    set columns [dict create]
+    foreach iterm [$net getITerms] {
+        if {[regexp {u_tile_\d_(\d)} [[$iterm getInst] getName] -> column]} {
+            dict lappend columns $column $iterm
+        }
+    }
+    if {[dict size $columns] != 4} {
+        error "$port reaches [dict size $columns] tile columns, not 4"
+    }
+    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set root [odb::dbInst_create $block $master ${port}_root]
+    set root_net [odb::dbNet_create $block ${port}_root_net]
+    [$root findITerm A] connect $net
+    [$root findITerm Y] connect $root_net
+    dict lappend targets $root [list [$pin_box xCenter] [expr {[$core yMin] + $inset}]]
+    dict for {column iterms} $columns {
+        set buffer [odb::dbInst_create $block $master ${port}_column_$column]
+        set column_net [odb::dbNet_create $block ${port}_column_${column}_net]
+        set xs {}
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $column_net
+            lappend xs [[$iterm getBBox] xCenter]
+        }
+        [$buffer findITerm A] connect $root_net
+        [$buffer findITerm Y] connect $column_net
+        $column_net setDoNotTouch 1
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        dict lappend targets $buffer [list $x [expr {[$core yMax] - $inset}]]
+    }
+}
+global_connect
 set held_nets 0
 set upsized 0
 foreach inst [$block getInsts] {
