@@ -153,12 +153,73 @@ the top-level testbench (``+test=NAME``) or model tests.
        tree, routing and finish"), with each tile driving the wire from a
        BUFx2.
      - serious
-     - Open. The proposed fix gives the tile's ``scan_out`` the budget of
-       ``rmap_bits``: output delay 50% of the period and a 60 fF load, so
-       that the tile drives the wire from a strong buffer and the top has
-       half the period for the wire, the strip and its port. It needs a new
-       tile build.
-     - the top's sign-off timing, ``output_setup``
+     - The stitching ends each tile chain in an AND with ``scan_en``
+       instead of a buffer, so the port holds 0 in func, the path is
+       removed by the mode's case analysis and the wire stops toggling.
+       Every top-facing tile output is loaded with 60 fF, so the gate is
+       sized for the wire. The chain tracer accepts only a gate enabled by
+       ``scan_en``.
+     - scan-shift simulation (func check of the gated outputs), the top's
+       sign-off timing
+   * - R16
+     - The neighbor budget gave the sender 150 ps and the receiver 150 ps
+       (122 ps after uncertainty), and told each that the outside takes
+       793 ps. A 10 um channel takes about 5 ps, so about 640 ps went
+       unused, and the receiver had no room for the hold delay that its
+       flops need at FF: the ECO's hold buffers cost setup (-4.4 ps and
+       -14.5 ps on the same flops in the tile's sign-off run).
+     - serious
+     - The period is split along the path: 300 ps for the sender, 100 ps
+       for the channel and the 25 ps skew, and 543 ps for the receiver. The
+       sender still covers the skew (R14).
+     - the tile's sign-off timing, flat timing
+   * - R17
+     - The global route stage estimated all M7 at half its resistance,
+       although only the tile clock nets are wide, so repair worked on
+       over-array nets that looked faster than they are (316 slew misses
+       at SS in the clean rebuild, worst 1.32 ns).
+     - serious
+     - Every net is estimated at its routed width. The wider tile clock
+       nets then look slower than they are, and the ECO balances them on
+       extracted parasitics.
+     - the top's sign-off electrical check
+   * - R18
+     - The edge tiles' unused neighbor inputs shared one tie net of 429 pins
+       round the array, and its route left 33 shorts at the tiles' edges.
+     - minor
+     - Each tile gets tie cells of its own at the strip's north edge under
+       its tied pins.
+     - the top's sign-off routing check
+   * - R19
+     - The top's database was routed on the tile's routing abstract, which
+       leaves out the tile's M6 rows, while the sign-off configuration named
+       the hand-off abstract, so the macros check read obstructions that
+       the database did not hold.
+     - minor
+     - Sign-off names the routing abstract. The top's floorplan blocks the
+       same M6 rows as obstructions of its own, and the merged GDS's DRC
+       and LVS show the rows clear. The hand-off abstract, with the rows,
+       stays the view for the chip.
+     - the top's sign-off macros, DRC and LVS checks
+   * - R20
+     - The bound on ``rst_n`` was one period, while the input delay counts
+       the reference register's clock arrival and ``-ignore_clock_latency``
+       drops the capture's, so the path had one period less that arrival
+       (-28.9 ps at SS in the clean rebuild). Doubling the bound was too
+       loose.
+     - minor
+     - The bound is one period plus the mean clock arrival at the registers,
+       at each corner.
+     - the top's sign-off timing (``max_delay``)
+   * - R21
+     - The top's ECO repaired hold with a 5 ps margin right after the tile
+       clock balance, before the rebuilt clock nets had parasitics, and
+       stopped the router after 30 iterations, so it could not clear what
+       the route stage left.
+     - minor
+     - The ECO routes the balanced nets, extracts, repairs with the 10 ps
+       margin of the other stages and routes to convergence.
+     - the top's sign-off timing and routing checks
 
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. The first full run measures it.

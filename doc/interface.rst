@@ -314,6 +314,35 @@ that the X and Z halves never exchange halo or claims.
 Tile timing
 ~~~~~~~~~~~
 
+The tile's port budgets in func count from the mean clock arrival at its
+registers. A neighbor path splits the period between the sender, the
+channel and the receiver, and the sender covers the 25 ps inter-tile skew by
+holding its pin that long past its mean arrival.
+
+==================================  ==========================================
+Port group                          Budget in func
+==================================  ==========================================
+neighbor outputs                    300 ps from the register to the pin
+                                    (output delay 643 ps), held at least
+                                    25 ps before the mean arrival for hold
+neighbor inputs                     543 ps from the pin to the register
+                                    (input delay 400 ps: sender and a
+                                    100 ps channel with the skew), at least
+                                    0 ps for hold
+``dist_``, ``wgt_``, ``rmap_sel``,  input delay 50% of the period, at least
+``rst_n``                           -25 ps
+``rmap_bits``                       output delay 50% of the period, 60 fF
+``scan_out``                        25% of the period, 60 fF; 0 in func
+``scan_in``, ``scan_en``,           input delay 25% of the period, at least
+``test_mode``                       -25 ps
+==================================  ==========================================
+
+Each ``scan_out`` is the AND of its chain's last register and ``scan_en``, so
+it reads 0 whenever ``scan_en`` is low. The top's ``scan_out`` bits 0 to 79,
+which carry the tiles' chains, therefore also read 0 in func, and the wire
+above the array does not toggle. In shift every port has 25% of the 10 ns
+period.
+
 Cycle numbers count ``clk`` edges at the tile pins. A signal that the top
 drives in cycle ``n`` is sampled by the tile at the end of cycle ``n``.
 

@@ -441,15 +441,17 @@ Budget                            Value
 cells                             tile 23,000, top 15,000 (planned)
 SLVT                              at most 28% of cells per level, LVT
                                   otherwise
-tile neighbor path                sender flop to pin 150 ps, receiver pin to
-                                  flop 150 ps at SS, with 643 ps left for the
-                                  channel; the sender holds its pin 25 ps past
-                                  its mean clock arrival to cover the skew,
-                                  and the receiver's minimum delay is 0 (R14)
+tile neighbor path                sender flop to pin 300 ps, channel with
+                                  the 25 ps skew 100 ps, receiver pin to
+                                  flop 543 ps at SS; the sender holds its
+                                  pin 25 ps past its mean clock arrival to
+                                  cover the skew (R14, R16)
 tile ``dist_``, ``wgt_``,         input delay 50% of the period (strip flop
 ``rmap_sel``, ``rst_n`` inputs    and up to 270 um of wire), at least 0 ps
                                   with 25 ps skew for hold
 tile ``rmap_bits`` outputs        output delay 50% of the period, load 60 fF
+tile ``scan_out`` outputs         gated by ``scan_en`` (0 in func), 25% of
+                                  the shift period, load 60 fF (R15)
 over-array nets                   at most 270 um unbuffered, double-width M7,
                                   far-end slew under 320 ps at SS
 IR drop                           tile 1%, top 2%
