@@ -58,21 +58,29 @@ foreach inst [$block getInsts] {
 }
 puts "== [llength $changed] cells added or resized"
 
+# Route the changes
+# With nothing changed the routed database stands as it is. The router's
+# ECO pass on an unchanged tile found no access point for one weight
+# flop's SI pin (DRT-1231), which the route stage had reached.
 global_route -end_incremental
-detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
+if {[llength $changed]} {
+    detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
 
-# Router violations
-set violations 0
-if {[file exists $report_dir/9_eco_drc.rpt]} {
-    set report [open $report_dir/9_eco_drc.rpt]
-    foreach line [split [read $report] "\n"] {
-        if {[string match "violation type:*" $line]} {
-            incr violations
+    # Router violations
+    set violations 0
+    if {[file exists $report_dir/9_eco_drc.rpt]} {
+        set report [open $report_dir/9_eco_drc.rpt]
+        foreach line [split [read $report] "\n"] {
+            if {[string match "violation type:*" $line]} {
+                incr violations
+            }
         }
+        close $report
     }
-    close $report
+    puts "== $violations router violations"
+} else {
+    puts "== no cell changed, the route stage's wires stand"
 }
-puts "== $violations router violations"
 
 # Save before extraction, which drops the router's patch wires
 save_stage 9_eco.odb
