@@ -16,32 +16,6 @@ proc report_corners {stage} {
     }
 }
 
-# Top-facing output drivers
-# rmap_bits and scan_out drive up to 300 um of unbuffered M7 at the top, for
-# which the lumped 60 fF of the constraints left BUFx3 cells, so each
-# driver takes the strongest size of its kind before the route. Swapped
-# in the ECO on the routed database instead, the wider cells left an SI
-# pin beside them with no access point (DRT-1231).
-set block [ord::get_db_block]
-set upsized 0
-foreach bterm [$block getBTerms] {
-    if {![string match rmap_bits* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
-    set driver [[$bterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-        error "no driver on [$bterm getName]"
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|AND2)x[0-9a-z]+_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> kind vt]} {
-        error "[$bterm getName] is driven by [[$inst getMaster] getName]"
-    }
-    set stronger [[ord::get_db] findMaster [dict get {BUF BUFx16f AND2 AND2x6} $kind]_ASAP7_75t_$vt]
-    if {$stronger eq [$inst getMaster]} continue
-    $inst swapMaster $stronger
-    incr upsized
-}
-detailed_placement
-puts "== $upsized top-facing output drivers upsized"
-
 # Layers and capacity
 # The reserved M6 bands are obstructions in the floorplan, so the router
 # sees them already. The platform's 0.25 is kept, because M2 and M3 end
@@ -68,6 +42,10 @@ report_corners "global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -max_utilization 75
+# Repair slew once more, with margin for extraction: the hold buffers on
+# the scan enable's shift paths drove its BUFx24 stages, and 111 SE pins
+# came out over the slew limit at sign-off (378 ps at SS).
+repair_design -slew_margin 15
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_repair.rpt

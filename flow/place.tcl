@@ -90,6 +90,32 @@ set_max_fanout 16 [current_design]
 repair_design
 global_connect
 
+# Top-facing output drivers
+# rmap_bits and scan_out drive up to 300 um of unbuffered M7 at the top, for
+# which the lumped 60 fF of the constraints left BUFx3 cells, so each
+# driver takes the strongest size of its kind before the clock tree, and
+# legalization below makes room for it, so that the tree is built round
+# the cells where they stay.
+set upsized 0
+if {$level eq "npd_tile"} {
+    foreach bterm [$block getBTerms] {
+        if {![string match rmap_bits* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
+        set driver [[$bterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "no driver on [$bterm getName]"
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|AND2)x[0-9a-z]+_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> kind vt]} {
+            error "[$bterm getName] is driven by [[$inst getMaster] getName]"
+        }
+        set stronger [[ord::get_db] findMaster [dict get {BUF BUFx16f AND2 AND2x6} $kind]_ASAP7_75t_$vt]
+        if {$stronger eq [$inst getMaster]} continue
+        $inst swapMaster $stronger
+        incr upsized
+    }
+    puts "== $upsized top-facing output drivers upsized"
+}
+
 # Legalization
 # The pin chains stay where they are, so that the rest is legalized
 # around them.

@@ -221,12 +221,16 @@ proc scan_stitch {chains report {gate_outputs 0}} {
                 set old $next
             }
             set box [$out_term getBBox]
+            # A gated output keeps a buffer at its port, as every port that
+            # switches must have
             if {$gate_outputs} {
-                set buffer [scan_port_buffer scan_out_gate_$port [$box xMin] [$box yMin] AND2x4_ASAP7_75t_L]
-                [$buffer findITerm B] connect $enable
-            } else {
-                set buffer [scan_port_buffer scan_out_buffer_$port [$box xMin] [$box yMin]]
+                set gate [scan_port_buffer scan_out_gate_$port [$box xMin] [$box yMin] AND2x2_ASAP7_75t_L]
+                [$gate findITerm A] connect $previous
+                [$gate findITerm B] connect $enable
+                set previous [scan_new_net scan_out_gated_$port]
+                [$gate findITerm Y] connect $previous
             }
+            set buffer [scan_port_buffer scan_out_buffer_$port [$box xMin] [$box yMin]]
             [$buffer findITerm A] connect $previous
             set out_net [odb::dbNet_create $block "scan_out\[$port\]"]
             if {$out_net eq "NULL"} {
