@@ -35,15 +35,7 @@ if {$routed} {
 
 # Timing model
 # The ports get ideal transitions, so that the outside driver of the
-# constraints is not counted into every arc. write_timing_model takes its
-# clock-to-output arcs from the arrivals that the session holds, which
-# reading the constraints computed with their output loads and derates:
-# those arcs came out up to 69 ps too slow at SS (rmap_bits at 60 fF). So
-# the loads and derates go, and timing is brought up to date first. The
-# top derates the tile's arcs itself.
+# constraints is not counted into every arc.
 set_input_transition 0 [all_inputs]
-set_load 0 [all_outputs]
-unset_timing_derate
-sta::worst_slack_cmd max
 write_timing_model -scene $corner -library_name npd_tile_$view -cell_name npd_tile $build_dir/views/npd_tile_$view.lib
 puts "== $build_dir/views/npd_tile_$view.lib"
