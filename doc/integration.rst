@@ -1,0 +1,486 @@
+Hachioji-NPD integration
+========================
+
+``npd_top`` is a hard partition of 352.8 by 444.912 um in ASAP7. Sixteen
+copies of the tile ``npd_tile`` (75.6 um square) form a 4 x 4 array in the
+north of the outline, and a strip of standard cells with the six SRAMs runs
+along the south edge. The syndrome stream enters on the west edge, the
+residual stream leaves on the east edge, and the clocks, resets, register
+port and scan ports are placed on the south edge. What the ports do is
+described in *Hachioji-NPD interface*.
+
+The figures below are read from the constraints, the flow scripts, the
+specification and the placed database of the present flow. The routed top
+of the present flow does not exist yet, so a figure that only the routed
+top can give is marked as not yet measured. Take such figures from the
+top's next sign-off run, not from earlier builds.
+
+Outline
+-------
+
+Coordinates are in um from the lower-left corner of the die.
+
+==============================  ============================================
+Item                            Extent
+==============================  ============================================
+die                             x 0 to 352.8, y 0 to 444.912
+strip, the core                 x 1.08 to 351.72, y 1.08 to 92.07, in
+                                337 rows of 0.27 um
+channel above the strip         y 92.07 to 102.192
+tile array                      x 10.08 to 342.72, y 102.192 to 434.832
+tile columns 0 to 3             x from 10.08, 95.76, 181.44 and 267.12,
+                                each 75.6 wide
+tile rows 3 to 0                y from 102.192, 187.872, 273.552 and
+                                359.232, each 75.6 tall
+channels between tiles          10.08 wide
+keep-out ring                   10.08 wide on the west, east and north
+                                sides of the array
+==============================  ============================================
+
+The channel of 10.08 um is the width nearest 10 um that keeps the tiles and
+SRAMs on multiples of 0.048 um, so that their M4 and M5 pins land on the
+top's tracks. The tile pitch is therefore 85.68 um and the array 332.64 um
+square. The die is 352.8 um wide (the array with a 10.08 um ring on each
+side) and 444.912 um tall (the strip, its channel, the array and the north
+ring). The channel above the strip is 10.122 um, because the array's lower
+edge is rounded up to the 0.048 um grid.
+
+Tile ``u_tile_<row>_<column>`` has row 0 at the north and column 0 at the
+west, and all tiles are placed R0. Its index ``t = 4*row + column`` is the
+one that the scan ports and *Hachioji-NPD interface* use. Standard cell rows
+exist only in the strip, so no cell of the partition lies in a channel or in
+the keep-out ring.
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the south
+edge. Each is 0.024 um wide and reaches 0.288 um into the die, centred on a
+track. The north edge has no signal pin. Positions are the pin centres along
+the edge, y for the west and east edges and x for the south edge.
+
+=====  =====  ===========================================  ===============  =======
+Edge   Layer  Pins, in order                               Centres          Pitch
+=====  =====  ===========================================  ===============  =======
+west   M4     ``syn_valid``, ``syn_first``,                6.012 to 87.132  0.624
+              ``syn_data[0]`` to ``[127]``, ``syn_ready``
+east   M4     ``res_valid``, ``res_data[0]`` to ``[63]``,  15.372 to        0.96
+              ``res_ready``                                77.772
+south  M5     scan ports of tile column 0                  34.764 to        0.672
+                                                           60.972
+south  M5     scan ports of tile column 1                  101.292 to       0.672
+                                                           127.500
+south  M5     middle group, below                          130.332 to       0.96
+                                                           222.492
+south  M5     scan ports of tile column 2                  225.276 to       0.672
+                                                           251.484
+south  M5     scan ports of tile column 3                  291.804 to       0.672
+                                                           318.012
+=====  =====  ===========================================  ===============  =======
+
+The scan group of column ``c`` holds the tiles of that column from row 0 to
+row 3. For each tile ``t`` it has ``scan_in[5t]`` to ``scan_in[5t+4]`` and
+then ``scan_out[5t]`` to ``scan_out[5t+4]``, so column 0 begins with
+``scan_in[0]`` and ends with ``scan_out[64]``.
+
+The middle group, from west to east:
+
+==================================  ==================
+Pins                                Centres
+==================================  ==================
+``scan_in[80]`` to ``[83]``         130.332 to 133.212
+``scan_out[80]`` to ``[83]``        134.172 to 137.052
+``scan_en``                         138.012
+``test_mode``                       138.972
+``rst_n``                           139.932
+``clk``                             140.892
+``cfg_clk``                         141.852
+``cfg_rst_n``                       142.812
+``cfg_req``                         143.772
+``cfg_we``                          144.732
+``cfg_addr[0]`` to ``[15]``         145.692 to 160.092
+``cfg_wdata[0]`` to ``[31]``        161.052 to 190.812
+``cfg_ack``                         191.772
+``cfg_rdata[0]`` to ``[31]``        192.732 to 222.492
+==================================  ==================
+
+The supply pins are the straps of the top's mesh. Each strap is 1.6 um
+wide and is a pin over its whole length, and the VSS and VDD straps of a
+pair are 3.2 um apart.
+
+=====  =====  =======  ==============================  =====================
+Net    Layer  Straps   Extent                          Centres
+=====  =====  =======  ==============================  =====================
+VDD    M9     16       full die height                 x 8.28 to 332.28,
+                                                       pitch 21.6
+VSS    M9     17       full die height                 x 5.08 to 350.68,
+                                                       pitch 21.6
+VDD    M8     8        full die width, in the strip    y 6.28 to 81.88,
+                                                       pitch 10.8
+VSS    M8     9        full die width, in the strip    y 3.08 to 89.48,
+                                                       pitch 10.8
+=====  =====  =======  ==============================  =====================
+
+The flow writes no abstract or timing model of ``npd_top``. The chip reads
+the partition from its final database, DEF, GDS, netlist, SPEF and SDC.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the partition's
+registers, not from the clock pin. At each corner the constraints take the
+register whose arrival is nearest the mean as the reference pin of the
+input and output delays (``at_mean_arrival``). Your launching and capturing
+registers must therefore see their clock edge at the time that the
+partition's registers see theirs on average, which is the latency given
+under "Clocks". The input delay is the share of the period that the chip
+takes before the pin, and the output delay the share that it takes after
+the pin. The partition keeps the rest of the period, from which the setup
+uncertainty of 28 ps is still taken.
+
+======================================================  =======  =============================  ============  =============
+Ports                                                   Clock    Func                           Left in func  Shift
+======================================================  =======  =============================  ============  =============
+``syn_valid``, ``syn_first``, ``syn_data``              clk      input 470 ps                   473 ps        input 2.5 ns
+``syn_ready``                                           clk      output 470 ps                  473 ps        output 2.5 ns
+``res_valid``, ``res_data``                             clk      output 380 ps                  563 ps        output 2.5 ns
+``res_ready``                                           clk      input 420 ps                   523 ps        input 2.5 ns
+``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``    cfg_clk  input 5 ns                     5 ns          input 2.5 ns
+``cfg_ack``, ``cfg_rdata``                              cfg_clk  output 5 ns                    5 ns          output 2.5 ns
+``rst_n``                                               clk      input 235.75 ps, asynchronous  see below     input 2.5 ns
+``cfg_rst_n``                                           cfg_clk  input 2.5 ns, asynchronous     see below     input 2.5 ns
+``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[82]``  clk      input 235.75 ps                707.25 ps     input 2.5 ns
+``scan_in[83]``                                         cfg_clk  input 2.5 ns                   7.5 ns        input 2.5 ns
+``scan_out[0]`` to ``[82]``                             clk      output 235.75 ps               707.25 ps     output 2.5 ns
+``scan_out[83]``                                        cfg_clk  output 2.5 ns                  7.5 ns        output 2.5 ns
+======================================================  =======  =============================  ============  =============
+
+The 235.75 ps and 2.5 ns entries are a quarter of the clock's period in the
+mode (943 ps and 10 ns). Every minimum delay is 0 ps, so an input may change
+from the mean arrival on, and an output changes no earlier than the mean
+arrival. The budgets hold for an outside driver of ``BUFx4_ASAP7_75t_R`` on
+each input and a load of 10 fF on each output. A weaker driver or a larger
+load is outside what the partition was timed with.
+
+In func, ``rst_n`` and ``cfg_rst_n`` may change at any time, because each
+enters a two-flop synchronizer in its domain. Their path to the
+synchronizer is bounded, with no hold check, by one period past the mean
+clock arrival for ``rst_n`` (943 ps plus that arrival, the latest over the
+corners) and by 10 ns for ``cfg_rst_n``. In shift the tester drives both
+resets in step with its clocks, and they are timed as ordinary inputs with a
+hold check.
+
+Every output is driven from a flop, apart from the gated scan outputs of
+the tiles (see "Scan and test"). Each ``clk`` and ``cfg_clk`` input goes to
+a flop before any logic, apart from ``res_ready``, which also selects the
+next output beat (*Hachioji-NPD interface*, section "Top ports").
+
+Clocks
+------
+
+=============  ================  ===========  ===========  ==================
+Clock          Pin               Func         Shift        Uncertainty
+=============  ================  ===========  ===========  ==================
+``clk``        south, M5, x      943 ps       10 ns        setup 28 ps, hold
+               140.892                                     8 ps
+``cfg_clk``    south, M5, x      10 ns        10 ns        setup 28 ps, hold
+               141.852                                     8 ps
+=============  ================  ===========  ===========  ==================
+
+The two clocks are asynchronous in both modes. The only paths between them
+are the crossings of the register port, each into a two-flop synchronizer or
+into a register whose source is held across the handshake. The constraints
+derate cells and nets by 5% early and late, and the SRAMs, which have a
+typical view only, by 10%.
+
+``clk`` clocks the tiles, the top's core logic and the SRAMs. Its tree has
+its root at the ``clk`` pin. Each tile's ``clk`` pin is driven over a separate
+net from a driver in the strip under its column, and is delayed so that the
+tile's registers (its pin arrival plus the tile's insertion delay) meet
+the mean arrival of the strip's registers. The target for the skew between
+the tiles' registers is 25 ps at every corner. ``cfg_clk`` clocks only the
+register port's front end.
+
+Insertion delay and chip-level latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency to quote at the chip level is the insertion delay of ``clk``
+from its pin to the partition's registers, at each corner. It is the mean
+over the strip's registers of the rising-edge arrival at each clock pin,
+midway between its early and late arrival, with the ``clk`` pin driven by the
+constraints' ``BUFx4_ASAP7_75t_R``. It is the same arrival that the port
+budgets count from. The tiles' registers are balanced to it, within the
+inter-tile skew. The tile's insertion delay, from its
+``clk`` pin to its registers, is carried in the tile's views. ``cfg_clk`` is
+defined in the same way over the register port's registers.
+
+The figure is measured on the routed top in three places:
+
+- the ECO stage's "after ECO" line, which gives the strip registers' mean
+  arrival and each tile's ``clk`` pin at SS and FF,
+- ``report_clock_latency`` at SS and FF on the final parasitics, in the log
+  of the top's finish stage,
+- the ``clock_latency_ns`` figure of the top's sign-off run. It counts only
+  the top's registers, not the SRAMs' clock pins or the tiles' registers,
+  and it includes the outside driver (as noted for the tile in *Tile: first
+  full sign-off*, section "Verdict"). The run records its figures only when
+  made with ``--record``.
+
+=======================================  =============================
+Figure                                   Value
+=======================================  =============================
+``clk`` insertion delay, SS, TT, FF      not yet measured
+``cfg_clk`` insertion delay, SS, TT, FF  not yet measured
+tile insertion delay, in its views       not yet measured (the tile is
+                                         being rebuilt)
+skew between the tiles' registers        not yet measured (``make
+                                         check-clock-skew``)
+=======================================  =============================
+
+Resets and the register port
+----------------------------
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk``
+domain. Both are active low and asynchronous at the pins. Each passes a
+two-flop synchronizer in its domain, and the registers behind it are
+reset synchronously, so keep both clocks running while a reset is low. The
+tiles take ``rst_n`` from the top, synchronized and registered twice on the
+way, which is why they clear two edges later than the strip.
+
+=========================  ==============================================
+Event                      Effect
+=========================  ==============================================
+``rst_n`` low              top registers cleared at the third ``clk``
+                           edge, tile registers at the fifth
+``rst_n`` high             top registers run from the third ``clk``
+                           edge, tiles from the fifth
+``cfg_rst_n`` low          register port front end cleared at the third
+                           ``cfg_clk`` edge
+``cfg_rst_n`` high         front end runs from the third ``cfg_clk`` edge
+=========================  ==============================================
+
+Hold ``rst_n`` low for at least 40 ns (four ``cfg_clk`` periods), so that
+the register port sees the core reset, and ``cfg_rst_n`` for at least 30 ns.
+A core reset drops all rounds in flight and returns ``CTRL``, ``STATUS``
+and the counters to 0, but leaves the weights as they were. While the core
+is in reset ``syn_ready`` and ``res_valid`` are 0, and afterwards the
+partition ignores beats until one with ``syn_first`` set. You must write
+the configuration again after every core reset. A register port reset alone
+leaves the core running and returns the front end to idle, with ``cfg_ack``
+low. An access cut by a register port reset may or may not have been
+carried out, so repeat it. A request
+made while either reset is low is carried out once both have ended. The
+full rules are in *Hachioji-NPD specification*, section "Clocks, resets and
+modes".
+
+Register port
+~~~~~~~~~~~~~
+
+The host talks to the partition over a four-phase handshake on ``cfg_clk``.
+It presents ``cfg_we``, ``cfg_addr`` and, for a write, ``cfg_wdata``, raises
+``cfg_req`` and keeps all of them steady until ``cfg_ack`` goes high. For a
+read, ``cfg_rdata`` is valid for as long as ``cfg_ack`` is high. The host
+then drops ``cfg_req``, the partition drops ``cfg_ack``, and the next request
+may follow one cycle later. An access takes about eight ``cfg_clk`` cycles,
+and each one is acknowledged once, including accesses to unused addresses.
+
+The registers live in the ``clk`` domain. A request that arrives during a
+core reset waits and is carried out after it. When a core reset cuts an
+access, the time of ``cfg_ack`` tells the host what happened. An acknowledge
+before ``rst_n`` rises means the access was made before the reset (a write
+is then lost to it), and an acknowledge after ``rst_n`` rises means it was
+made after the reset. The register map and the cases where a request meets a
+pass or a reset are in *Hachioji-NPD interface*, section "Register port".
+
+Power
+-----
+
+The partition has one supply domain with the rails VDD and VSS, which also
+feed the tiles and the SRAMs. You connect to it on the M9 straps over the
+whole die and on the M8 straps of the strip (see "Pins"). In the strip the
+grid runs from the M8 and M9 mesh down through M7, M6 and M5 straps to the
+M1 and M2 rails, with an M5 and M6 ring and straps over each SRAM. Over the
+array, M8 straps at a pitch of 21.6 um complete the mesh, and M9 reaches each
+tile's M6 power pins through stacked vias of at most four columns of cuts.
+
+=================================  ========================================
+Item                               Budget
+=================================  ========================================
+static IR drop, tile and top       3% of the supply
+static IR drop in the tile         1%
+static IR drop in the top          2%
+feed assumed by the specification  points on the M9 straps every 50 um per
+                                   rail, standing for the chip's bumps
+SRAM power assumed                 6 mW per ``fakeram_256x128``, 4 mW per
+                                   ``fakeram_256x64``
+=================================  ========================================
+
+The 3% counts from the feed points, so any drop that the chip adds between
+its bumps and the M9 straps comes on top of it. Feed every M9 strap of both
+rails, with connections no further apart than 50 um along each strap. The
+sign-off run feeds each rail over its pins on their highest layer, M9. The
+power it assumes comes from the bench workload on the final netlist, with
+the SRAMs at the figures above and each tile at the power of its sign-off run.
+
+=============================  =================================
+Figure                         Value
+=============================  =================================
+static IR drop on VDD and VSS  not yet measured on the final top
+                               with the present grid
+power of the partition         not yet measured on the final top
+=============================  =================================
+
+Routing over the partition
+--------------------------
+
+The partition routes signals on M2 to M7 over its whole outline and uses M8
+and M9 for its supply mesh only. Over the tiles, the tiles themselves fill
+M1 to M5 and M6 outside three reserved bands, which lie 8.4 to 16.8, 33.6
+to 42.0 and 58.8 to 67.2 um above each tile's south edge. The top uses those
+bands for its horizontal M6 runs and M7 for the vertical runs over the
+array.
+
+=====  ==============================  ==================  ======================
+Layer  Strip                           Channels and ring   Over the tiles
+=====  ==============================  ==================  ======================
+M1-M5  cells, rails, M5 straps,        top signals         tile
+       top signals
+M6     straps, top signals             top signals         tile, and top signals
+                                                           in the reserved bands
+M7     straps (pitch 10.8 um), top     top signals         over-array nets, tile
+       signals                                             clock nets, via pads
+                                                           of the power stacks
+M8     VDD and VSS straps (pitch       strap ends only     VDD and VSS straps
+       10.8 um)                                            (pitch 21.6 um)
+M9     VDD and VSS straps (pitch       VDD and VSS straps  VDD and VSS straps
+       21.6 um)
+=====  ==============================  ==================  ======================
+
+The over-array nets connect the strip's flops to the tiles' south-edge pins
+and carry no repeater. They run straight up over their column on M7 and
+drop into the channel south of each tile. The tile clock nets run on M7 at
+twice the minimum width, and on M6 at three times.
+
+No layer from M1 to M7 is free for the chip anywhere over the partition,
+including the channels and the keep-out ring. On M8 and M9 the space between
+the straps holds no shape of the partition. A chip-level wire there is not
+part of the partition's extraction, timing or drop analysis, and it would
+lie above the M7 over-array and tile clock nets, so keep chip signals off
+the partition unless you time them against its extracted layout. The
+channels and the ring must stay free of the chip's cells and blockages as
+well, because the top routes through them.
+
+Scan and test
+-------------
+
+=======  ===========  =============  ==========================================
+Mode     ``scan_en``  ``test_mode``  Clocks
+=======  ===========  =============  ==========================================
+func     0            0              ``clk`` at 943 ps, ``cfg_clk`` at 10 ns
+shift    1            1              both at 10 ns, asynchronous
+=======  ===========  =============  ==========================================
+
+The design has full scan on 84 chains, each in one clock domain and
+shifted by that clock. ``scan_en`` selects the scan inputs of all flops
+and is also the test enable of the clock gates. ``test_mode`` lets the
+reset pins drive the resets directly in place of the synchronizers, so that
+the patterns control them. In func, hold ``scan_en`` and ``test_mode`` at 0,
+and change ``scan_en`` only while ``clk`` runs at the shift period. The flow
+gives the paths from ``scan_en`` ten ``clk`` cycles on that assumption.
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+==========  ========================  ===========  ==============  ===========  =====
+Chains      Registers                 Clock        Length          Inverting    Gated
+==========  ========================  ===========  ==============  ===========  =====
+0 to 79     tile ``t`` on ``5t`` to   ``clk``      608 on ``5t``,  all but      yes
+            ``5t+4``                               609 on the      ``5t``
+                                                   others
+80 to 82    strip                     ``clk``      841 each        all          no
+83          register port front end   ``cfg_clk``  90              none         no
+==========  ========================  ===========  ==============  ===========  =====
+
+The chain limits are 900 flops in the tile and 1,000 at the top. The
+lengths and inversions were traced on the placed databases of both levels
+(51,317 flops in all), as reported in *Hachioji-NPD top-level testbench*,
+section "Scan shift simulation". Take the lengths for the patterns from the
+trace of the final netlists, which ``make scan-shift`` prints.
+
+Each tile's ``scan_out`` is the AND of its chain's last register and
+``scan_en``. ``scan_out[0]`` to ``scan_out[79]`` therefore read 0 whenever
+``scan_en`` is low, and the M7 wire over the array does not toggle in func.
+The strip's and the register port's chains (80 to 83) are not gated, so
+their ``scan_out`` follows the last flop of the chain in func as well. In
+shift every port has a quarter of the 10 ns period (2.5 ns), counted from
+the mean arrival of its clock.
+
+Limits and open items
+---------------------
+
+The list of open items in *Hachioji-NPD*, section "Status", is the current
+one, and each miss of the top's last sign-off has an entry in the top's
+pending list of sign-off. The summary below is the state as of now. Neither
+level is signed off. The top is being rebuilt on a new tile with the present
+flow, and none of the flow's changes since the last top sign-off has been
+measured by sign-off yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - State
+   * - top sign-off
+     - FAIL in the last whole run, the clean rebuild of commit 48765e9 (*Top:
+       second route, with the tile clock balance in the ECO*, section "Clean
+       rebuild").
+   * - clock skew between tiles
+     - 86.5 ps at SS, 77.5 ps at TT and 72.8 ps at FF in that run, against
+       25 ps. The ECO now balances the tiles on extracted parasitics, not yet
+       measured. The chip-level latency depends on it.
+   * - ``scan_out`` in func (review R15)
+     - -274.5 ps at SS on ``scan_out[16]`` in that run, from the north tiles'
+       outputs over up to 300 um of M7. The gated tile outputs are in the
+       flow, not yet measured on a routed top.
+   * - ``rst_n``
+     - The one-period bound was missed by 28.9 ps at SS in that run, and hold
+       in shift by 45.9 ps in the first route (*Top: clock tree and global
+       route*, section "Sign-off of the top"). The bound now adds the mean
+       clock arrival, and the flow repairs the hold, not yet measured.
+   * - over-array nets (review R7)
+     - 316 pins over the slew limit at SS in the clean rebuild. The flow now
+       estimates each net at its routed width and drives the held nets from
+       the strongest inverter and buffer sizes, not yet measured.
+   * - static IR drop
+     - 17.4% on VDD and 7.5% on VSS at the queue SRAMs in the clean rebuild
+       (old grid), against 2%. The present grid is not yet measured by
+       sign-off.
+   * - DRC and LVS
+     - 71 M7.W.2 markers and one LVS short (VSS to ``rmap_bits[522]`` on M7)
+       at the old grid's via pads in the clean rebuild. The stacks are now
+       capped at four columns, not yet measured.
+   * - routing
+     - Shorts of the tie net at the array's edge and two spacings at SRAM
+       pins in the clean rebuild. Each edge tile now has separate
+       tie cells, not yet measured.
+   * - second route
+     - Stopped at 427 violations (*Top: second route, with the tile clock
+       balance in the ECO*, section "Detailed route"). The wide M7 rule that
+       caused its M7 markers is out of the flow, and the present grid adds
+       about 80 M6 shorts in the router's first pass.
+   * - tile slack
+     - OPEN on the neighbor inputs (setup -4.0 ps at SS, hold -16.1 ps at FF
+       in the clean rebuild). The neighbor budget is now split 300, 100 and
+       543 ps (review R16), not yet measured.
+   * - SRAM views
+     - Typical only, so the SRAMs' timing and power are estimates. Their
+       delays are derated by 10% each way.
+   * - views of the top
+     - No abstract or timing model of ``npd_top`` is written.
+
+The clock latency, the inter-tile skew, the static drop and the power of the
+final top all wait for the routed top of the present flow and its sign-off
+run.
