@@ -36,13 +36,15 @@ if {[llength $tile_pins] != 16 || [llength $sram_pins] != 6} {
 }
 
 # Register trees
-# clk and cfg_clk get LVT buffers only. BUFx16f and BUFx24 join the tile's
-# list: with BUFx8 at most inside the tree, one BUFx8 drove 15 leaf buffers
-# across 125 um of the strip, and the leaves' inputs reached 412 ps of slew
-# at SS after global route.
+# clk and cfg_clk get the tile's settings, LVT buffers only, and BUFx16f
+# inside the tree: with BUFx8 there, one BUFx8 drove 15 leaf buffers across
+# 125 um of the strip, and the leaves' inputs reached 412 ps of slew at SS
+# after global route. BUFx16f and BUFx24 in the buffer list instead let the
+# leaves take larger clusters, and the registers' clock arrivals spread
+# over 273 ps at SS, twice as wide.
 repair_clock_inverters
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]

@@ -61,9 +61,11 @@ puts "== $ties tie cells for the tiles' edge inputs"
 # Both ports reach all 16 tiles. test_mode is constant in every mode, so
 # repair leaves its net alone, and the port drove all the tiles unbuffered
 # (890 ps of slew at SS). Each port gets a BUFx16f at its pin, which feeds
-# one BUFx16f a tile column at the strip's north edge, held from repair
-# like the other over-array nets. The strip's own loads stay on the port
-# net.
+# a BUFx16f for each half of the array at the strip's middle, and each of
+# those one BUFx16f a tile column at the strip's north edge, held from
+# repair like the other over-array nets. With the column buffers on the
+# pin's buffer directly, its 350 um net reached 835 ps of slew at SS. The
+# strip's own loads stay on the port net.
 foreach port {scan_en test_mode} {
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
@@ -88,20 +90,33 @@ foreach port {scan_en test_mode} {
     [$root findITerm A] connect $net
     [$root findITerm Y] connect $root_net
     dict lappend targets $root [list [$pin_box xCenter] [expr {[$core yMin] + $inset}]]
+    set column_x [dict create]
+    dict for {column iterms} $columns {
+        set xs [lmap iterm $iterms {[$iterm getBBox] xCenter}]
+        dict set column_x $column [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    }
+    set half_nets [dict create]
+    foreach {side first second} {west 0 1 east 2 3} {
+        set half [odb::dbInst_create $block $master ${port}_$side]
+        set half_net [odb::dbNet_create $block ${port}_${side}_net]
+        [$half findITerm A] connect $root_net
+        [$half findITerm Y] connect $half_net
+        dict set half_nets $first $half_net
+        dict set half_nets $second $half_net
+        set x [expr {([dict get $column_x $first] + [dict get $column_x $second]) / 2}]
+        dict lappend targets $half [list $x [expr {([$core yMin] + [$core yMax]) / 2}]]
+    }
     dict for {column iterms} $columns {
         set buffer [odb::dbInst_create $block $master ${port}_column_$column]
         set column_net [odb::dbNet_create $block ${port}_column_${column}_net]
-        set xs {}
         foreach iterm $iterms {
             $iterm disconnect
             $iterm connect $column_net
-            lappend xs [[$iterm getBBox] xCenter]
         }
-        [$buffer findITerm A] connect $root_net
+        [$buffer findITerm A] connect [dict get $half_nets $column]
         [$buffer findITerm Y] connect $column_net
         $column_net setDoNotTouch 1
-        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        dict lappend targets $buffer [list $x [expr {[$core yMax] - $inset}]]
+        dict lappend targets $buffer [list [dict get $column_x $column] [expr {[$core yMax] - $inset}]]
     }
 }
 global_connect
