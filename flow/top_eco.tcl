@@ -168,11 +168,14 @@ proc extract_again {spef} {
 }
 
 # Route the balanced clock nets
-# The router runs to convergence here and after the repair, so that it
-# also clears what the route stage left.
+# The router gets 20 more passes here and after the repair. The route stage
+# stalled at 30 violations from its seventh pass to its thirtieth, 28 of
+# them shorts of the east column tiles' tie nets against the tiles' and the
+# top's M6 obstructions at those tiles' east pins, which more passes do not
+# clear.
 puts "== [legalize_changes $before $locked] delay cells placed"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/9_eco_balance_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/9_eco_balance_drc.rpt -droute_end_iter 20 -verbose 1
 puts "== [router_violations $report_dir/9_eco_balance_drc.rpt] router violations after the balance"
 
 # Repair on extracted parasitics
@@ -188,7 +191,7 @@ global_route -start_incremental
 repair_timing -setup -hold -hold_margin 10 -repair_tns 100
 puts "== [legalize_changes $before $locked] cells added or resized"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 20 -verbose 1
 set violations [router_violations $report_dir/9_eco_drc.rpt]
 puts "== $violations router violations"
 
