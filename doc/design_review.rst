@@ -221,5 +221,48 @@ the top-level testbench (``+test=NAME``) or model tests.
        margin of the other stages and routes to convergence.
      - the top's sign-off timing and routing checks
 
+   * - R22
+     - The tile clocks are balanced with BUFx2 delay cells in front of the
+       drivers at the strip's north edge, against wire: each tile's net runs
+       from about 10 um (row 3) to about 270 um (row 0). Cell delay scales
+       between SS and FF and wire delay does not, so the cells that match
+       the rows at one corner leave them apart at the other. Balanced on
+       extracted parasitics, the tiles' clock pins still spread over
+       31.5 ps at SS and 26.1 ps at FF, with row 0 earliest at SS and
+       latest at FF (run record "Closure: tile budgets, gated scan outputs
+       and the top's third build").
+     - serious
+     - Open. The tiles must match by construction, with equal wire and
+       layers on every tile's clock net. Nets of the north row's length to
+       every row need drivers up to 257 um along the strip from their
+       column, which for the two inner columns of row 3 falls outside the
+       strip or inside the SRAMs' footprints, so the drivers of the nearer
+       rows have to move into the strip's interior with their feeds
+       balanced as well, or rows for clock cells have to be added beside
+       the array.
+     - ``make check-clock-skew`` on the extracted top
+   * - R23
+     - The edge tiles' tie nets route into the east column tiles' east
+       pins through the tiles' and the top's M6 obstructions: 28 shorts on
+       the four east tiles' tie nets after 30 router passes, unchanged
+       from the seventh pass on. The west column's pins route clean.
+     - minor
+     - Open. The pin access at the east edge has to be found (the tile's
+       obstructions next to its east pins, or the top's M6 rows over the
+       tile reaching its edge).
+     - the top's sign-off routing check
+   * - R24
+     - The strip's register tree, built with BUFx16f and BUFx24 in the
+       buffer list, let the leaf buffers take larger clusters, and the
+       registers' clock arrivals spread over 273 ps at SS (127 ps with the
+       tile's list). The reset synchronizer's clock came 200 ps after the
+       mean, and its hold from ``rst_n`` could not be met within the
+       path's setup bound.
+     - serious
+     - The trees keep the tile's buffer list and take BUFx16f inside the
+       tree only (``-tree_buf``), which also clears the 412 ps leaf-input
+       slews of a BUFx8 driving 15 leaves.
+     - the top's sign-off timing and clocks checks
+
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. The first full run measures it.

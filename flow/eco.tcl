@@ -7,6 +7,20 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Detailed route of the ECO's changes
+# The router's ECO pass has stopped on pins it found without an access
+# point (DRT-1231: an SI pin of a tile weight flop, an SE pin of a compactor
+# flop), pins that the route stage had reached. The stage then keeps the
+# route stage's database unchanged, says so, and ends.
+proc eco_route {args} {
+    if {[catch {detailed_route {*}$args} message]} {
+        puts "== ECO route failed: $message"
+        puts "== ECO NOT APPLIED: 9_eco.odb is the route stage's 8_route.odb"
+        file copy -force $::build_dir/8_route.odb $::build_dir/9_eco.odb
+        exit 0
+    }
+}
+
 # Slack figures at both corners
 proc report_corners {stage} {
     foreach corner {ss ff} {
@@ -64,7 +78,7 @@ puts "== [llength $changed] cells added or resized"
 # flop's SI pin (DRT-1231), which the route stage had reached.
 global_route -end_incremental
 if {[llength $changed]} {
-    detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
+    eco_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
 
     # Router violations
     set violations 0

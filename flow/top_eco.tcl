@@ -9,6 +9,20 @@ set insertion [tile_insertion]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Detailed route of the ECO's changes
+# The router's ECO pass has stopped on pins it found without an access
+# point (DRT-1231: an SI pin of a tile weight flop, an SE pin of a compactor
+# flop), pins that the route stage had reached. The stage then keeps the
+# route stage's database unchanged, says so, and ends.
+proc eco_route {args} {
+    if {[catch {detailed_route {*}$args} message]} {
+        puts "== ECO route failed: $message"
+        puts "== ECO NOT APPLIED: 9_eco.odb is the route stage's 8_route.odb"
+        file copy -force $::build_dir/8_route.odb $::build_dir/9_eco.odb
+        exit 0
+    }
+}
+
 # Extracted parasitics of the routed database
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/8_route.spef
@@ -175,7 +189,7 @@ proc extract_again {spef} {
 # clear.
 puts "== [legalize_changes $before $locked] delay cells placed"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/9_eco_balance_drc.rpt -droute_end_iter 20 -verbose 1
+eco_route -output_drc $report_dir/9_eco_balance_drc.rpt -droute_end_iter 20 -verbose 1
 puts "== [router_violations $report_dir/9_eco_balance_drc.rpt] router violations after the balance"
 
 # Repair on extracted parasitics
@@ -191,7 +205,7 @@ global_route -start_incremental
 repair_timing -setup -hold -hold_margin 10 -repair_tns 100
 puts "== [legalize_changes $before $locked] cells added or resized"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 20 -verbose 1
+eco_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 20 -verbose 1
 set violations [router_violations $report_dir/9_eco_drc.rpt]
 puts "== $violations router violations"
 
