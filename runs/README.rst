@@ -191,6 +191,36 @@ block's.
      - 37
      - not counted
      - top-second-route.rst
+   * - tile, flow of 87abac8
+     - npd_tile
+     - sign-off (FAIL)
+     - +0.3
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 3,432
+     - closure-first-pass.rst
+   * - tile, flow of 6d67b15 (no ECO)
+     - npd_tile
+     - sign-off (FAIL)
+     - -9.5
+     - -21.5
+     - +0.8 (FF, flow)
+     - 0
+     - 0
+     - not counted
+     - closure-first-pass.rst
+   * - top, flow of 66f9718, finished from its route
+     - npd_top
+     - sign-off (FAIL)
+     - met
+     - 0
+     - -62.3 (FF)
+     - 0
+     - 31
+     - not counted
+     - closure-first-pass.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's
