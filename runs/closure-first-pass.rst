@@ -182,7 +182,7 @@ IR drop, VDD / VSS           17.4% / 7.5%          3.28% / 2.06%
 LVS                          one short             pass
 macros                       open                  pass
 routing                      37 violations         31 violations
-DRC                          M7.W.2 71, M7.AUX.3 4 DRC_ROW
+DRC                          M7.W.2 71, M7.AUX.3 4 clean
 ===========================  ====================  =========================
 
 The ``scan_out`` row and the inside setup row of the pending list failed
@@ -190,7 +190,15 @@ as unused, and so did the ``macros`` row. The hold, port skew and clock
 slew misses come from the register tree of this build (R24) with no ECO on
 the database. The IR drop's worst point moved from the queue SRAMs to the
 tile clock column buffers at the strip's north edge (306.8, 91.0 um).
-DRC_TEXT
+The verdict was FAIL, 20 checks passed. Failed: slack (hold), levels (the
+tile's FAIL), goals (``die_area_um2``, below), and macros, drc and record
+only through pending rows that no longer match (the run read the pending
+list of the runs before). Open: routing, ir, clocks and electrical.
+
+The ``die_area_um2`` goal fails: the die is 352.8 x 444.912 um
+(156,964.95 um2), the outline at the RTL freeze, whose height follows from
+the array's bottom edge on the 0.048 um grid, while the locked bound of
+156,961 um2 takes the height as 444.9 um.
 
 Own checks on the same databases (``make checks scan-shift flat-timing
 reset-x``):

@@ -48,7 +48,7 @@ row that they replace is said below to fail as unused.
 | LVS, equivalence, macros | clean | pass, pass, pass (macros' pending row fails as unused) | top sign-off |
 | routing | clean | 31: 29 shorts of the east tiles' tie nets, 2 spacings at SRAM pins | top sign-off |
 | static IR drop | tile 1%, top 2% | tile 0.26% (VDD), top 3.28% (VDD) and 2.06% (VSS) | sign-off `ir` |
-| DRC | no class beyond a stock block's | DRC_TOP | top sign-off |
+| DRC | no class beyond a stock block's | pass: M6.W.3 and M7.W.2 are clean (their rows fail as unused) | top sign-off |
 | scan chains | at most 900 (tile) and 1,000 flops | every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift` |
 | no unknown control output after reset | none | none at both levels (RTL) | `make reset-x` |
 | inter-tile clock skew | 25 ps at every corner | 54.4 ps SS, 49.1 ps TT, 49.4 ps FF (routed, no ECO) | `make check-clock-skew` |
@@ -94,7 +94,8 @@ Open, each with its record (`runs/closure-first-pass.rst` unless named):
   with its reason, in `tb/README.rst`.
 
 Routed outline for the limits: the tile is 75.6 x 75.6 um (5,715.36 um2),
-and the top 352.8 x 444.9 um (156,960.72 um2).
+and the top 352.8 x 444.912 um (156,964.95 um2), over the locked goal of
+156,961 um2, which takes the height as 444.9 um (listed in `signoff/pending`).
 
 ![routed top](runs/npd_top_routed.png)
 
@@ -152,6 +153,8 @@ them fails. Other targets:
 | `make TILE_VIEW_DB=final.odb views-tile` | the tile's hand-off abstract and Liberty views (`build/npd_tile/views/`) |
 | the same with `-top` | the top's stages (`cts-top`, `grt-top`, `route-top` for the tree and routing) |
 | `make checks`, `reset-x`, `scan-shift`, `flat-timing` | the project's own checks, described in `scripts/README.rst` and `tb/README.rst`; each has a `-bad` target that must fail |
+| `make handoff`, `check-top-liberty` | the hand-off views of both levels with their manifest (`mk/handoff.mk`), and the check of the top's Liberty against the flat top; not yet run on a top final database |
+| `make closure` | the figures of `doc/closure.rst` (weight nets and the M6 bands, window select, neighbor crossings, latency, limits by level) |
 | `python3 model/test_model.py` | the model's self-test |
 | `python3 model/gen_cases.py` | regenerate `tests/cases/` |
 
