@@ -10,11 +10,13 @@ file mkdir $report_dir
 # Detailed route of the ECO's changes
 # The router's ECO pass has stopped on pins it found without an access
 # point (DRT-1231: an SI pin of a tile weight flop, an SE pin of a compactor
-# flop), pins that the route stage had reached. The stage then keeps the
-# route stage's database unchanged, says so, and ends.
+# flop), pins that the route stage had reached. eco_detailed_route drops
+# the wires of the net that the log names and routes again. When that does
+# not finish, the stage keeps the route stage's database unchanged, says
+# so, and ends.
+source flow/eco_route.tcl
 proc eco_route {args} {
-    if {[catch {detailed_route {*}$args} message]} {
-        puts "== ECO route failed: $message"
+    if {![eco_detailed_route $::build_dir/logs/eco.log {*}$args]} {
         puts "== ECO NOT APPLIED: 9_eco.odb is the route stage's 8_route.odb"
         file copy -force $::build_dir/8_route.odb $::build_dir/9_eco.odb
         exit 0
@@ -54,7 +56,26 @@ global_route -start_incremental
 
 # Buffer removal is left out: OpenROAD stopped with a segmentation fault in
 # it (UnbufferMove, estimateSlewsAfterBufferRemoval) on a 4-thread rebuild.
-repair_timing -setup -hold -hold_margin 5 -repair_tns 100 -max_utilization 80 -skip_buffer_removal
+# The repair runs only when the routed tile misses setup or hold at a
+# corner. The router's ECO pass routes the whole tile again and ended with
+# 320 spacing violations between the clock nets' non-default rule and the
+# rails (none after the route stage; sign-off holds such nets to the LEF's
+# spacing and passed them), so a routed tile that meets timing is kept as
+# it is.
+set missed 0
+foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+        if {[sta::worst_slack_scene $scene $side] < 0} {
+            set missed 1
+        }
+    }
+}
+if {$missed} {
+    repair_timing -setup -hold -hold_margin 5 -repair_tns 100 -max_utilization 80 -skip_buffer_removal
+} else {
+    puts "== timing met at SS and FF, no repair"
+}
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

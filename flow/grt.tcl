@@ -40,6 +40,13 @@ report_corners "global route"
 # The tree's gated branches pick up more wire than placement estimated,
 # so setup is repaired again here and the moved cells are rerouted.
 global_route -start_incremental
+# Fanout limit for the repair, in the flow only
+# The scan enable reached up to 100 SE pins a net over about 100 um of M2
+# and M3, from BUFx24 stages in series. The global route's estimate gave
+# 157 ps at the far pins, and the extracted route 471 ps (96 SE pins over
+# the 320 ps limit at SS). With at most 16 loads a net, each net stays
+# short enough that its wire resistance does not decide the slew.
+set_max_fanout 16 [current_design]
 repair_design
 repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -max_utilization 75
 # Repair slew once more, with margin for extraction: the hold buffers on

@@ -10,7 +10,7 @@ eco-top: $(TOP)/9_eco.odb
 finish-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 
-$(BUILD_ROOT)/%/9_eco.odb: $(BUILD_ROOT)/%/8_route.odb flow/eco.tcl
+$(BUILD_ROOT)/%/9_eco.odb: $(BUILD_ROOT)/%/8_route.odb flow/eco.tcl flow/eco_route.tcl
 	@$(call STAGE,$*,eco)
 
 # The netlist, DEF, SPEF and SDC are written with the final database.

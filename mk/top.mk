@@ -24,5 +24,5 @@ $(TOP)/8_route.odb $(TOP)/8_route.spef &: $(TOP)/7_grt.odb flow/top_route.tcl $(
 # The top's timing ECO has a script of its own (no utilization limit, tile
 # clock figures). This rule takes the place of the pattern rule in
 # mk/finish.mk for the top.
-$(TOP)/9_eco.odb: $(TOP)/8_route.odb flow/top_eco.tcl $(TOP_ROUTE_COMMON)
+$(TOP)/9_eco.odb: $(TOP)/8_route.odb flow/top_eco.tcl flow/eco_route.tcl $(TOP_ROUTE_COMMON)
 	@$(call STAGE,npd_top,top_eco)
