@@ -51,18 +51,25 @@ if {$level eq "npd_tile"} {
     # the held registers only seed it here, and the edge cells go back to
     # the nearest free sites to their seats afterwards (the placer's
     # repair may have resized them).
-    set seats [lmap inst $edge_cells {list $inst {*}[$inst getLocation]}]
+    # Seats are kept by name: the timing-driven placement's repair
+    # removes and inserts buffers, and a removed cell's handle is stale.
+    set seats [lmap inst $edge_cells {list [$inst getName] {*}[$inst getLocation]}]
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
     global_placement -density $density -skip_initial_place -timing_driven -routability_driven \
         -pad_left 1 -pad_right 1
     slots_init
+    set pin_flops {}
     foreach seat $seats {
-        lassign $seat inst x y
+        lassign $seat name x y
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "edge cell $name was removed by the placement's repair"
+        }
         place_near $inst [expr {$x + [[$inst getMaster] getWidth] / 2}] $y
+        lappend pin_flops $inst
     }
-    set pin_flops $edge_cells
     set held {}
 }
 

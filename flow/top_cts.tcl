@@ -115,8 +115,8 @@ foreach iterm $sram_pins {
 }
 
 # Tile clock distribution
-# A trunk buffer at the clk pin feeds one buffer between each pair of
-# columns and from there one buffer per column on the strip's north edge,
+# A trunk buffer at the clk pin feeds, through a centre buffer, one buffer
+# between each pair of columns and from there one buffer per column on the strip's north edge,
 # so that every column is reached over the same length of wire. Each
 # column buffer drives four tile drivers, one per tile, and each driver
 # drives its own tile's clk pin over a net of double width and spacing.
@@ -129,7 +129,15 @@ foreach iterm $sram_pins {
 # M6 takes three times its minimum width, not two: the deck bars an M6
 # width that is an even multiple of the minimum (M6.W.3, 26 markers on
 # the 64 nm M6 of a top routed with double width).
-create_ndr -name tile_clock -width {M6 *3 M7 *2} -spacing {M6:M7 *2}
+# M7, where the nets run their length over the array, takes five times
+# its minimum (160 nm, a width of the layer's width table and an odd
+# multiple). The nets differ in length from about 10 um (row 3) to about
+# 270 um (row 0), and the delay cells that balance them scale between
+# corners while the wire does not: at double width the balance on
+# extraction left 31.5 ps at SS and 26.1 ps at FF between the tiles. At
+# five times the width the wire's resistance, and with it the part that
+# no cell can match at both corners, falls by 2.5 times.
+create_ndr -name tile_clock -width {M6 *3 M7 *5} -spacing {M6:M7 *2}
 set column_x {}
 foreach iterm $tile_pins {
     regexp {u_tile_(\d)_(\d)} [[$iterm getInst] getName] -> row column
@@ -148,10 +156,25 @@ set trunk [add_clock_cell tile_clock_trunk BUFx12_ASAP7_75t_L $pin_x 3.0]
 set trunk_net [add_clock_net tile_clock_trunk]
 [$trunk findITerm Y] connect $trunk_net
 set tile_nets [list $trunk_net]
+# The trunk feeds a centre buffer midway between the two halves, so that
+# both halves are reached over the same wire. Fed from the trunk at the
+# clk pin directly, the east half's longer wire left columns 2 and 3
+# 8 ps early at SS and 14 ps late at FF against columns 0 and 1 once the
+# tiles were balanced at global route.
+set half_x {}
+foreach {first second} {0 1 2 3} {
+    lappend half_x [expr {([dict get $column_x $first] + [dict get $column_x $second]) / 2}]
+}
+set center [add_clock_cell tile_clock_center BUFx12_ASAP7_75t_L \
+    [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2}] $half_y]
+[$center findITerm A] connect $trunk_net
+set center_net [add_clock_net tile_clock_center]
+[$center findITerm Y] connect $center_net
+lappend tile_nets $center_net
 foreach {side first second} {west 0 1 east 2 3} {
     set x [expr {([dict get $column_x $first] + [dict get $column_x $second]) / 2}]
     set half [add_clock_cell tile_clock_$side BUFx12_ASAP7_75t_L $x $half_y]
-    [$half findITerm A] connect $trunk_net
+    [$half findITerm A] connect $center_net
     set half_net [add_clock_net tile_clock_$side]
     [$half findITerm Y] connect $half_net
     lappend tile_nets $half_net
@@ -163,8 +186,13 @@ foreach {side first second} {west 0 1 east 2 3} {
         [$buffer findITerm Y] connect $column_net
         lappend tile_nets $column_net
         for {set row 0} {$row < 4} {incr row} {
+            # The four drivers of a column stand 6 um apart, so that they
+            # and their delay cells draw from several of the strip's M5
+            # straps: 2 um apart, with column 3's SRAM clock buffer beside
+            # them, their row showed the top's worst static drop (3.28% on
+            # VDD at sign-off).
             set driver [add_clock_cell tile_clock_driver_${row}_$column BUFx12_ASAP7_75t_L \
-                [expr {$x - 3.0 + 2.0 * $row}] $driver_y]
+                [expr {$x - 9.0 + 6.0 * $row}] $driver_y]
             [$driver findITerm A] connect $column_net
             set net [add_clock_net tile_clk_${row}_$column]
             [$driver findITerm Y] connect $net
@@ -183,11 +211,13 @@ estimate_parasitics -placement
 puts "== [llength $tile_nets] tile clock nets on the tile_clock rule"
 
 # Balance the tiles against each other and against the strip
-# The tile nets are vertical and on double-width M7 for most of their
-# length, so from here on vertical clock wire is estimated as M7 at half
-# its resistance, and horizontal clock wire as M6.
+# The tile nets are vertical and on five-times-width M7 for most of their
+# length, so from here on vertical clock wire is estimated as M7 at a
+# fifth of its resistance, with a third more capacitance for the width
+# (an estimate; the global-route stage and the ECO balance again), and
+# horizontal clock wire as M6.
 set_wire_rc -clock -h_resistance 1.18619E-02 -h_capacitance 1.76146E-01 \
-    -v_resistance 6.27E-03 -v_capacitance 1.47030E-01
+    -v_resistance 2.506E-03 -v_capacitance 1.96E-01
 proc estimate {} {
     estimate_parasitics -placement
 }

@@ -9,8 +9,18 @@ set insertion [tile_insertion]
 
 # M7 wire
 # The estimate takes every net at the default width, which is what the
-# over-array nets are routed with. The wider tile clock nets come out
-# slower than they are, and the ECO balances them again on extraction.
+# over-array nets are routed with. The tile clock nets run on M7 at five
+# times that width, so the tile clock figures and their balance are taken
+# with M7 at the wide wire's resistance and capacitance (the values of
+# the tree stage), and every other figure and repair with the platform's
+# M7. The ECO balances the tiles again on extraction.
+proc with_wide_m7 {script} {
+    set_layer_rc -layer M7 -resistance 2.506E-03 -capacitance 1.96E-01
+    estimate_parasitics -global_routing
+    uplevel 1 $script
+    set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.47030E-01
+    estimate_parasitics -global_routing
+}
 
 # Over-array nets
 # The router has no layer range for single nets. Over the tiles only M7
@@ -54,16 +64,18 @@ global_route -congestion_report_file $report_dir/7_grt_congestion.rpt -congestio
 # Timing on routed estimates
 estimate_parasitics -global_routing
 report_corners "global route"
-report_tile_clocks "global route" $insertion
+with_wide_m7 {report_tile_clocks "global route" $insertion}
 
 # Tile clock balance on routed estimates
 # The tree stage balanced the tiles on placement estimates of their clock
 # nets. On the routed nets the north tiles' clocks came out up to 146 ps
 # before the south tiles' (the first global route of this script on the
 # final tile views), so the tiles are balanced again here.
-balance_tiles_routed $insertion 3
+with_wide_m7 {
+    balance_tiles_routed $insertion 3
+    report_tile_clocks "tiles balanced" $insertion
+}
 report_corners "tiles balanced"
-report_tile_clocks "tiles balanced" $insertion
 
 # Repair on routed estimates
 # The repair runs outside the router's incremental mode and the design is
@@ -76,7 +88,7 @@ check_placement -verbose
 global_route -congestion_report_file $report_dir/7_grt_congestion_repair.rpt -congestion_iterations 50
 estimate_parasitics -global_routing
 report_corners "after repair, incremental route"
-report_tile_clocks "after repair, incremental route" $insertion
+with_wide_m7 {report_tile_clocks "after repair, incremental route" $insertion}
 
 # Tile clock balance after repair
 # The repair moves the strip's clock arrivals, so the tiles are balanced
@@ -84,11 +96,13 @@ report_tile_clocks "after repair, incremental route" $insertion
 # incremental route had sent one tile's clock net (u_tile_1_3) up a
 # channel on M2 and M3 for 243 um, 180 ps later at SS, though the net was
 # dont_touch and its cells locked.
-balance_tiles_routed $insertion 2
+with_wide_m7 {
+    balance_tiles_routed $insertion 2
+    report_tile_clocks "after repair" $insertion
+}
 
 # Reports
 report_corners "after repair"
-report_tile_clocks "after repair" $insertion
 foreach corner {ss ff} {
     report_clock_skew -scenes $corner
 }

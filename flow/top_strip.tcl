@@ -65,7 +65,9 @@ puts "== $ties tie cells for the tiles' edge inputs"
 # those one BUFx16f a tile column at the strip's north edge, held from
 # repair like the other over-array nets. With the column buffers on the
 # pin's buffer directly, its 350 um net reached 835 ps of slew at SS. The
-# strip's own loads stay on the port net.
+# strip's own loads stay on the port net. The root's and the halves'
+# nets are held too: the timing-driven placement's repair took out a
+# half buffer, whose handle then stopped the placement (ODB-0360).
 foreach port {scan_en test_mode} {
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
@@ -117,6 +119,10 @@ foreach port {scan_en test_mode} {
         [$buffer findITerm Y] connect $column_net
         $column_net setDoNotTouch 1
         dict lappend targets $buffer [list [dict get $column_x $column] [expr {[$core yMax] - $inset}]]
+    }
+    $root_net setDoNotTouch 1
+    foreach half_net [lsort -unique [dict values $half_nets]] {
+        $half_net setDoNotTouch 1
     }
 }
 global_connect
