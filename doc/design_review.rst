@@ -1,9 +1,9 @@
 Hachioji-NPD design review
 ==========================
 
-The plan was given, together with the requirements alone, to reviewers who
-had no part in it, and later read again against the requirements. Each fault
-below was shown with a concrete failing case and fixed in the specification.
+The plan was read against the requirements, and the builds and sign-off
+runs were read against the plan. Each fault below has a concrete failing
+case and a fix in the specification or the flow.
 The last column names the test or run that covers it. Test names are runs of
 the top-level testbench (``+test=NAME``) or model tests.
 
@@ -232,14 +232,18 @@ the top-level testbench (``+test=NAME``) or model tests.
        latest at FF (run record "Closure: tile budgets, gated scan outputs
        and the top's third build").
      - serious
-     - Open. The tiles must match by construction, with equal wire and
-       layers on every tile's clock net. Nets of the north row's length to
-       every row need drivers up to 257 um along the strip from their
-       column, which for the two inner columns of row 3 falls outside the
-       strip or inside the SRAMs' footprints, so the drivers of the nearer
-       rows have to move into the strip's interior with their feeds
-       balanced as well, or rows for clock cells have to be added beside
-       the array.
+     - Partly fixed. Equal wire to every row is out of reach: nets of the
+       north row's length need drivers up to 257 um along the strip, which
+       for the two inner columns of row 3 falls outside the strip or inside
+       the SRAMs' footprints. The part that no cell can match is made
+       smaller instead. The tile nets take five times the minimum width on
+       M7 (160 nm, a width of the layer's table), which cuts their
+       resistance by 2.5, and a centre buffer feeds both halves of the
+       distribution over equal wire, so that the columns no longer differ
+       by wire. The global-route stage judges and balances the tiles with
+       M7 at the wide wire's resistance. At global route the tiles' clock
+       pins then spread over 18.9 ps at SS and 11.5 ps at FF, against
+       36 ps at SS before.
      - ``make check-clock-skew`` on the extracted top
    * - R23
      - The edge tiles' tie nets route into the east column tiles' east
@@ -247,9 +251,11 @@ the top-level testbench (``+test=NAME``) or model tests.
        the four east tiles' tie nets after 30 router passes, unchanged
        from the seventh pass on. The west column's pins route clean.
      - minor
-     - Open. The pin access at the east edge has to be found (the tile's
-       obstructions next to its east pins, or the top's M6 rows over the
-       tile reaching its edge).
+     - The router reached the M4 pins through a via up to M5 inside the
+       pin, on the last M5 track within the tile. A 0.3 um M5 obstruction
+       along the inside of each east tile's east edge, added by the route
+       stage, leaves the pin's planar access on M4 out of the tile, as on
+       the west edge.
      - the top's sign-off routing check
    * - R24
      - The strip's register tree, built with BUFx16f and BUFx24 in the
@@ -263,6 +269,48 @@ the top-level testbench (``+test=NAME``) or model tests.
        tree only (``-tree_buf``), which also clears the 412 ps leaf-input
        slews of a BUFx8 driving 15 leaves.
      - the top's sign-off timing and clocks checks
+   * - R25
+     - The tile's scan enable reached up to 100 SE pins a net, over about
+       100 um of M2 and M3, from BUFx24 stages in series. The global
+       route's estimate gave 157 ps at the far pins and the extracted route
+       471 ps, so repair saw nothing to fix and 96 SE pins failed the
+       320 ps slew limit at sign-off.
+     - serious
+     - The tile's global-route stage sets a fanout limit of 16 for its
+       repair (in the flow, not in the SDC). The routed tile then had no
+       pin over the limit at SS.
+     - the tile's sign-off electrical check
+   * - R26
+     - The router's ECO pass, run on a routed database, stopped with
+       DRT-1231 (a pin without access point) on nets the ECO had not
+       touched, at both levels, so no ECO reached a database.
+     - serious
+     - The ECO stages drop the wires of the net that the router names and
+       route again, up to four times. Only when that fails does the stage
+       keep the routed database, and say so.
+     - the ECO stages' logs at both levels
+   * - R27
+     - The strip's port registers at the syndrome input (128 ``ram_wdata``
+       flops in a column at the die's west edge, beside the syndrome SRAMs)
+       were clocked 73 to 126 ps after the registers' mean at SS on the
+       routed top, against the 47 ps that sign-off allows. One leaf buffer
+       served sinks 137 um apart, and the global-route repair put a buffer
+       on its clock net. The tree stage's estimate, with the tile nets'
+       wide-wire values set for every clock net, showed these registers
+       within 20 ps of the others.
+     - serious
+     - Open. The register tree needs tighter sink clusters at the west
+       column, or its port registers a leaf of their own, judged at global
+       route on the real layers.
+     - the top's sign-off clocks check
+   * - R28
+     - The tile clock drivers of one column stood 2 um apart on the strip's
+       north edge, with their delay cells and a leaf buffer beside them,
+       and that spot had the top's worst static drop (3.28% on VDD).
+     - minor
+     - The four drivers of a column stand 6 um apart, so that they draw
+       from several of the strip's M5 straps.
+     - the top's sign-off IR check
 
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. The first full run measures it.
