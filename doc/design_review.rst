@@ -232,18 +232,20 @@ the top-level testbench (``+test=NAME``) or model tests.
        latest at FF (run record "Closure: tile budgets, gated scan outputs
        and the top's third build").
      - serious
-     - Partly fixed. Equal wire to every row is out of reach: nets of the
-       north row's length need drivers up to 257 um along the strip, which
-       for the two inner columns of row 3 falls outside the strip or inside
-       the SRAMs' footprints. The part that no cell can match is made
-       smaller instead. The tile nets take five times the minimum width on
-       M7 (160 nm, a width of the layer's table), which cuts their
-       resistance by 2.5, and a centre buffer feeds both halves of the
-       distribution over equal wire, so that the columns no longer differ
-       by wire. The global-route stage judges and balances the tiles with
-       M7 at the wide wire's resistance. At global route the tiles' clock
-       pins then spread over 18.9 ps at SS and 11.5 ps at FF, against
-       36 ps at SS before.
+     - Open. Equal wire to every row is out of reach: nets of the north
+       row's length need drivers up to 257 um along the strip, which for
+       the two inner columns of row 3 falls outside the strip or inside
+       the SRAMs' footprints. A wider wire does not help either. The tile
+       nets were routed at five times the minimum width on M7 (160 nm),
+       and the extraction (OpenRCX with the kit's rules, as in sign-off)
+       gave row 0's net 3,665 ohm, against 3,556 ohm at double width: it
+       takes every wire at the default width's resistance. The centre
+       buffer that feeds both halves over equal wire stays. On the global
+       route's estimate, with M7 at the wide wire's values, the balanced
+       tiles were 18.9 ps apart at SS; extracted, 65 ps at SS and 62 ps
+       at FF, row 0 latest at both. The distribution has to match by
+       construction, for example with rows for clock cells beside the
+       array or a trunk per column that the router cannot reshape.
      - ``make check-clock-skew`` on the extracted top
    * - R23
      - The edge tiles' tie nets route into the east column tiles' east
@@ -251,11 +253,15 @@ the top-level testbench (``+test=NAME``) or model tests.
        the four east tiles' tie nets after 30 router passes, unchanged
        from the seventh pass on. The west column's pins route clean.
      - minor
-     - The router reached the M4 pins through a via up to M5 inside the
-       pin, on the last M5 track within the tile. A 0.3 um M5 obstruction
-       along the inside of each east tile's east edge, added by the route
-       stage, leaves the pin's planar access on M4 out of the tile, as on
-       the west edge.
+     - Open. The router reaches the M4 pins through a via up to M5 inside
+       the pin, on the last M5 track within the tile. A 0.3 um M5
+       obstruction along the inside of each east tile's east edge, added
+       by the route stage to leave only the pin's planar access on M4,
+       did not change that: the router placed the same vias through it,
+       and the tie nets had 42 markers after 25 passes (run record
+       "Closure: tile sign-off, and the top on the tile's routed views").
+       The next attempt is a pre-routed M4 stub from each pin out of the
+       tile, or tie cells in the channel east of the array.
      - the top's sign-off routing check
    * - R24
      - The strip's register tree, built with BUFx16f and BUFx24 in the

@@ -32,6 +32,16 @@ foreach corner {ss ff} {
 report_corners "routed"
 report_tile_clocks "routed" $insertion
 
+# Balance only where the routed tiles are apart
+set spread 0.0
+set arrivals [tile_arrivals]
+foreach corner {ss ff} {
+    set times [lmap key [dict keys $arrivals] {dict get $arrivals $key $corner}]
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+}
+set balance [expr {$spread > 20.0}]
+puts [format "== tile clock pins %.1f ps apart at worst, %s" $spread [expr {$balance ? "balancing" : "no balance"}]]
+
 set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
 set before [dict create]
 set locked {}
@@ -69,7 +79,7 @@ proc clock_net_pins {} {
 }
 set clock_pins_before [clock_net_pins]
 set dbu [$block getDefUnits]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$balance && $round <= 3} {incr round} {
     set target [expr {[mean_clock_arrival clk ss] - [dict get $insertion ss]}]
     set target_ff [expr {[mean_clock_arrival clk ff] - [dict get $insertion ff]}]
     set step [delay_cell_step ss]
@@ -183,31 +193,18 @@ proc extract_again {spef} {
     }
 }
 
-# Route the balanced clock nets
-# The router gets 20 more passes here and after the repair. The route stage
-# stalled at 30 violations from its seventh pass to its thirtieth, 28 of
-# them shorts of the east column tiles' tie nets against the tiles' and the
-# top's M6 obstructions at those tiles' east pins, which more passes do not
-# clear.
-puts "== [legalize_changes $before $locked] delay cells placed"
-global_route -end_incremental
-eco_route -output_drc $report_dir/9_eco_balance_drc.rpt -droute_end_iter 20 -verbose 1
-puts "== [router_violations $report_dir/9_eco_balance_drc.rpt] router violations after the balance"
-
-# Repair on extracted parasitics
-# The rebuilt clock nets are extracted before hold is repaired, with the
-# 10 ps margin of the other stages.
-extract_again $build_dir/9_eco_balance.spef
-report_corners "balanced"
-report_tile_clocks "balanced" $insertion
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-global_route -start_incremental
+# Repair and route
+# One route serves the balance and the repair, since each route of the
+# whole top takes over an hour. The balance's new nets join cells that
+# stand next to each other, so the repair reads them without parasitics
+# and every other net on its extracted ones, with the 10 ps hold margin of
+# the other stages. The router stops after 12 passes: the route stage's
+# count stood at 56 from its eighth pass to its last, the 25th (shorts at
+# the east tiles' tie pins, R23, and at VSS vias over the tiles).
 repair_timing -setup -hold -hold_margin 10 -repair_tns 100
-puts "== [legalize_changes $before $locked] cells added or resized"
+puts "== [legalize_changes $before $locked] cells added or resized, delay cells included"
 global_route -end_incremental
-eco_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 20 -verbose 1
+eco_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 12 -verbose 1
 set violations [router_violations $report_dir/9_eco_drc.rpt]
 puts "== $violations router violations"
 
