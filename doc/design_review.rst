@@ -305,9 +305,10 @@ the top-level testbench (``+test=NAME``) or model tests.
        wide-wire values set for every clock net, showed these registers
        within 20 ps of the others.
      - serious
-     - Open. The register tree needs tighter sink clusters at the west
-       column, or its port registers a leaf of their own, judged at global
-       route on the real layers.
+     - No change of its own. With the register trees of R24's fix, the
+       next routed top had every port register within 42.5 ps of the mean
+       at SS (limit 47.2 ps) and the clock pins within 48.3 ps of slew at
+       TT.
      - the top's sign-off clocks check
    * - R28
      - The tile clock drivers of one column stood 2 um apart on the strip's

@@ -221,6 +221,26 @@ block's.
      - 31
      - not counted
      - closure-first-pass.rst
+   * - tile, flow of 02e9a2e
+     - npd_tile
+     - sign-off (PASS)
+     - +4.7
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 3,452
+     - closure-second-pass.rst
+   * - top, route of 112982c, ECO of fe611c4
+     - npd_top
+     - sign-off (FAIL)
+     - +34.8
+     - 0
+     - -11.7 (FF)
+     - 0
+     - 59
+     - not counted
+     - closure-second-pass.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's

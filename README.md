@@ -20,13 +20,14 @@ in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 The RTL is frozen at commit 325a177. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
 
-Neither level is signed off. The runs of record are the whole sign-off runs
-of this build (`runs/closure-first-pass.rst`, recorded in
-`runs/signoff.csv`): the tile built with the flow of commit 87abac8, verdict
-FAIL; the top built on that tile with the flow of commit 66f9718 up to its
-detailed route and finished from it, verdict FAIL. Every miss of those runs
-is in `signoff/pending` with its figure and cause, except where the pending
-row that they replace is said below to fail as unused.
+The tile is signed off: SIGNOFF PASS with `--record`, built with the flow
+of commit 02e9a2e (`runs/closure-second-pass.rst`). The top is not: its
+run of record, built on that tile with the flow of commit 112982c up to its
+detailed route and the ECO of commit fe611c4, fails on hold, slew,
+routing and LVS, and on the die-area goal that the locked limit
+misstates. Every miss of that run is now in `signoff/pending` with its
+figure and cause; the LVS row was added after the run, which found that
+short unlisted.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,62 +35,47 @@ row that they replace is said below to fail as unused.
 | marker latency, worst cycles | at most 160 | 137 | bench `workload`, `signoff run` |
 | bench on RTL and final netlists (gatesim) | all pass | pass at both levels | `signoff run` |
 | mutants, coverage | as locked | pass at both levels | `signoff run` |
-| SLVT share | at most 28% | tile 18.0%, top 5.2% | `make check-vt` |
-| tile utilization | 58% at the start | 64.1% routed | `make check-utilization` |
+| tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile sign-off |
+| tile setup and hold slack | 0 at every corner | SS setup +4.7 ps, FF hold +4.9 ps | tile sign-off |
+| SLVT share | at most 28% | tile 17.8%, top 5.1% | `make check-vt` |
+| tile utilization | 58% at the start | 64.5% routed | `make check-utilization` |
 | tile slice bands | every scripted register in its band | 1,422 of 1,422 | `make check-slices` |
-| tile setup slack | 0 at every corner | SS +0.3 ps (met) | tile sign-off |
-| tile hold slack | 0 at every corner | FF +6.8 ps (met) | tile sign-off |
-| tile electrical | no slew miss | 111 SE pins over at SS (378 ps), `scan_out` without port buffer | tile sign-off |
-| tile clock-pin slew | 60 ps at TT | 78.2 ps at one pin | tile sign-off |
-| top setup slack, func | 0 at every corner | met at SS, TT and FF (the `scan_out` and inside rows fail as unused) | top sign-off |
-| top hold slack | 0 at every corner | SS -28.9 ps, FF -62.3 ps, strip scan inputs (`u_dealer/lane_source` to `u_syn_ingress`) | top sign-off |
-| top port skew | 30 ps of the mean | 125.8 ps at SS (131 of 207 port registers) | top sign-off |
-| top slew | 320 ps | 138 pins over at SS, worst 609 ps on the `test_mode` column tree | top sign-off |
-| LVS, equivalence, macros | clean | pass, pass, pass (macros' pending row fails as unused) | top sign-off |
-| routing | clean | 31: 29 shorts of the east tiles' tie nets, 2 spacings at SRAM pins | top sign-off |
-| static IR drop | tile 1%, top 2% | tile 0.26% (VDD), top 3.28% (VDD) and 2.06% (VSS) | sign-off `ir` |
-| DRC | no class beyond a stock block's | pass: M6.W.3 and M7.W.2 are clean (their rows fail as unused) | top sign-off |
+| top setup slack, func | 0 at every corner | SS +34.8 ps, met at TT and FF | top sign-off |
+| top hold slack | 0 at every corner | SS -6.7 ps, TT -6.8 ps, FF -11.7 ps (4 to 52 endpoints) | top sign-off |
+| top port skew and clock-pin slew | 5% of the period, 60 ps at TT | 42.5 ps at SS, 48.3 ps (pass) | top sign-off |
+| top slew | 320 ps | 154 pins over at SS, worst 571 ps, over-array `rmap_bits` nets | top sign-off |
+| routing | clean | 59 markers: 44 on the east tiles' tie nets, 12 on M7 against VSS vias | top sign-off |
+| static IR drop | tile 1%, top 2% | top 1.37% (VDD) and 0.87% (VSS) | sign-off `ir` |
+| levels | the tile's PASS under the top | pass | top sign-off |
+| LVS | clean | one short of VSS with two over-array nets on M7 | top sign-off |
 | scan chains | at most 900 (tile) and 1,000 flops | every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift` |
-| no unknown control output after reset | none | none at both levels (RTL) | `make reset-x` |
-| inter-tile clock skew | 25 ps at every corner | 54.4 ps SS, 49.1 ps TT, 49.4 ps FF (routed, no ECO) | `make check-clock-skew` |
-| flat timing | 0 | func SS setup -10.7 ps, hold -45.3 ps; FF hold -62.3 ps; neighbor paths met at SS (+528.6/+52.3 ps), FF hold -4.6 ps | `make flat-timing` |
-| over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (199 too slow) | `make check-over-array` |
+| no unknown control output after reset | none | none at both levels | `make reset-x` |
+| inter-tile clock skew | 25 ps at every corner | SS 32.1 ps, TT 12.9 ps, FF 21.6 ps | `make check-clock-skew` |
+| flat timing | 0 | func SS setup -3.9 ps, hold -39.4 ps (row 3 to the strip); FF hold -25.7 ps; neighbor paths met; shift met | `make flat-timing` |
+| over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (202 too slow) | `make check-over-array` |
 
-Closed since the last runs of record, each measured by sign-off:
+Closed since the runs before, each measured by sign-off:
 
-- The tile's neighbor budget (R16): the tile's setup and hold are met at
-  every corner, and its two pending slack rows fail as unused.
-- The tile's gated scan outputs (R15): the top's `scan_out` miss of
-  -274.5 ps is gone, and so is the inside setup miss at SS.
-- The tile abstract (R19): `macros` passes on the routing abstract.
-- LVS of the top passes, and the tie net round the array is gone (R18).
-- IR drop of the top fell from 17.4% to 3.28% (VDD) with the new grid.
+- The tile: the scan enable's slew (R25, a fanout limit in the repair) and
+  setup at SS through an ECO that now routes (R26).
+- The top's port skew and clock-pin slew, with the tile's buffer list in
+  the strip's trees (R24), and its IR drop (1.37%), with a column's tile
+  clock drivers spread along the strip (R28).
+- The top's `levels` check, on the tile's PASS.
 
-Open, each with its record (`runs/closure-first-pass.rst` unless named):
+Open, each with its record in `runs/closure-second-pass.rst`:
 
-- Tile clock distribution (R22): balanced by delay cells against wire, the
-  tiles stay 49 to 54 ps apart routed, and the ECO's balance on extraction
-  reached 31.5 ps (SS) and 26.1 ps (FF) before its router stopped. Equal
-  wire to every tile is not yet built.
-- Strip tree (R24): the build's buffer list doubled the registers' clock
-  spread, which gives the hold, port skew and clock slew misses of the top.
-  The flow now keeps the tile's list with BUFx16f inside the tree (spread
-  127 ps at SS at the tree stage), not yet routed or signed off.
-- The router's ECO pass stops with DRT-1231 (a pin without access point)
-  at both levels; the ECO stages now keep the routed database, so no ECO
-  reached a signed-off database this time.
-- Tile: slew on the scan enable (111 SE pins), a port buffer after each
-  `scan_out` gate, one clock pin at 78.2 ps. A second tile with fixes for
-  these (commit 6d67b15) cleared the port buffers and the clock pin, but
-  not the SE slew (96 pins, 471 ps), and missed setup by 9.5 ps at SS
-  without its ECO.
-- Top slew: the `test_mode` column tree's pin buffer net (609 ps); a buffer
-  for each half of the array is in the flow, not yet routed.
-- Top routing (R23): the east column tiles' tie nets short against the M6
-  obstructions at those tiles' east pins.
-- Top IR drop: 3.28% on VDD at the tile clock column buffers, against 2%.
-- Over-array nets: 360 nets without a flop at the strip end and 199 over
-  the far-end slew ceiling.
+- Tile clock distribution (R22): cells against wire leave the tiles 32 ps
+  apart at SS after the ECO. Widening the nets does not help, since the
+  extraction takes every wire at the default width's resistance.
+- Top hold: -6.7 ps at SS and -11.7 ps at FF after one ECO pass.
+- Top slew on the over-array `rmap_bits` nets (R7): 154 pins at SS.
+- Top routing (R23): the east tiles' tie nets short at those tiles' pins;
+  an M5 obstruction there did not change the router's access.
+- Top LVS: the router's M7 shorts of `rmap_bits[779]` and
+  `test_mode_column_1_net` against the tiles' VSS via stacks stayed in the
+  database (new in this build).
+- Over-array nets and flat timing, see the record.
 - The surviving mutants that no port-level test can reach are listed, each
   with its reason, in `tb/README.rst`.
 
