@@ -26,3 +26,24 @@ $(TOP)/8_route.odb $(TOP)/8_route.spef &: $(TOP)/7_grt.odb flow/top_route.tcl $(
 # mk/finish.mk for the top.
 $(TOP)/9_eco.odb: $(TOP)/8_route.odb flow/top_eco.tcl flow/eco_route.tcl $(TOP_ROUTE_COMMON)
 	@$(call STAGE,npd_top,top_eco)
+
+# Second ECO of the top (flow/top_fix.tcl): hold repair in one session a
+# corner, each with that corner's own port references, setup repair at
+# SS, then the route of every change with the obstructions that keep the
+# router off the power via pads and out of the east tiles' edge. The top
+# is finished from its database.
+fix-top: $(TOP)/10_fix.odb
+.PHONY: fix-top
+FIX_SESSION = NPD_LEVEL=npd_top $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/top_fix.tcl \
+    > $(TOP)/logs/top_fix_$(1).log 2>&1 || { tail -20 $(TOP)/logs/top_fix_$(1).log; exit 1; }
+$(TOP)/10_fix.odb: $(TOP)/9_eco.odb flow/top_fix.tcl flow/eco_route.tcl $(TOP_ROUTE_COMMON)
+	@mkdir -p $(TOP)/logs; echo "== top_fix of npd_top, logs in $(TOP)/logs/top_fix_*.log"
+	@NPD_FIX_STEP=hold NPD_CORNERS=ff NPD_FIX_FROM=9_eco.odb NPD_FIX_TO=10_fix_ff.odb $(call FIX_SESSION,ff)
+	@NPD_FIX_STEP=hold NPD_CORNERS=tt NPD_FIX_FROM=10_fix_ff.odb NPD_FIX_TO=10_fix_tt.odb $(call FIX_SESSION,tt)
+	@NPD_FIX_STEP=hold NPD_CORNERS=ss NPD_FIX_FROM=10_fix_tt.odb NPD_FIX_TO=10_fix_ss.odb $(call FIX_SESSION,ss)
+	@NPD_FIX_STEP=route NPD_CORNERS="ss ff" NPD_FIX_FROM=10_fix_ss.odb $(call FIX_SESSION,route)
+# FINAL_FROM on the command line names another routed database.
+TOP_FINAL_FROM ?= $(if $(filter command line,$(origin FINAL_FROM)),$(FINAL_FROM),10_fix.odb)
+$(TOP)/final.odb: private export NPD_ROUTED := $(TOP_FINAL_FROM)
+$(TOP)/final.odb: $(TOP)/$(TOP_FINAL_FROM) flow/finish.tcl
+	@$(call STAGE,npd_top,finish)

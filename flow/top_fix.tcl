@@ -1,0 +1,334 @@
+# npd_top second ECO on the routed, extracted database
+#
+# The first ECO (top_eco.tcl) left three kinds of miss that its own
+# timing did not see or that its router could not clear:
+#
+# - Hold at the ports. The constraints count each port budget from the
+#   register nearest the clock's mean arrival (at_mean_arrival), chosen
+#   when they are read. The stages read them before the parasitics, and
+#   with SS and FF in one session, so the reference differs from the one
+#   that sign-off takes with one corner and its parasitics: at FF by 25.7
+#   ps, and the first ECO passed port paths that sign-off fails by up to
+#   11.7 ps. So hold is repaired here in one session per corner (FF, TT,
+#   SS), each reading the first ECO's parasitics before the constraints,
+#   and the SS session repairs setup last.
+# - Hold on over-array nets. These nets are held from repair, so the
+#   failing ones are released for the repair, which puts its delay cells
+#   at the strip's capture flops, and held again after it.
+# - Router shorts against fixed shapes, which the global route led into:
+#   the M7 pads of the power via stacks over the tiles are smaller than a
+#   global-route cell and cross none of its edges, so the global route saw
+#   no blockage there and sent three over-array nets through them; and the
+#   east tiles' tie nets were routed on M7 over the tiles and dropped into
+#   their pins through the tiles' M5. Obstructions now cover each tile's
+#   M7 pad columns between the pads and the inside of the east tiles' east
+#   edge on M5 to M7, and every net in the router's remaining violations
+#   is routed again from a new global route.
+#
+# The script runs as several sessions, chosen by NPD_FIX_STEP:
+#   hold   one corner (NPD_CORNERS), NPD_FIX_FROM to NPD_FIX_TO: hold repair
+#          (and setup repair at SS), with the obstructions made first
+#   route  the route of every change, extraction and reports, to 10_fix.odb
+
+source flow/common.tcl
+source flow/top_common.tcl
+source flow/eco_route.tcl
+set ::clock_tree_built 1
+set step $::env(NPD_FIX_STEP)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Obstructions
+# Made once, in the first session, before any global route reads the
+# grid; they are saved with the database.
+proc make_obstructions {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDefUnits]
+    foreach obstruction [$block getObstructions] {
+        if {[[$obstruction getBBox] getTechLayer] ne "NULL" &&
+            [[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+            puts "== obstructions on M7 are in place already, none added"
+            return
+        }
+    }
+    set m7 [$tech findLayer M7]
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "npd_tile"} {
+            lappend tiles $inst
+        }
+    }
+    # Every M7 box of a power via, in absolute coordinates
+    set pads {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                lassign [$sbox getViaXY] vx vy
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getName] ne "M7"} continue
+                    lappend pads [list [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+                        [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+                }
+            }
+        }
+    }
+    # Per tile, the pads in columns of overlapping x, and the column
+    # between the pads obstructed from the tile's bottom to its top
+    set made 0
+    foreach tile $tiles {
+        set box [$tile getBBox]
+        set inside {}
+        foreach pad $pads {
+            lassign $pad x0 y0 x1 y1
+            if {$x1 <= [$box xMin] || $x0 >= [$box xMax] || $y1 <= [$box yMin] || $y0 >= [$box yMax]} continue
+            lappend inside [list [expr {max($x0, [$box xMin])}] $y0 [expr {min($x1, [$box xMax])}] $y1]
+        }
+        set columns {}
+        foreach pad [lsort -integer -index 0 $inside] {
+            lassign $pad x0 y0 x1 y1
+            set last [expr {[llength $columns] - 1}]
+            if {$last >= 0 && $x0 < [lindex $columns $last 1]} {
+                lset columns $last 1 [expr {max([lindex $columns $last 1], $x1)}]
+                lset columns $last 2 [concat [lindex $columns $last 2] [list [list $y0 $y1]]]
+            } else {
+                lappend columns [list $x0 $x1 [list [list $y0 $y1]]]
+            }
+        }
+        foreach column $columns {
+            lassign $column x0 x1 spans
+            set y [$box yMin]
+            foreach span [lsort -integer -index 0 $spans] {
+                lassign $span y0 y1
+                if {$y0 > $y} {
+                    odb::dbObstruction_create $block $m7 $x0 $y $x1 $y0
+                    incr made
+                }
+                set y [expr {max($y, $y1)}]
+            }
+            if {$y < [$box yMax]} {
+                odb::dbObstruction_create $block $m7 $x0 $y $x1 [$box yMax]
+                incr made
+            }
+        }
+    }
+    if {!$made} {
+        error "no M7 pad column found over the tiles"
+    }
+    puts "== $made M7 obstructions between the power via pads over the tiles ([llength $pads] pads in all)"
+
+    # East edge of the array, 1 um inside the east tiles, M5 to M7
+    set east 0
+    foreach tile $tiles {
+        set east [expr {max($east, [[$tile getBBox] xMax])}]
+    }
+    set strip [expr {round(1.0 * $dbu)}]
+    set edges 0
+    foreach tile $tiles {
+        set box [$tile getBBox]
+        if {[$box xMax] != $east} continue
+        foreach name {M5 M6 M7} {
+            odb::dbObstruction_create $block [$tech findLayer $name] [expr {$east - $strip}] [$box yMin] $east [$box yMax]
+        }
+        incr edges
+    }
+    if {$edges != 4} {
+        error "found $edges east column tiles, not 4"
+    }
+    puts "== M5 to M7 obstructions 1 um inside the east edge of $edges tiles"
+}
+
+# Legalize new and resized cells only, as in the first ECO
+proc legalize_changes {before} {
+    set block [ord::get_db_block]
+    set changed 0
+    set unlocked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            incr changed
+        } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            $inst setPlacementStatus LOCKED
+            lappend unlocked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $unlocked {
+        $inst setPlacementStatus PLACED
+    }
+    return $changed
+}
+
+proc masters {} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set found [$inst getName] [[$inst getMaster] getName]
+    }
+    return $found
+}
+
+# Over-array nets that fail hold at the loaded corner, released for the
+# repair
+proc release_held {margin} {
+    set released {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max [expr {$margin * 1e-12}]] {
+        set pin [get_property $path endpoint]
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+        if {$net in $released} continue
+        $net setDoNotTouch 0
+        lappend released $net
+    }
+    return $released
+}
+
+# Load a database with the first ECO's parasitics before its constraints
+# The constraints pick each port budget's reference register from the
+# clock arrivals as they stand when they are read. load_stage reads them
+# straight after the database, when the clock nets have no parasitics
+# yet: at FF that took a compactor capture flop (403.7 ps) for the syndrome
+# ports where sign-off, which reads its parasitics first, takes an
+# ingress register (378.0 ps), and the first ECO's repair passed hold
+# paths that sign-off fails by up to 11.7 ps.
+proc load_with_parasitics {odb} {
+    global build_dir level platform_dir corners
+    puts "== reading $build_dir/$odb"
+    read_db $build_dir/$odb
+    set spef $build_dir/9_eco.spef
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    puts "== parasitics from $spef, read before the constraints"
+    set ::npd_scan_free 1
+    read_sdc constraints/$level.func.sdc
+    source $platform_dir/setRC.tcl
+    apply_dont_use
+    foreach name [lsort [array names ::clock_arrival::chosen]] {
+        puts "== port reference $name"
+    }
+}
+
+proc slack_line {stage} {
+    global corners
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        puts [format "== %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+}
+
+if {$step eq "hold"} {
+    if {[llength $corners] != 1} {
+        error "a hold session reads one corner, not '$corners'"
+    }
+    set corner [lindex $corners 0]
+    load_with_parasitics $::env(NPD_FIX_FROM)
+    set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+    set block [ord::get_db_block]
+    make_obstructions
+    slack_line "before repair"
+    set before [masters]
+    global_route -start_incremental
+    # The flow's hold margin at FF; at TT and SS the figures before the
+    # repair are within a few ps, and 5 ps keeps the added cells few.
+    set margin [dict get {ff 10 tt 5 ss 5} $corner]
+    set released [release_held $margin]
+    puts "== [llength $released] held over-array nets released for hold repair: [lmap net $released {$net getName}]"
+    repair_timing -hold -hold_margin $margin
+    if {$corner eq "ss"} {
+        repair_timing -setup -repair_tns 100
+    }
+    foreach net $released {
+        $net setDoNotTouch 1
+    }
+    puts "== [legalize_changes $before] cells added or resized"
+    global_route -end_incremental
+    slack_line "after repair, new nets without parasitics"
+    save_stage $::env(NPD_FIX_TO)
+} elseif {$step eq "route"} {
+    load_stage $::env(NPD_FIX_FROM)
+    set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+    set block [ord::get_db_block]
+
+    # Nets in the first ECO's remaining router violations routed again:
+    # the global route takes them afresh (a pin disconnected and connected
+    # again marks the net), and their old wires are dropped. Any other wire
+    # that the new obstructions cover is a violation that the detailed
+    # route repairs.
+    set names {}
+    set report [open $report_dir/9_eco_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+            lappend names [string map {\\ ""} $name]
+        }
+    }
+    close $report
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            # Internal bus nets keep the escapes in the database
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "net $name of the router report not found"
+        }
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        lappend nets $net
+    }
+    global_route -start_incremental
+    foreach net $nets {
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+        $net setDoNotTouch $held
+    }
+    global_route -end_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "== [llength $nets] nets routed again: [lmap net $nets {$net getName}]"
+
+    # Detailed route of every change, to convergence
+    if {![eco_detailed_route $build_dir/logs/top_fix_route.log -output_drc $report_dir/10_fix_drc.rpt -verbose 1]} {
+        error "the detailed route of the second ECO did not finish"
+    }
+    set violations 0
+    set file [open $report_dir/10_fix_drc.rpt]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+    }
+    close $file
+    puts "== $violations router violations"
+    save_stage 10_fix.odb
+
+    # Extract
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/10_fix.spef
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/10_fix.spef
+    }
+    slack_line "after the second ECO"
+    report_tile_clocks "after the second ECO" [tile_insertion]
+    report_checks -path_delay max -scenes ss -group_path_count 10 -format end > $report_dir/10_fix_setup_ends.rpt
+    report_checks -path_delay min -scenes ff -group_path_count 100 -format end > $report_dir/10_fix_hold_ends.rpt
+} else {
+    error "NPD_FIX_STEP is '$step', not hold or route"
+}
