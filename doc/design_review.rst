@@ -253,16 +253,17 @@ the top-level testbench (``+test=NAME``) or model tests.
        the four east tiles' tie nets after 30 router passes, unchanged
        from the seventh pass on. The west column's pins route clean.
      - minor
-     - Open. The router reaches the M4 pins through a via up to M5 inside
-       the pin, on the last M5 track within the tile. A 0.3 um M5
-       obstruction along the inside of each east tile's east edge, added
-       by the route stage to leave only the pin's planar access on M4,
-       did not change that: the router placed the same vias through it,
-       and the tie nets had 42 markers after 25 passes (run record
-       "Closure: tile sign-off, and the top on the tile's routed views").
-       The next attempt is a pre-routed M4 stub from each pin out of the
-       tile, or tie cells in the channel east of the array.
-     - the top's sign-off routing check
+     - The router took each tie net up on M7 over the tile, along its
+       east edge, and dropped into the M4 pins through vias inside the
+       tile, since the global route had put the net's guide there. A 0.3
+       um M5 obstruction inside the edge did not change that (42 markers
+       after 25 passes). The second ECO stage (``flow/top_fix.tcl``)
+       obstructs M5 to M7 over the inner 1 um of each east tile's edge and
+       routes the four tie nets again from a new global route: they then
+       run in the channel east of the array and reach each pin on M4 from
+       outside, with no marker left on them.
+     - the top's sign-off routing check (run record "Closure: third
+       pass, the second ECO of the top")
    * - R24
      - The strip's register tree, built with BUFx16f and BUFx24 in the
        buffer list, let the leaf buffers take larger clusters, and the
@@ -318,6 +319,52 @@ the top-level testbench (``+test=NAME``) or model tests.
      - The four drivers of a column stand 6 um apart, so that they draw
        from several of the strip's M5 straps.
      - the top's sign-off IR check
+   * - R29
+     - The constraints count each port budget from the register nearest
+       the clock's mean arrival, chosen when they are read. Every stage
+       reads them straight after its database, before any parasitics, and
+       with SS and FF in one session, so its reference differs from the one
+       that sign-off takes, with one corner and its parasitics read first:
+       at FF a compactor capture flop at 403.7 ps against sign-off's
+       ingress register at 378.0 ps. The first ECO's hold repair passed the
+       syndrome port paths that sign-off then failed by up to 11.7 ps (52
+       endpoints at FF).
+     - serious
+     - The second ECO stage repairs hold in one session a corner (FF, TT,
+       SS), each reading the first ECO's parasitics before the
+       constraints; its references are sign-off's at every corner. Hold is
+       then met at SS, TT and FF in both modes. The earlier stages keep
+       their order: their repairs are judged again by this stage.
+     - the top's sign-off slack check (run record "Closure: third pass,
+       the second ECO of the top")
+   * - R30
+     - Three over-array nets (``test_mode_column_0_net``,
+       ``test_mode_column_1_net``, ``rmap_bits[779]``) ran on M7 through
+       the pads of the power via stacks over the tiles: 12 shorts and
+       spacings against VSS, which LVS found as one short and DRC as
+       M7.AUX.3 and M7.W.2 markers. Each pad (0.63 by 0.26 um) lies inside
+       one global-route cell (0.57 um) and crosses none of its edges, so
+       the global route counted no blockage there and gave those nets a
+       guide whose only M7 tracks ran through the pads.
+     - serious
+     - The second ECO stage obstructs M7 over each tile's pad columns
+       between the pads (604 obstructions), so that the global route sees
+       the columns as full, and routes the three nets again. No marker,
+       short or DRC result is left on them.
+     - the top's sign-off routing, LVS and DRC checks (run record
+       "Closure: third pass, the second ECO of the top")
+   * - R31
+     - The queue SRAMs stand in stacked pairs with no gap, so the upper
+       SRAM's read-data pin ``rd_out[0]`` at its bottom edge lies 0.048 um
+       above the lower SRAM's M4 obstruction. Any wire on that pin is
+       within the M4 spacing of the obstruction: two markers on
+       ``resq_rdata[0]`` and ``resq_rdata[128]`` in every route of the top.
+     - minor
+     - Open. A gap of at least the M4 spacing plus a track between the
+       SRAMs of a pair, in the floorplan. That needs a new top build from
+       the floorplan, which was not run.
+     - the top's sign-off routing check
 
 Not checked by the review: the top's IR drop, because the platform's RC data
-gives no values for M8 and M9. The first full run measures it.
+gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at
+the worst rail in the third pass.

@@ -241,6 +241,16 @@ block's.
      - 59
      - not counted
      - closure-second-pass.rst
+   * - top, route of 112982c, ECO of fe611c4, second ECO of 6e47ac5
+     - npd_top
+     - sign-off (OPEN)
+     - +34.3
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 3
+     - not counted
+     - closure-third-pass.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's

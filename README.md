@@ -23,11 +23,11 @@ reason from a report, a review or a failing test.
 The tile is signed off: SIGNOFF PASS with `--record`, built with the flow
 of commit 02e9a2e (`runs/closure-second-pass.rst`). The top is not: its
 run of record, built on that tile with the flow of commit 112982c up to its
-detailed route and the ECO of commit fe611c4, fails on hold, slew,
-routing and LVS, and on the die-area goal that the locked limit
-misstates. Every miss of that run is now in `signoff/pending` with its
-figure and cause; the LVS row was added after the run, which found that
-short unlisted.
+detailed route, the ECO of commit fe611c4 and the second ECO of commit
+6e47ac5 (`runs/closure-third-pass.rst`), is SIGNOFF OPEN with 26 checks
+passed: timing, clocks, IR, LVS and DRC pass; slew on the over-array
+nets, 3 routing markers and the die-area goal that the locked limit
+misstates are open, each in `signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,14 +40,14 @@ short unlisted.
 | SLVT share | at most 28% | tile 17.8%, top 5.1% | `make check-vt` |
 | tile utilization | 58% at the start | 64.5% routed | `make check-utilization` |
 | tile slice bands | every scripted register in its band | 1,422 of 1,422 | `make check-slices` |
-| top setup slack, func | 0 at every corner | SS +34.8 ps, met at TT and FF | top sign-off |
-| top hold slack | 0 at every corner | SS -6.7 ps, TT -6.8 ps, FF -11.7 ps (4 to 52 endpoints) | top sign-off |
-| top port skew and clock-pin slew | 5% of the period, 60 ps at TT | 42.5 ps at SS, 48.3 ps (pass) | top sign-off |
-| top slew | 320 ps | 154 pins over at SS, worst 571 ps, over-array `rmap_bits` nets | top sign-off |
-| routing | clean | 59 markers: 44 on the east tiles' tie nets, 12 on M7 against VSS vias | top sign-off |
-| static IR drop | tile 1%, top 2% | top 1.37% (VDD) and 0.87% (VSS) | sign-off `ir` |
+| top setup slack, func | 0 at every corner | SS +34.3 ps, TT +167.8 ps, FF +223.2 ps | top sign-off, third pass |
+| top hold slack | 0 at every corner | SS +1.9 ps, TT +3.1 ps, FF +0.7 ps, func and shift | top sign-off, third pass |
+| top port skew and clock-pin slew | 5% of the period, 60 ps at TT | 42.3 ps at SS, 48.3 ps (pass) | top sign-off, third pass |
+| top slew | 320 ps | 157 pins over at SS, worst 571 ps, over-array `rmap_bits` nets | top sign-off, third pass |
+| routing | clean | 3 markers: 2 M4 spacings at stacked queue SRAM pins (R31), 1 M6 spacing of a tile clock net | top sign-off, third pass |
+| static IR drop | tile 1%, top 2% | top 1.36% (9.5 mV, worst rail) | sign-off `ir`, third pass |
 | levels | the tile's PASS under the top | pass | top sign-off |
-| LVS | clean | one short of VSS with two over-array nets on M7 | top sign-off |
+| LVS and DRC | clean | pass | top sign-off, third pass |
 | scan chains | at most 900 (tile) and 1,000 flops | every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift` |
 | no unknown control output after reset | none | none at both levels | `make reset-x` |
 | inter-tile clock skew | 25 ps at every corner | SS 32.1 ps, TT 12.9 ps, FF 21.6 ps | `make check-clock-skew` |
@@ -63,19 +63,24 @@ Closed since the runs before, each measured by sign-off:
   clock drivers spread along the strip (R28).
 - The top's `levels` check, on the tile's PASS.
 
-Open, each with its record in `runs/closure-second-pass.rst`:
+Closed by the second ECO of the top (R23, R29, R30), measured by sign-off
+in `runs/closure-third-pass.rst`: hold at every corner in both modes, the
+east tiles' tie shorts, and the M7 shorts against the power via pads with
+the LVS short and DRC markers they caused.
 
-- Tile clock distribution (R22): cells against wire leave the tiles 32 ps
-  apart at SS after the ECO. Widening the nets does not help, since the
-  extraction takes every wire at the default width's resistance.
-- Top hold: -6.7 ps at SS and -11.7 ps at FF after one ECO pass.
-- Top slew on the over-array `rmap_bits` nets (R7): 154 pins at SS.
-- Top routing (R23): the east tiles' tie nets short at those tiles' pins;
-  an M5 obstruction there did not change the router's access.
-- Top LVS: the router's M7 shorts of `rmap_bits[779]` and
-  `test_mode_column_1_net` against the tiles' VSS via stacks stayed in the
-  database (new in this build).
-- Over-array nets and flat timing, see the record.
+Open:
+
+- Top slew on the over-array `rmap_bits` nets (R7): 157 pins at SS.
+- Top routing: 2 M4 spacings at the stacked queue SRAMs' `rd_out[0]`
+  pins (R31, needs a floorplan gap and a new top build) and 1 M6 spacing
+  of `tile_clock_west_net` that the router's own check does not report.
+- Tile clock distribution (R22): 32.1 ps apart at SS by the second ECO's
+  own figure (limit 25 ps); the skew script, flat timing, the over-array
+  check, scan shift and reset-x were not run on the third pass's
+  database, so their rows above are of the second pass.
+- Release: `make signoff` from a clean clone, `make handoff-top` and
+  `make closure` on the final databases were not run; `make handoff-tile`
+  passed on the signed-off tile.
 - The surviving mutants that no port-level test can reach are listed, each
   with its reason, in `tb/README.rst`.
 
@@ -85,7 +90,7 @@ and the top 352.8 x 444.912 um (156,964.95 um2), over the locked goal of
 
 ![routed top](runs/npd_top_routed.png)
 
-The routed top, drawn from its GDS.
+The routed top of the second pass, drawn from its GDS (the third pass re-routed nine nets and added hold cells).
 
 ## Layout of the repository
 
@@ -137,7 +142,7 @@ them fails. Other targets:
 | `make synth-tile`, `floorplan-tile`, `pdn-tile`, `scan-tile`, `place-tile` | one tile stage, restarting from the saved database of the one before |
 | `make cts-tile`, `grt-tile`, `route-tile`, `eco-tile`, `finish-tile`, `gds-tile` | the tile's clock tree, global route, detailed route, timing ECO, fill with final netlist, DEF, SPEF and SDC, and GDS |
 | `make TILE_VIEW_DB=final.odb views-tile` | the tile's hand-off abstract and Liberty views (`build/npd_tile/views/`) |
-| the same with `-top` | the top's stages (`cts-top`, `grt-top`, `route-top` for the tree and routing) |
+| the same with `-top` | the top's stages (`cts-top`, `grt-top`, `route-top` for the tree and routing, `eco-top`, and `fix-top` for the second ECO, from which the top is finished) |
 | `make checks`, `reset-x`, `scan-shift`, `flat-timing` | the project's own checks, described in `scripts/README.rst` and `tb/README.rst`; each has a `-bad` target that must fail |
 | `make handoff`, `check-top-liberty` | the hand-off views of both levels with their manifest (`mk/handoff.mk`), and the check of the top's Liberty against the flat top; not yet run on a top final database |
 | `make closure` | the figures of `doc/closure.rst` (weight nets and the M6 bands, window select, neighbor crossings, latency, limits by level) |
