@@ -54,10 +54,18 @@ Open after this pass:
   against ``u_compactor/_0461_`` that the router's own check does not
   report.
 - The die-area goal that the locked limit misstates.
-- The tile clock spread (R22): the stage's own figure is 32.1 ps at SS
-  (tile clock pins 411.1 to 443.2 ps), 21.3 ps at FF; the project's skew
-  script was not run on this database.
+- The tile clock spread (R22), ``make check-clock-skew`` on this
+  database::
 
-Not run on this database: ``make checks``, ``flat-timing``, ``scan-shift``,
+      corner   insertion  earliest    latest     skew  tile_mean   top_mean   offset
+      ss           227.9     639.0     671.1     32.1      657.6      663.9     -6.3
+      ff           138.9     408.7     430.0     21.3      418.0      403.8     14.2
+      tt           171.1     499.5     512.4     12.9      505.8      499.4      6.4
+      FAIL inter-tile skew over 25 ps at 1 of 3 corners
+
+``make check-vt`` on this database: SLVT share 17.8% (tile) and 5.1%
+(top), PASS.
+
+Not run on this database: the rest of ``make checks``, ``flat-timing``, ``scan-shift``,
 ``reset-x``, ``make closure`` and ``make handoff-top``; the layout picture
 in the README is of the second pass (the second ECO re-routed nine nets).

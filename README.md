@@ -37,7 +37,7 @@ misstates are open, each in `signoff/pending` with its figure and cause.
 | mutants, coverage | as locked | pass at both levels | `signoff run` |
 | tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile sign-off |
 | tile setup and hold slack | 0 at every corner | SS setup +4.7 ps, FF hold +4.9 ps | tile sign-off |
-| SLVT share | at most 28% | tile 17.8%, top 5.1% | `make check-vt` |
+| SLVT share | at most 28% | tile 17.8%, top 5.1% | `make check-vt`, third pass |
 | tile utilization | 58% at the start | 64.5% routed | `make check-utilization` |
 | tile slice bands | every scripted register in its band | 1,422 of 1,422 | `make check-slices` |
 | top setup slack, func | 0 at every corner | SS +34.3 ps, TT +167.8 ps, FF +223.2 ps | top sign-off, third pass |
@@ -50,7 +50,7 @@ misstates are open, each in `signoff/pending` with its figure and cause.
 | LVS and DRC | clean | pass | top sign-off, third pass |
 | scan chains | at most 900 (tile) and 1,000 flops | every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift` |
 | no unknown control output after reset | none | none at both levels | `make reset-x` |
-| inter-tile clock skew | 25 ps at every corner | SS 32.1 ps, TT 12.9 ps, FF 21.6 ps | `make check-clock-skew` |
+| inter-tile clock skew | 25 ps at every corner | SS 32.1 ps, TT 12.9 ps, FF 21.3 ps | `make check-clock-skew`, third pass |
 | flat timing | 0 | func SS setup -3.9 ps, hold -39.4 ps (row 3 to the strip); FF hold -25.7 ps; neighbor paths met; shift met | `make flat-timing` |
 | over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (202 too slow) | `make check-over-array` |
 
@@ -74,10 +74,11 @@ Open:
 - Top routing: 2 M4 spacings at the stacked queue SRAMs' `rd_out[0]`
   pins (R31, needs a floorplan gap and a new top build) and 1 M6 spacing
   of `tile_clock_west_net` that the router's own check does not report.
-- Tile clock distribution (R22): 32.1 ps apart at SS by the second ECO's
-  own figure (limit 25 ps); the skew script, flat timing, the over-array
-  check, scan shift and reset-x were not run on the third pass's
-  database, so their rows above are of the second pass.
+- Tile clock distribution (R22): the tiles' clock pins are 32.1 ps apart
+  at SS on the third pass (`make check-clock-skew`, limit 25 ps; 12.9 ps
+  at TT, 21.3 ps at FF). Flat timing, the over-array check, scan shift
+  and reset-x were not run on the third pass's database, so their rows
+  above are of the second pass.
 - Release: `make signoff` from a clean clone, `make handoff-top` and
   `make closure` on the final databases were not run; `make handoff-tile`
   passed on the signed-off tile.
