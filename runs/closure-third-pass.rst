@@ -66,6 +66,8 @@ Open after this pass:
 ``make check-vt`` on this database: SLVT share 17.8% (tile) and 5.1%
 (top), PASS.
 
-Not run on this database: the rest of ``make checks``, ``flat-timing``, ``scan-shift``,
-``reset-x``, ``make closure`` and ``make handoff-top``; the layout picture
+``make scan-shift`` and ``make reset-x`` on this database: PASS at both
+levels.
+
+Not run on this database: the rest of ``make checks``, ``flat-timing``, ``make closure`` and ``make handoff-top``; the layout picture
 in the README is of the second pass (the second ECO re-routed nine nets).

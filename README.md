@@ -48,8 +48,8 @@ misstates are open, each in `signoff/pending` with its figure and cause.
 | static IR drop | tile 1%, top 2% | top 1.36% (9.5 mV, worst rail) | sign-off `ir`, third pass |
 | levels | the tile's PASS under the top | pass | top sign-off |
 | LVS and DRC | clean | pass | top sign-off, third pass |
-| scan chains | at most 900 (tile) and 1,000 flops | every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift` |
-| no unknown control output after reset | none | none at both levels | `make reset-x` |
+| scan chains | at most 900 (tile) and 1,000 flops | every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift`, third pass |
+| no unknown control output after reset | none | none at both levels | `make reset-x`, third pass |
 | inter-tile clock skew | 25 ps at every corner | SS 32.1 ps, TT 12.9 ps, FF 21.3 ps | `make check-clock-skew`, third pass |
 | flat timing | 0 | func SS setup -3.9 ps, hold -39.4 ps (row 3 to the strip); FF hold -25.7 ps; neighbor paths met; shift met | `make flat-timing` |
 | over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (202 too slow) | `make check-over-array` |
@@ -76,9 +76,9 @@ Open:
   of `tile_clock_west_net` that the router's own check does not report.
 - Tile clock distribution (R22): the tiles' clock pins are 32.1 ps apart
   at SS on the third pass (`make check-clock-skew`, limit 25 ps; 12.9 ps
-  at TT, 21.3 ps at FF). Flat timing, the over-array check, scan shift
-  and reset-x were not run on the third pass's database, so their rows
-  above are of the second pass.
+  at TT, 21.3 ps at FF). Flat timing and the over-array check were not
+  run on the third pass's database, so their rows above are of the
+  second pass; scan shift and reset-x pass on it.
 - Release: `make signoff` from a clean clone, `make handoff-top` and
   `make closure` on the final databases were not run; `make handoff-tile`
   passed on the signed-off tile.
