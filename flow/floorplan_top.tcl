@@ -119,8 +119,12 @@ puts "== [llength $rows] M6 rows blocked over each tile"
 # four queue SRAMs sit at the east end, two stacks of two, with their pins facing west
 # (R0), short of a column for the output registers at the residual pins.
 # Each gap in front of a pin edge is 12.96 um wide for the pin escapes.
+# The two SRAMs of a stack stand 0.96 um apart: abutted, the upper one's
+# lowest read-data pin lies 0.048 um above the lower one's M4 obstruction,
+# too close for any wire on that pin (R31).
 set sram_gap 12.96
-set sram_bottom 4.56
+set sram_bottom 4.08
+set stack_gap 0.96
 set wide_sram [$db findMaster fakeram_256x128]
 set sram_width [expr {[$wide_sram getWidth] / double($dbu)}]
 set queue_height [expr {[[$db findMaster fakeram_256x64] getHeight] / double($dbu)}]
@@ -135,7 +139,7 @@ foreach pair {{u_resq_ram2 u_resq_ram3} {u_resq_ram0 u_resq_ram1}} {
     set y $sram_bottom
     foreach name $pair {
         place_fixed $name/u_macro $x $y R0
-        set y [expr {$y + $queue_height}]
+        set y [expr {$y + $queue_height + $stack_gap}]
     }
     set x [snap [expr {$x - $sram_gap - $sram_width}] $track]
 }

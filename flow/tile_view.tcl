@@ -9,7 +9,12 @@ if {$routed} {
     set ::clock_tree_built 1
 }
 set ::npd_view 1
-load_stage $view_db
+if {$routed} {
+    puts "== reading $build_dir/$view_db"
+    read_db $build_dir/$view_db
+} else {
+    load_stage $view_db
+}
 set corner [lindex $corners 0]
 set view [dict get {ss slow ff fast tt typical} $corner]
 
@@ -19,9 +24,29 @@ set view [dict get {ss slow ff fast tt typical} $corner]
 # ideal clocks.
 if {$routed} {
     read_spef -corner $corner $build_dir/final.spef
-    read_sdc constraints/$level.func.sdc
 } else {
     estimate_parasitics -placement
+}
+
+# Constraints without port delays, outside driver, loads and derates
+# The model carries no derate, because the top derates the tile's arcs
+# itself, and write_timing_model takes the clock-to-output arcs from the
+# arrivals that the session holds. Read with everything, as for a stage,
+# the arcs came out about 25 ps slower than flat timing at SS, which hid
+# hold misses from row 3 into the strip.
+if {$routed} {
+    set skipped {set_input_delay set_output_delay set_driving_cell set_load}
+    foreach command $skipped {
+        rename ::$command ::constraints_$command
+        proc ::$command {args} {}
+    }
+    read_sdc constraints/$level.func.sdc
+    foreach command $skipped {
+        rename ::$command {}
+        rename ::constraints_$command ::$command
+    }
+    unset_timing_derate
+    sta::worst_slack_cmd max
 }
 
 # Mean clock insertion from the clk pin to the registers
