@@ -6,7 +6,7 @@ FLAT := $(BUILD_ROOT)/flat
 STA ?= sta
 FLAT_THREADS ?= 2
 FLAT_TIMEOUT ?= 3600
-FLAT_RUNS := ss-func ss-shift ff-func ff-shift
+FLAT_RUNS := ss-func ss-shift tt-func tt-shift ff-func ff-shift
 
 # Fall back on stand-ins
 # Until the final netlists exist, FLAT_STANDIN=1 times the netlists written
@@ -58,9 +58,10 @@ flat-standins:
 	$(MAKE) --no-print-directory $(FLAT)/standin/npd_tile.v $(FLAT)/standin/npd_top.v
 
 # Run every corner and mode
-# The four sessions run at once, each in its own folder, and the results file
-# gets one line from each. A session that stops without its line gets one
-# that names its exit code.
+# The six sessions run at once with FLAT_THREADS threads each, so the
+# machine must hold the memory of six. Each runs in its own folder, and the
+# results file gets one line from each. A session that stops without its
+# line gets one that names its exit code.
 flat-timing: $(FLAT_INPUTS)
 	@command -v $(STA) > /dev/null || { echo "$(STA) not found"; exit 1; }
 	@for run in $(FLAT_RUNS); do \
@@ -88,14 +89,16 @@ flat-timing: $(FLAT_INPUTS)
 
 # Run the bad inputs
 # Each must make the check fail, and for the cause that its summary names:
-# a tile SPEF path that does not exist, and a tile SPEF that covers one net.
+# a tile SPEF path that does not exist, and a tile SPEF that covers one
+# port. The second runs without the top SPEF, since the top's nets into
+# the tiles would otherwise stop the run first.
 FLAT_BAD_CASE = tests/cases/flat_timing_bad
 
 define flat_bad
 	@mkdir -p $(FLAT)/bad-$(1)
 	@rm -f $(FLAT)/bad-$(1)/summary.txt
 	@echo "== flat timing on the bad input $(1), log in $(FLAT)/bad-$(1)/flat_timing.log"
-	@if NPD_CORNER=ss NPD_MODE=func FLAT_OUT=$(FLAT)/bad-$(1) $(FLAT_ENV) SPEF_TILE=$(2) $(FLAT_STA) \
+	@if NPD_CORNER=ss NPD_MODE=func FLAT_OUT=$(FLAT)/bad-$(1) $(FLAT_ENV) SPEF_TILE=$(2) $(4) $(FLAT_STA) \
 	        > $(FLAT)/bad-$(1)/flat_timing.log 2>&1; then \
 	    echo "flat_timing passed the bad input $(1)"; exit 1; \
 	elif grep -q "$(3)" $(FLAT)/bad-$(1)/summary.txt 2> /dev/null; then \
@@ -107,4 +110,4 @@ endef
 
 flat-timing-bad: $(FLAT_INPUTS)
 	$(call flat_bad,missing-spef,$(FLAT_BAD_CASE)/missing/npd_tile.spef,missing tile SPEF)
-	$(call flat_bad,one-net-spef,$(FLAT_BAD_CASE)/npd_tile.spef,drivers without parasitics in a tile)
+	$(call flat_bad,one-net-spef,$(FLAT_BAD_CASE)/npd_tile.spef,drivers without parasitics in a tile,SPEF_TOP=$(FLAT)/bad-one-net-spef/missing.spef FLAT_NO_TOP_SPEF=1)

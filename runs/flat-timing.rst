@@ -2,9 +2,10 @@ Flat timing of the top and its tiles
 ====================================
 
 ``scripts/flat_timing.tcl`` times ``npd_top`` together with its sixteen tiles
-in one OpenSTA session (``sta``) for each corner and mode. The session reads
-the corner's cell Liberty as the flow does (LVT and SLVT, and the RVT buffers
-for the outside driver), the two fakeram views and both netlists. The tile
+in one OpenSTA session (``sta``) for each corner (SS, TT and FF) and mode.
+The session reads the corner's cell Liberty as the flow does (LVT and SLVT,
+and the RVT buffers for the outside driver), the two fakeram views, which
+are typical only and serve every corner, and both netlists. The tile
 module is defined once, in the tile netlist, and instantiated 16 times by
 the top. After ``link_design npd_top`` the session reads the top's SPEF and
 then the tile's SPEF once for each instance with ``read_spef -path
@@ -22,6 +23,10 @@ Group            Paths
 ``neighbor``     through a tile's ``north_``, ``south_``, ``east_`` or
                  ``west_`` input, which only another tile's output or a tie
                  cell drives
+``southward``    through a tile's ``north_*_in*`` input
+``northward``    through a tile's ``south_*_in*`` input
+``eastward``     through a tile's ``west_*_in*`` input
+``westward``     through a tile's ``east_*_in*`` input
 ``top_to_row3``  through ``dist_*``, ``wgt_*``, ``rmap_sel`` or ``rst_n`` of
                  ``u_tile_3_*`` (the row next to the strip, design review R8)
 ``row3_to_top``  through ``rmap_bits`` of ``u_tile_3_*``
@@ -30,7 +35,10 @@ Group            Paths
 ``row0_to_top``  through ``rmap_bits`` of ``u_tile_0_*``
 ===============  ===========================================================
 
-The 10 worst endpoints each way are listed as well.
+The four direction groups split ``neighbor`` by the way the data travels,
+so southward data enters its tile by a ``north_`` input. The ``neighbor``
+figure is therefore the lowest of the four. The 10 worst endpoints each way
+are listed as well.
 
 Use
 ---
@@ -39,14 +47,15 @@ With the final files in place, run::
 
     make flat-timing
 
-The four sessions (SS and FF, func and shift) run at the same time with 2
-threads each. They took 2.5 minutes together and about 6 GB of memory each.
+The six sessions (SS, TT and FF, func and shift) run at the same time with
+``FLAT_THREADS`` threads each, so the machine must hold the memory of six
+sessions.
 Every session writes its log, ``paths.rpt`` (the worst path of each group,
 with tile pins and net loads), ``endpoints.rpt`` and ``annotation.rpt`` to
 ``build/flat/CORNER-MODE/``. The results file ``build/flat/results.txt``
 holds one line for each session::
 
-    ss func PASS overall=SETUP/HOLD neighbor=... unannotated_top=N unannotated_tiles=N
+    ss func PASS overall=SETUP/HOLD neighbor=... southward=... unannotated_top=N unannotated_tiles=N
 
 Slack is in ps. When a session fails, the line says FAIL and ends with the
 causes after a ``|``.
@@ -177,8 +186,8 @@ worse flat than alone still wait for the final files. Tile-internal paths
 were not listed as a group of their own. The mean clock arrival in the SDC
 also counts the six SRAMs' clock pins here (6 of about 51,000 registers),
 which sign-off leaves out. The shift runs time the top's stitched chains but
-not the tiles' chains, which are not stitched in the routed tile. The typical
-corner was not run.
+not the tiles' chains, which are not stitched in the routed tile. The stand-ins
+were not timed at the typical corner.
 
 Final netlists
 --------------

@@ -11,6 +11,12 @@ CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 OPPOSITE = {"north": "south", "south": "north", "east": "west", "west": "east"}
 
+# Name each direction by the side that its data enters and the row and
+# column step from sender to receiver
+DIRECTIONS = ("southward", "northward", "eastward", "westward")
+ENTRY = {"southward": "north", "northward": "south", "eastward": "west", "westward": "east"}
+STEP = {"southward": (1, 0), "northward": (-1, 0), "eastward": (0, 1), "westward": (0, -1)}
+
 
 class Stop(Exception):
     pass
@@ -49,29 +55,52 @@ def read_results(path):
     return runs
 
 
-# Find the tile pins of the worst neighbor paths
-def crossing(paths_file, check):
+# Find the tile pins of a group's worst path
+# A path can cross more than one tile boundary, so the receiver is the last
+# input that it enters on the group's side and the sender is the last tile
+# output before that input.
+def crossing(paths_file, group, check):
     with open(paths_file) as handle:
         text = handle.read()
-    sections = re.split(r"^== ", text, flags=re.M)
-    for section in sections:
-        if not section.startswith(f"neighbor {check}\n"):
+    for section in re.split(r"^== ", text, flags=re.M):
+        if not section.startswith(f"{group} {check}\n"):
             continue
         pins = re.findall(r"\b(u_tile_(\d)_(\d))/((north|south|east|west)_\w+?_(in|out))(\[\d+\])?", section)
-        senders = [pin for pin in pins if pin[5] == "out"]
-        receivers = [pin for pin in pins if pin[5] == "in"]
+        sides = (ENTRY[group],) if group in ENTRY else tuple(OPPOSITE)
+        receivers = [index for index, pin in enumerate(pins) if pin[5] == "in" and pin[4] in sides]
         if not receivers:
-            raise Stop(f"the neighbor {check} path of {shown(paths_file)} passes no tile input")
-        receiver = receivers[-1]
+            raise Stop(f"the {group} {check} path of {shown(paths_file)} enters no tile by {' or '.join(sides)}")
+        receiver = pins[receivers[-1]]
         side = receiver[4]
-        direction = {"west": "eastward", "east": "westward", "north": "southward", "south": "northward"}[side]
-        sender = senders[-1] if senders else None
-        if sender and sender[4] != OPPOSITE[side]:
-            raise Stop(f"the neighbor {check} path of {shown(paths_file)} leaves {sender[0]} by {sender[3]} "
+        direction = {entry: name for name, entry in ENTRY.items()}[side]
+        senders = [pin for pin in pins[:receivers[-1]] if pin[5] == "out"]
+        if not senders:
+            return direction, f"a tie cell -> {receiver[0]}/{receiver[3]}{receiver[6]}"
+        sender = senders[-1]
+        row, column = STEP[direction]
+        if sender[4] != OPPOSITE[side] or (int(sender[1]) + row, int(sender[2]) + column) != (int(receiver[1]), int(receiver[2])):
+            raise Stop(f"the {group} {check} path of {shown(paths_file)} leaves {sender[0]} by {sender[3]} "
                        f"and enters {receiver[0]} by {receiver[3]}")
-        source = f"{sender[0]}/{sender[3]}{sender[6]}" if sender else "a tie cell"
-        return direction, f"{source} -> {receiver[0]}/{receiver[3]}{receiver[6]}"
-    raise Stop(f"{shown(paths_file)} has no neighbor {check} path")
+        return direction, f"{sender[0]}/{sender[3]}{sender[6]} -> {receiver[0]}/{receiver[3]}{receiver[6]}"
+    raise Stop(f"{shown(paths_file)} has no {group} {check} path")
+
+
+# Read one figure of a results line
+def figure(run, corner, mode, group, results):
+    where = f"the {corner} {mode} line of {shown(results)}"
+    if not run["groups"]:
+        raise Stop(f"{where} has no figures ({run['causes'] or 'no cause given'})")
+    if group not in run["groups"]:
+        raise Stop(f"{where} has no {group} figure")
+    values = run["groups"][group]
+    if values[1] is None:
+        raise Stop(f"the {group} figure of {where} is not setup/hold")
+    for value in values:
+        if value == "none" and mode == "func":
+            raise Stop(f"{where} has no {group} path in func mode")
+        if value != "none" and not re.fullmatch(r"[-+]?\d+(\.\d+)?", value):
+            raise Stop(f"cannot parse the {group} figure '{value}' of {where}")
+    return values
 
 
 def main():
@@ -82,6 +111,12 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     report_path = os.path.join(args.out, "neighbor.txt")
+
+    # Remove the last report
+    # A run that stops must not leave an older table behind as if it were
+    # current.
+    if os.path.exists(report_path):
+        os.remove(report_path)
 
     # Check the inputs
     missing = [path for path in args.inputs if not os.path.exists(path)]
@@ -98,53 +133,74 @@ def main():
     say(f"reading {shown(results)}")
     runs = read_results(results)
 
-    # Collect the neighbor figures
+    # Collect the figures of each direction
     rows = []
+    measured = []
     for corner in CORNERS:
         for mode in MODES:
             run = runs.get((corner, mode))
             if run is None:
-                note = "not measured, make flat-timing runs SS and FF only" if corner == "tt" else "no line in the results"
-                rows.append((corner.upper(), mode, "", "", "", "", note))
-                continue
-            if "neighbor" not in run["groups"]:
-                raise Stop(f"the {corner} {mode} line of {shown(results)} has no neighbor figure ({run['causes'] or 'no cause given'})")
-            setup, hold = run["groups"]["neighbor"]
-            if hold is None:
-                raise Stop(f"the {corner} {mode} neighbor figure of {shown(results)} is not setup/hold")
+                raise Stop(f"{shown(results)} has no {corner} {mode} line, run make flat-timing again")
             paths_file = os.path.join(args.flat, f"{corner}-{mode}", "paths.rpt")
-            found = []
-            for check, value in (("setup", setup), ("hold", hold)):
-                if value == "none":
-                    found.append(("none", ""))
+            values = {}
+            paths = {}
+            for group in DIRECTIONS + ("neighbor",):
+                values[group] = figure(run, corner, mode, group, results)
+                paths[group] = []
+                for check, value in zip(("setup", "hold"), values[group]):
+                    if value == "none":
+                        paths[group].append(("", ""))
+                        continue
+                    if not os.path.exists(paths_file):
+                        raise Stop(f"missing {shown(paths_file)}")
+                    paths[group].append(crossing(paths_file, group, check))
+                    if group != "neighbor":
+                        measured.append((float(value), check, f"{corner} {mode} {group}"))
+
+            # Check the worst of all against the directions
+            # The neighbor group covers the inputs of all four sides, so its
+            # figure must be the lowest of the four and belong to the
+            # direction that its own path travels.
+            for index, check in enumerate(("setup", "hold")):
+                worst = values["neighbor"][index]
+                direction = paths["neighbor"][index][0]
+                lowest = min((float(values[group][index]) for group in DIRECTIONS if values[group][index] != "none"),
+                             default=None)
+                if worst == "none" and lowest is None:
                     continue
-                if not os.path.exists(paths_file):
-                    raise Stop(f"missing {shown(paths_file)}")
-                found.append(crossing(paths_file, check))
-            rows.append((corner.upper(), mode, setup, hold, found[0][0], found[1][0],
-                         f"setup {found[0][1]}; hold {found[1][1]}" if setup != "none" else ""))
-            say(f"{corner} {mode}: neighbor setup {setup} ps ({found[0][0]}), hold {hold} ps ({found[1][0]})")
+                if worst == "none":
+                    raise Stop(f"the {corner} {mode} neighbor {check} figure is none, but a direction has a path")
+                if lowest != float(worst) or values[direction][index] != worst:
+                    raise Stop(f"the {corner} {mode} neighbor {check} figure {worst} ps is not the {direction} "
+                               f"figure {values[direction][index]} ps, the lowest of the four directions")
+
+            for group in DIRECTIONS:
+                rows.append((corner.upper(), mode, group, *values[group], paths[group][0][1], paths[group][1][1]))
+            rows.append((corner.upper(), mode, "worst", *values["neighbor"],
+                         paths["neighbor"][0][0], paths["neighbor"][1][0]))
+            say(f"{corner} {mode}: " + ", ".join(f"{group} {'/'.join(values[group])}" for group in DIRECTIONS)
+                + f", worst {'/'.join(values['neighbor'])} ps")
 
     # Write the report
-    header = ("Corner", "Mode", "Setup (ps)", "Hold (ps)", "Worst setup", "Worst hold", "Paths")
+    header = ("Corner", "Mode", "Direction", "Setup (ps)", "Hold (ps)", "Worst setup path", "Worst hold path")
     widths = [max(len(row[index]) for row in rows + [header]) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [f"Neighbor crossings from {shown(results)}, written by scripts/closure_neighbor.py", "",
              rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
     lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
-    lines += [rule, "", "Each figure is the worst path through any tile's neighbor input. The other directions' worst "
-              "paths are not in the flat timing report."]
+    lines += [rule, "", "A direction's figure is the worst path through the tile inputs on the side that its data "
+              "enters (southward through north_*_in and so on). The worst row names the direction of the worst "
+              "path of all four."]
     with open(report_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
 
-    measured = [row for row in rows if row[2] not in ("", "none")]
     if not measured:
         raise Stop(f"{shown(results)} has no neighbor path at any corner")
-    worst_setup = min(float(row[2]) for row in measured)
-    worst_hold = min(float(row[3]) for row in measured)
-    print(f"DONE neighbor: worst setup {worst_setup:+.1f} ps, worst hold {worst_hold:+.1f} ps over "
-          f"{len(measured)} runs, report in {shown(report_path)}")
+    worst = {check: min(item for item in measured if item[1] == check) for check in ("setup", "hold")}
+    print(f"DONE neighbor: worst setup {worst['setup'][0]:+.1f} ps ({worst['setup'][2]}), worst hold "
+          f"{worst['hold'][0]:+.1f} ps ({worst['hold'][2]}) over {len(CORNERS) * len(MODES)} runs, "
+          f"report in {shown(report_path)}")
     return 0
 
 

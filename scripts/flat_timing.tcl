@@ -11,8 +11,8 @@ proc setting {name {default ""}} {
 # Pick the corner and mode
 set corner [setting NPD_CORNER]
 set mode [setting NPD_MODE]
-if {$corner ni {ss ff} || $mode ni {func shift}} {
-    puts "FAIL: NPD_CORNER must be ss or ff and NPD_MODE func or shift (got '$corner' and '$mode')"
+if {$corner ni {ss tt ff} || $mode ni {func shift}} {
+    puts "FAIL: NPD_CORNER must be ss, tt or ff and NPD_MODE func or shift (got '$corner' and '$mode')"
     exit 1
 }
 puts "== flat timing of npd_top, corner $corner, mode $mode"
@@ -128,7 +128,7 @@ if {[module_count $netlist_top npd_top] != 1} {
 # The cell views follow flow/common.tcl. The RVT buffers are read only for
 # the outside driver of the constraints, and the SRAMs have one typical view.
 set start_time [clock seconds]
-set tag [dict get {ss SS ff FF} $corner]
+set tag [dict get {ss SS tt TT ff FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 suppress_msg 1212
 set libraries {}
@@ -368,6 +368,15 @@ proc tile_pins {tiles patterns} {
 }
 
 set neighbor_inputs [tile_pins $tiles {north_*_in* south_*_in* east_*_in* west_*_in*}]
+
+# Group the inputs by direction of travel
+# Southward data enters a tile by its north inputs, and so on.
+set direction_inputs [dict create \
+    southward [tile_pins $tiles north_*_in*] \
+    northward [tile_pins $tiles south_*_in*] \
+    eastward [tile_pins $tiles west_*_in*] \
+    westward [tile_pins $tiles east_*_in*]]
+
 set column_pins {dist_* wgt_* rmap_sel rst_n}
 set row3_tiles [lsearch -all -inline $tiles u_tile_3_*]
 set row0_tiles [lsearch -all -inline $tiles u_tile_0_*]
@@ -416,6 +425,9 @@ puts "== worst slack by group (ps), startpoint -> endpoint"
 foreach side {max min} {
     worst overall $side
     worst neighbor $side -through $neighbor_inputs
+    dict for {direction inputs} $direction_inputs {
+        worst $direction $side -through $inputs
+    }
     worst top_to_row3 $side -through [tile_pins $row3_tiles $column_pins]
     worst row3_to_top $side -through [tile_pins $row3_tiles rmap_bits*]
     worst top_to_row0 $side -through [tile_pins $row0_tiles $column_pins]
