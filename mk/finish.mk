@@ -53,3 +53,8 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds
 # Routed layout picture, drawn from the GDS
 $(BUILD_ROOT)/%/final.png: $(BUILD_ROOT)/%/final.gds flow/gds_image.py
 	NPD_GDS=$< NPD_IMAGE=$@ klayout -zz -r flow/gds_image.py
+
+# Routed top by net class, drawn from the DEF: tiles, SRAMs and strip as
+# boxes, the tile clock nets, and the M7 of every other net
+$(TOP)/final_nets.png: $(TOP)/final.odb flow/net_image.py
+	NPD_DEF=$(TOP)/final.def NPD_IMAGE=$@ NPD_IMAGE_SIZE=700 klayout -zz -r flow/net_image.py
