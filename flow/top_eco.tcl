@@ -142,15 +142,17 @@ foreach inst [$block getInsts] {
 }
 report_tile_clocks "balanced, new nets without parasitics" $insertion
 
-# Legalize new and resized cells only
+# Legalize new, resized and moved cells only
 # Every other placed cell is locked around legalization, and the clock
-# cells that the global-route stage locked stay locked.
+# cells that the global-route stage locked stay locked. A cell counts as
+# moved by its location too, because the balance can take a delay cell out
+# and give its name to a new one elsewhere.
 proc legalize_changes {before locked} {
     set block [ord::get_db_block]
     set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
             incr changed
         } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
             $inst setPlacementStatus LOCKED

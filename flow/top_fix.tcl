@@ -165,6 +165,54 @@ proc legalize_changes {before} {
     return $changed
 }
 
+# Standard cells that overlap a neighbor in their row, legalized alone
+proc legalize_overlaps {} {
+    set block [ord::get_db_block]
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set overlapping {}
+    dict for {y cells} $rows {
+        set last_end -1
+        set last {}
+        foreach cell [lsort -integer -index 0 $cells] {
+            lassign $cell x0 x1 inst
+            if {$x0 < $last_end} {
+                foreach name [list $last $inst] {
+                    if {$name ni $overlapping} {
+                        lappend overlapping $name
+                    }
+                }
+            }
+            if {$x1 > $last_end} {
+                set last_end $x1
+                set last $inst
+            }
+        }
+    }
+    if {![llength $overlapping]} {
+        return {}
+    }
+    set status [dict create]
+    foreach inst [$block getInsts] {
+        dict set status $inst [$inst getPlacementStatus]
+        if {$inst in $overlapping} {
+            $inst setPlacementStatus PLACED
+        } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {inst placement} $status {
+        $inst setPlacementStatus $placement
+    }
+    check_placement
+    return $overlapping
+}
+
 proc masters {} {
     set found [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -303,6 +351,41 @@ if {$step eq "hold"} {
         }
     }
     puts "== [llength $nets] nets routed again: [lmap net $nets {$net getName}]"
+
+    # Overlapping cells
+    # The first ECO could lock a new delay cell unlegalized where it reused
+    # a removed cell's name. Such cells are legalized here with every other
+    # cell locked, and their nets are routed again with the rest.
+    set moved [legalize_overlaps]
+    puts "== [llength $moved] overlapping cells legalized: [lmap inst $moved {$inst getName}]"
+    if {[llength $moved]} {
+        set moved_nets {}
+        foreach inst $moved {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $moved_nets} {
+                    lappend moved_nets $net
+                }
+            }
+        }
+        global_route -start_incremental
+        foreach net $moved_nets {
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            set iterm [lindex [$net getITerms] 0]
+            $iterm disconnect
+            $iterm connect $net
+            $net setDoNotTouch $held
+        }
+        global_route -end_incremental
+        foreach net $moved_nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "== [llength $moved_nets] nets of the legalized cells routed again"
+    }
 
     # Detailed route of every change, to convergence
     if {![eco_detailed_route $build_dir/logs/top_fix_route.log -output_drc $report_dir/10_fix_drc.rpt -verbose 1]} {
