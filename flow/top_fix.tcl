@@ -373,8 +373,12 @@ if {$step eq "hold"} {
             set held [$net isDoNotTouch]
             $net setDoNotTouch 0
             set iterm [lindex [$net getITerms] 0]
+            set inst [$iterm getInst]
+            set inst_held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             $iterm disconnect
             $iterm connect $net
+            $inst setDoNotTouch $inst_held
             $net setDoNotTouch $held
         }
         global_route -end_incremental
