@@ -119,17 +119,16 @@ reads the bands from the database's M6 obstructions and every routed wire
 from a DEF of the same database. A wire counts inside a band when its drawn
 width reaches into it, and so does any M6 via pad or patch.
 
-The tile's figures below come from its final database and SPEF
-(``build/npd_tile/final.odb`` and ``final.spef``, written at 23:32 UTC on
-23 December). The build ran global and detailed routing with the flow of
-commit 9edef89, and the ECO and finish stages at commit 87abac8. The ECO
-changed no cell, so the final wires are those of the detailed route.
+The tile's figures below come from the signed-off tile's final database
+and SPEF (``build/npd_tile/final.odb`` and ``final.spef``, written at 04:56
+UTC on 24 December by the flow of commit 02e9a2e), measured by ``make
+closure`` at commit 248c77b.
 
 ===============  ======================  ================
 M6 use           Outside the bands       Inside the bands
 ===============  ======================  ================
-signal wire      6,167.1 um on 454 nets  0
-signal via pads  1,115                   0, and no patch
+signal wire      6,174.9 um on 503 nets  0
+signal via pads  1,295                   0, and no patch
 power straps     1,468.8 um              0
 power via pads   280                     0
 ===============  ======================  ================
@@ -161,28 +160,29 @@ own extracted parasitics.
 =============  =====  ===========  ============  =======================  ===========  ==========  =========
 Group          Nets   Length (um)  Longest (um)  Layers                   M6 in bands  Slack (ps)  Slew (ps)
 =============  =====  ===========  ============  =======================  ===========  ==========  =========
-``bus``        354    1,284.1      13.2          M2 21%, M3 35%, M4 28%,  0            +177.5      23.5
-                                                 M5 13%, M6 3%
-``broadcast``  202    7,920.9      182.3         M2 13%, M3 27%, M4 43%,  0            +402.8      184.7
-                                                 M5 16%, M6 1%
-``enables``    51     1,130.0      39.2          M2 9%, M3 48%, M4 18%,   0            +339.9      64.1
-                                                 M5 24%
-``clocks``     294    6,681.9      60.9          M2 29%, M3 59%, M4 9%,   0            clock       38.4
+``bus``        362    1,613.0      14.9          M2 19%, M3 32%, M4 30%,  0            +165.0      25.9
+                                                 M5 14%, M6 5%
+``broadcast``  203    7,984.0      196.2         M2 11%, M3 27%, M4 42%,  0            +396.0      206.0
+                                                 M5 17%, M6 3%
+``enables``    51     1,138.0      39.5          M2 7%, M3 38%, M4 20%,   0            +334.3      67.6
+                                                 M5 35%
+``clocks``     294    6,646.9      59.2          M2 29%, M3 58%, M4 11%,  0            clock       33.4
                                                  M5 2%
-``outputs``    1,512  13,674.4     78.9          M2 20%, M3 38%, M4 26%,  0            +5.7        191.6
-                                                 M5 11%, M6 5%
+``outputs``    1,512  13,624.9     68.8          M2 19%, M3 38%, M4 28%,  0            +10.0       198.7
+                                                 M5 11%, M6 4%
 =============  =====  ===========  ============  =======================  ===========  ==========  =========
 
 No weight net uses a band, and no other signal net does either. The weight
 nets do use M6 between the bands. With the rows between the bands taken as
-bands (``make closure-bad``), the same wires put 454 nets inside them, 72 of
-them weight nets. The broadcast is the widest fan-out of the tile. Its longest net
-(``weight_data[8]``) spans 182.3 um of wire across the six slices, and its
-worst slew is 184.7 ps at SS, well inside the 320 ps of the Liberty views.
-The broadcast has 402.8 ps of setup slack at SS. The tight figure is on the
+bands (``make closure-bad``), the same wires put all 503 nets inside them,
+87 of them weight nets. The broadcast is the widest fan-out of the tile. Its
+longest net (``weight_data[8]``) spans 196.2 um of wire across the six
+slices, with 173.0 ps of slew at SS, and its worst slew is 206.0 ps (net
+``net1232``, 113.9 um), well inside the 320 ps of the Liberty views. The
+broadcast has 396.0 ps of setup slack at SS. The tight figure is on the
 register outputs. The output layer's weight registers (``u_output``) drive
-up to 58 um of wire to their product rows, and the worst path through them
-has 5.7 ps of slack at SS (net ``u_output/_0147_``).
+up to 69 um of wire to their product rows, and the worst path through them
+has 10.0 ps of slack at SS (net ``u_output/_0149_``).
 
 Window select
 -------------
@@ -194,26 +194,26 @@ registered behind one clock gate. ``scripts/closure_window.tcl`` counts the
 unit's cells by their ``u_window/`` prefix and times four path groups at SS,
 on the same final database and SPEF as the weight nets.
 
-The unit holds 1,592 cells (164.9 um2): 62 flops, one clock gate, 1,369
-logic cells from synthesis and 160 buffers that repair added. Three clock
+The unit holds 1,588 cells (164.6 um2): 62 flops, one clock gate, 1,369
+logic cells from synthesis and 156 buffers that repair added. Three clock
 tree buffers of its gated clock are counted apart.
 
 =====================  ==========  ============  =====  =======  ==========================================
 Path group             Slack (ps)  Arrival (ps)  Cells  Buffers  Worst path
 =====================  ==========  ============  =====  =======  ==========================================
-into the taps          +133.1      978.3         12     6        ``site_q[4]`` to ``taps[23]``
-event store to taps    +501.6      619.5         7      0        ``u_events/plane_c[69]`` to ``taps[26]``
-site counter to taps   +133.1      978.3         12     6        ``site_q[4]`` to ``taps[23]``
-taps to adder trees    +13.1       1,139.6       20     3        ``taps[8]`` to
+into the taps          +130.8      979.8         12     6        ``site_q[4]`` to ``taps[23]``
+event store to taps    +498.0      624.5         7      0        ``u_events/plane_c[69]`` to ``taps[26]``
+site counter to taps   +130.8      979.8         12     6        ``site_q[4]`` to ``taps[23]``
+taps to adder trees    +19.2       1,133.7       21     4        ``taps[8]`` to
                                                                  ``u_hidden[3].u_unit/partial_q[20]``
 =====================  ==========  ============  =====  =======  ==========================================
 
 The worst path into the taps starts at the site counter, not at the stored
 events. The counter bits steer every row and column multiplexer of the
 select, so six of the path's twelve cells are fan-out buffers, while the
-event bits reach the taps with 501.6 ps to spare. Note that the path out of the taps
-into the adder trees of the hidden units has only 13.1 ps at SS, which makes
-it the tighter stage of the two.
+event bits reach the taps with 498.0 ps to spare. Note that the path out of
+the taps into the adder trees of the hidden units has only 19.2 ps at SS,
+which makes it the tighter stage of the two.
 
 Neighbor crossings
 ------------------
@@ -228,18 +228,45 @@ worst path through any tile's ``north_``, ``south_``, ``east_`` or ``west_``
 input, and reads that path's sender and receiver pins from
 ``paths.rpt`` to give its direction.
 
-The crossings are not yet measured. The top's final database, netlist and
-SPEF do not exist yet, and neither does ``build/flat/results.txt``, so ``make closure-neighbor``
-stops with::
+The part also splits the crossings by the way the data travels. Flat
+timing reports one group for each direction (``southward`` through the
+tiles' ``north_`` inputs, ``northward`` through ``south_``, ``eastward``
+through ``west_`` and ``westward`` through ``east_``), and the report gives
+each direction's worst setup and hold at SS, TT and FF in both modes, with
+the sender and receiver pins of each path.
 
-    FAIL neighbor: not yet measured, missing build/npd_top/final.v, build/npd_top/final.spef
+The figures below come from ``make flat-timing`` on the final netlists and
+SPEF of the top's third pass (the run of record) and the signed-off tile,
+run at commit eb6f351. Slack is in ps, and each path runs from the
+sender's output pin to the receiver's input pin.
 
-Once both levels are final, you run ``make flat-timing`` and then ``make
-closure-neighbor``. The report gives setup and hold of the worst neighbor
-path at SS and FF in both modes and its direction (eastward, westward,
-southward or northward, named by the way the data travels). Flat timing runs
-SS and FF only and reports one neighbor path of each run, so the TT figures
-and the worst path of each other direction are not in its results.
+=======  =========  ==========  =========  =================================  =================================
+Run      Direction  Setup (ps)  Hold (ps)  Worst setup path                   Worst hold path
+=======  =========  ==========  =========  =================================  =================================
+SS func  southward  +555.4      +109.6     ``u_tile_1_1`` to ``u_tile_2_1``,  ``u_tile_0_2`` to ``u_tile_1_2``,
+                                           ``event[7]``                       ``claim[2]``
+SS func  northward  +569.2      +95.9      ``u_tile_1_2`` to ``u_tile_0_2``,  ``u_tile_2_1`` to ``u_tile_1_1``,
+                                           ``state[0]``                       ``event[6]``
+SS func  eastward   +572.8      +79.1      ``u_tile_1_2`` to ``u_tile_1_3``,  ``u_tile_1_0`` to ``u_tile_1_1``,
+                                           ``event[6]``                       ``event[3]``
+SS func  westward   +559.8      +113.1     ``u_tile_1_1`` to ``u_tile_1_0``,  ``u_tile_1_3`` to ``u_tile_1_2``,
+                                           ``state[0]``                       ``event[4]``
+TT func  southward  +657.1      +77.0
+TT func  northward  +683.1      +52.0
+TT func  eastward   +668.1      +48.7
+TT func  westward   +663.7      +65.0
+FF func  southward  +711.2      +57.1
+FF func  northward  +744.6      +24.7      ``u_tile_1_2`` to ``u_tile_0_2``,  ``u_tile_2_2`` to ``u_tile_1_2``,
+                                           ``state[0]``                       ``event[6]``
+FF func  eastward   +719.6      +28.6
+FF func  westward   +716.5      +36.4
+=======  =========  ==========  =========  =================================  =================================
+
+Every crossing is met at every corner. The worst setup is southward at SS
+(+555.4 ps) and the worst hold northward at FF (+24.7 ps). In shift the
+setup slack is over 9.6 ns, and hold is the same as in func apart from a
+few paths (worst +26.7 ps at FF). ``neighbor.txt`` lists the pins of every
+row, the shift rows included.
 
 Latency and throughput
 ----------------------
@@ -263,16 +290,16 @@ RTL bench, own run                 137               129.2         64           
 tile sign-off, bench on the RTL    137               129.2         64              60.4
 tile sign-off, tile final netlist  137               129.2         64              60.4
 (gatesim, four starts)
-top sign-off, bench and gatesim    not yet measured
+top sign-off, bench on the RTL     137               129.2         64              60.4
+top sign-off, final netlists       137               129.2         64              60.4
+(gatesim)
 limit                              160               150.9         64              60.4
 =================================  ================  ============  ==============  ==========
 
-The tile's sign-off run (``build/signoff/npd_tile/report.json``, written at
-23:57 UTC on the same final database) simulates the tile's final netlist
-inside the top's RTL, and every start gave the same two figures. Its verdict
-was FAIL, from its slack, clocks and electrical checks, which do not touch
-these figures. The top has no sign-off run yet, so its gate-level figures
-are not yet measured.
+The tile's sign-off run (verdict PASS) simulates the tile's final netlist
+inside the top's RTL, and the top's sign-off run of record (verdict OPEN,
+from checks that do not touch these figures) simulates the top's final
+netlist with its tiles. Every start of both gave the same two figures.
 
 The paced segment of ``workload`` holds 13 rounds of 8 to 32 residual
 events, 6 of them with exactly 32, and the bench takes the worst marker
@@ -281,8 +308,8 @@ exactly 64.000. At 943 ps the marker leaves 129.2 ns after the last beat,
 40.8 ns inside the matcher's 170 ns window, and the 160-cycle budget itself
 ends at 150.9 ns. A round every 60.4 ns is far ahead of the 1 us code cycle.
 
-The run used the RTL at commit 6d67b15 (the RTL is frozen at 325a177) and
-took 2 s after a 32 s build.
+The own run used the frozen RTL (commit 325a177) and ran with ``make
+closure`` at commit 248c77b.
 
 Limits by level and by rail
 ---------------------------
@@ -300,35 +327,36 @@ from the ``ir`` check of each level's sign-off ``report.json``. The tile has
 ====================  ========  ====================  =====  ===================================
 Limit                 Level     Measured              Limit  Source
 ====================  ========  ====================  =====  ===================================
-SLVT share            npd_tile  18.0% (4,463 of       28%    ``check-vt`` on the final tile
-                                24,848 cells)
-SLVT share            npd_top   not yet measured      28%    no ``build/npd_top/final.odb``
-utilization           npd_tile  64.1%                 75%    ``check-utilization``, 52.8% at the
+SLVT share            npd_tile  17.8% (4,476 of       28%    ``check-vt`` on the final tile
+                                25,130 cells)
+SLVT share            npd_top   5.1% (747 of 14,686   28%    ``check-vt`` on the final top
+                                cells)
+utilization           npd_tile  64.5%                 75%    ``check-utilization``, 52.8% at the
                                                              floorplan stage
-slice bands           npd_tile  1,422 of 1,422        all    ``check-slices``, farthest 0.07 um
+slice bands           npd_tile  1,422 of 1,422        all    ``check-slices``, farthest 0.06 um
                                                              outside its box
-longest chain         npd_tile  609 flops (5 chains,  900    scan trace of
-                                608 to 609)                  ``build/npd_tile/final.v``
-longest chain         npd_top   not yet measured      1,000  no ``build/npd_top/final.v``
-IR drop, VDD          npd_tile  0.26%                 1%     tile sign-off, ``ir`` check
-IR drop, VSS          npd_tile  0.22%                 1%     tile sign-off, ``ir`` check
-IR drop, VDD and VSS  npd_top   not yet measured      2%     no top sign-off run
-IR drop, sum by rail  both      not yet measured      3%     needs the top sign-off run
+longest chain         npd_tile  609 flops (5 chains,  900    scan trace of the tile's final
+                                608 to 609)                  netlist
+longest chain         npd_top   841 flops (84         1,000  scan trace of the top's final
+                                chains)                      netlist
+IR drop, VDD          npd_tile  0.21%                 1%     tile sign-off, ``ir`` check
+IR drop, VSS          npd_tile  0.24%                 1%     tile sign-off, ``ir`` check
+IR drop, VDD          npd_top   1.36%                 2%     top sign-off, ``ir`` check
+IR drop, VSS          npd_top   0.87%                 2%     top sign-off, ``ir`` check
+IR drop, sum by rail  both      VDD 1.57%, VSS 1.11%  3%     tile plus top
 ====================  ========  ====================  =====  ===================================
 
-Every chain of the tile shifted as traced, and all five end in their
-``scan_en`` gate. The top's chains are traced once ``build/npd_top/final.v``
-exists.
+The top's figures are those of its third pass, the run of record. Every
+chain shifted as traced at both levels. The tile's five chains end in
+their ``scan_en`` gate, and the top's 84 chains run 608 to 841 flops on
+``clk`` and 90 on ``cfg_clk``.
 
 Open
 ----
 
-- The neighbor crossings, the top's SLVT share and chain lengths wait for
-  the top's final database, netlist and SPEF.
-- The TT neighbor figures and the worst neighbor path of each direction are
-  not in the flat timing results. They need a TT run and one group for each
-  direction in ``scripts/flat_timing.tcl``.
-- The top's gate-level latency, its IR drop by rail and the sums against 3%
-  wait for the top's sign-off run.
-- No real flat timing report exists on this machine, so the reading of
-  ``paths.rpt`` has only been tried on a hand-written sample in that format.
+- The flat timing results are of the third pass, whose tile views hid a
+  hold miss from row 3 into the strip (design review R32). Flat timing
+  itself reads it (-32.1 ps at SS), but the neighbor crossings do not
+  touch those paths.
+- No figure here is measured by a top that sign-off passes. Each waits for
+  the top's next run of record.

@@ -360,10 +360,46 @@ the top-level testbench (``+test=NAME``) or model tests.
        within the M4 spacing of the obstruction: two markers on
        ``resq_rdata[0]`` and ``resq_rdata[128]`` in every route of the top.
      - minor
-     - Open. A gap of at least the M4 spacing plus a track between the
-       SRAMs of a pair, in the floorplan. That needs a new top build from
-       the floorplan, which was not run.
+     - The two SRAMs of a stack stand 0.96 um apart in the floorplan. The
+       fourth pass, built from the floorplan with the gap, has no marker at
+       the SRAM pins in sign-off's routing check (run record "Closure:
+       fourth pass"). The run of record, the third pass, still has the two
+       markers.
      - the top's sign-off routing check
+   * - R32
+     - The tile's timing views for the top were written in a session that
+       read the tile's constraints as a stage does, derates and port
+       delays included, and ``write_timing_model`` takes its clock-to-output
+       arcs from the arrivals that the session holds. The arcs came out
+       about 26 ps slower than the tile's own paths at SS (clk to
+       ``rmap_bits[17]``: 375.9 ps at the smallest load, against 349.8 ps
+       in the hand-off view), and the top derates them again. The top's
+       sign-off met hold by 1.9 ps at SS, while flat timing of the same
+       netlists and SPEF missed it by 32.1 ps at SS and 20.1 ps at FF, from
+       row 3's ``rmap_bits`` into the compactor's capture flops.
+     - serious
+     - The views are written as the hand-off views are: from the database
+       and its SPEF alone, with the constraints read without port delays,
+       driver and loads, and the derates removed. On the top rebuilt on
+       them (fourth pass), flat timing misses the row 3 paths by 4.9 ps at
+       SS, 2.7 ps at TT and 3.2 ps at FF, the difference between the tile
+       alone and inside the top, where it missed them by 32.1, 22.4 and
+       20.1 ps before.
+     - flat timing at SS and FF (``make flat-timing``), the top's sign-off
+       slack check
+   * - R33
+     - The first ECO legalized only cells that were new or had a new
+       master. Its tile clock balance removes delay cells and adds others,
+       and a new cell can take a removed cell's name, so such a cell
+       counted as unchanged and was locked where it was inserted, on top of
+       its neighbors: 5 overlaps in the fourth pass, which the router
+       passed and the finish stage's placement check stopped (DPL-0033).
+     - minor
+     - A cell whose location changed is legalized too. The second ECO's
+       route session legalizes any overlapping cells alone, with every
+       other cell locked, and routes their nets again.
+     - the finish stage's placement check, the top's sign-off routing,
+       DRC and LVS checks
 
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at

@@ -10,10 +10,9 @@ port and scan ports are placed on the south edge. What the ports do is
 described in *Hachioji-NPD interface*.
 
 The figures below are read from the constraints, the flow scripts, the
-specification and the placed database of the present flow. The routed top
-of the present flow does not exist yet, so a figure that only the routed
-top can give is marked as not yet measured. Take such figures from the
-top's next sign-off run, not from earlier builds.
+specification and the top's run of record, which *Hachioji-NPD* names in
+its section "Status" together with the commit that built it. Neither the
+tile nor the top figures here come from earlier builds.
 
 Outline
 -------
@@ -35,6 +34,11 @@ tile rows 3 to 0                y from 102.192, 187.872, 273.552 and
 channels between tiles          10.08 wide
 keep-out ring                   10.08 wide on the west, east and north
                                 sides of the array
+syndrome SRAMs, MY              x from 12.96 and 42.624, y 4.08 to 88.08,
+                                each 16.72 wide, pins facing east
+queue SRAMs, R0                 x from 293.472 and 323.136, y 4.08 to 46.08
+                                and 47.04 to 89.04, each 16.72 wide, pins
+                                facing west
 ==============================  ============================================
 
 The channel of 10.08 um is the width nearest 10 um that keeps the tiles and
@@ -121,8 +125,52 @@ VSS    M8     9        full die width, in the strip    y 3.08 to 89.48,
                                                        pitch 10.8
 =====  =====  =======  ==============================  =====================
 
-The flow writes no abstract or timing model of ``npd_top``. The chip reads
-the partition from its final database, DEF, GDS, netlist, SPEF and SDC.
+The LEF abstract that ``make handoff`` writes (see "Hand-off views") holds
+these pins, the supply straps as pins on M8 and M9, and obstructions on M1
+to M7 over the whole outline.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from the final databases
+into ``build/handoff/npd_top`` and ``build/handoff/npd_tile``. It stops
+unless the level's sign-off report says PASS on the same database, and
+``HANDOFF_ALLOW_UNSIGNED=1`` lets it write views of a design that is not
+signed off, which the manifest then states. ``make handoff-commit-views``
+copies the text views into ``handoff/`` of the repository; the layout,
+netlists and SPEF are rebuilt by ``make handoff``.
+
+=========================  ==============================================
+File                       Contents
+=========================  ==============================================
+``npd_top.gds``            layout, with the tiles and SRAMs merged
+``npd_top.lef``            abstract: signal pins, M8 and M9 supply pins,
+                           obstructions
+``npd_top_slow.lib``,      timing model at SS, TT and FF, each written in
+``_typical``, ``_fast``    a session with only that corner loaded
+``npd_top.v``              netlist without fill, decap and tap cells
+``npd_top.pg.v``           netlist with every cell and the supply pins
+``npd_top.spef``           parasitics, one extraction for every corner
+``npd_top.func.sdc``,      constraints of both modes
+``npd_top.shift.sdc``
+``npd_top.scan.json``      scan chains, clocks, lengths, inversions and
+                           the test settings
+``npd_top.manifest.txt``   checksums, commit, database and sign-off run
+=========================  ==============================================
+
+The timing models are written from the database, its SPEF and the func
+constraints with ``scan_en`` left free, so that they also hold the scan
+arcs, and with ``test_mode`` at 0. The inputs have ideal transitions and no
+outside driver, and no output load or port delay enters the arcs, so your
+own constraints add them. The tiles inside are timed by their own views.
+``make check-top-liberty`` compares every boundary arc of the SS and FF
+models with flat timing of the top's netlist and SPEF, and accepts 5 ps or
+3% of the flat value, whichever is larger.
+
+The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival`` and
+``mean_clock_arrival``, which is not part of the hand-off. Replace those
+calls with the reference pins and arrivals given under "Port budgets" and
+"Clocks" when you read the constraints in another tool.
 
 Port budgets
 ------------
@@ -229,13 +277,19 @@ The figure is measured on the routed top in three places:
 =======================================  =============================
 Figure                                   Value
 =======================================  =============================
-``clk`` insertion delay, SS, TT, FF      not yet measured
-``cfg_clk`` insertion delay, SS, TT, FF  not yet measured
-tile insertion delay, in its views       not yet measured (the tile is
-                                         being rebuilt)
-skew between the tiles' registers        not yet measured (``make
+``clk`` insertion delay, SS, TT, FF      664 ps, 499 ps, 404 ps
+``cfg_clk`` insertion delay, SS, TT, FF  148 ps, 108 ps, 86 ps
+tile insertion delay, in its views       227.7 ps at SS, 170.9 ps at TT,
+                                         138.8 ps at FF (mean over the
+                                         tile's registers)
+skew between the tiles' registers        32.1 ps at SS, 12.9 ps at TT,
+                                         21.3 ps at FF (``make
                                          check-clock-skew``)
 =======================================  =============================
+
+The insertion delays are the ``clock_arrival`` figures of the third pass's
+sign-off run, the run of record, and include the outside driver. The skew
+is of the same database.
 
 Resets and the register port
 ----------------------------
@@ -328,9 +382,11 @@ the SRAMs at the figures above and each tile at the power of its sign-off run.
 =============================  =================================
 Figure                         Value
 =============================  =================================
-static IR drop on VDD and VSS  not yet measured on the final top
-                               with the present grid
-power of the partition         not yet measured on the final top
+static IR drop on VDD and VSS  1.36% (9.5 mV) and 0.87%, and 1.57%
+                               and 1.11% with the tile's own drop
+power of the partition         91.2 mW over the bench workload at
+                               TT, 87.0 mW of it in the tiles and
+                               SRAMs
 =============================  =================================
 
 Routing over the partition
@@ -362,7 +418,8 @@ M9     VDD and VSS straps (pitch       VDD and VSS straps  VDD and VSS straps
 The over-array nets connect the strip's flops to the tiles' south-edge pins
 and carry no repeater. They run straight up over their column on M7 and
 drop into the channel south of each tile. The tile clock nets run on M7 at
-twice the minimum width, and on M6 at three times.
+five times the minimum width and on M6 at three times, with twice the
+minimum spacing on both.
 
 No layer from M1 to M7 is free for the chip anywhere over the partition,
 including the channels and the keep-out ring. On M8 and M9 the space between
@@ -421,11 +478,14 @@ Limits and open items
 ---------------------
 
 The list of open items in *Hachioji-NPD*, section "Status", is the current
-one, and each miss of the top's last sign-off has an entry in the top's
-pending list of sign-off. The summary below is the state as of now. Neither
-level is signed off. The top is being rebuilt on a new tile with the present
-flow, and none of the flow's changes since the last top sign-off has been
-measured by sign-off yet.
+one, and each miss of the top's sign-off has an entry in the top's pending
+list of sign-off. The tile is signed off (SIGNOFF PASS). The top is not:
+its run of record, the third pass, is SIGNOFF OPEN (26 checks passed),
+with the open items below. The figures come from that run and from the
+project's own checks on the same database (run record *Closure: third
+pass, the second ECO of the top*). A fourth build of the top on corrected
+tile views is a trial only (run record *Closure: fourth pass, the top
+rebuilt on hold-true tile views*).
 
 .. list-table::
    :header-rows: 1
@@ -433,54 +493,38 @@ measured by sign-off yet.
 
    * - Item
      - State
-   * - top sign-off
-     - FAIL in the last whole run, the clean rebuild of commit 48765e9 (*Top:
-       second route, with the tile clock balance in the ECO*, section "Clean
-       rebuild").
-   * - clock skew between tiles
-     - 86.5 ps at SS, 77.5 ps at TT and 72.8 ps at FF in that run, against
-       25 ps. The ECO now balances the tiles on extracted parasitics, not yet
-       measured. The chip-level latency depends on it.
-   * - ``scan_out`` in func (review R15)
-     - -274.5 ps at SS on ``scan_out[16]`` in that run, from the north tiles'
-       outputs over up to 300 um of M7. The gated tile outputs are in the
-       flow, not yet measured on a routed top.
-   * - ``rst_n``
-     - The one-period bound was missed by 28.9 ps at SS in that run, and hold
-       in shift by 45.9 ps in the first route (*Top: clock tree and global
-       route*, section "Sign-off of the top"). The bound now adds the mean
-       clock arrival, and the flow repairs the hold, not yet measured.
-   * - over-array nets (review R7)
-     - 316 pins over the slew limit at SS in the clean rebuild. The flow now
-       estimates each net at its routed width and drives the held nets from
-       the strongest inverter and buffer sizes, not yet measured.
-   * - static IR drop
-     - 17.4% on VDD and 7.5% on VSS at the queue SRAMs in the clean rebuild
-       (old grid), against 2%. The present grid is not yet measured by
-       sign-off.
-   * - DRC and LVS
-     - 71 M7.W.2 markers and one LVS short (VSS to ``rmap_bits[522]`` on M7)
-       at the old grid's via pads in the clean rebuild. The stacks are now
-       capped at four columns, not yet measured.
+   * - slew on the over-array nets (review R7)
+     - 157 pins over the 320 ps limit at SS, worst 571 ps, at the
+       strip's capture flops of the north tiles' ``rmap_bits``. The nets run
+       up to 300 um over the array with no repeater, since no cell row
+       exists outside the strip, and the extraction takes a wide M7 wire
+       at the default width's resistance. Time any chip-level use of these
+       nets' timing with the partition's own SPEF.
+   * - skew between the tiles' registers (review R22)
+     - 32.1 ps at SS, 12.9 ps at TT and 21.3 ps at FF against 25 ps
+       (``make check-clock-skew``). The tile clock nets run from about
+       10 um (row 3) to about 270 um (row 0), and the delay cells that
+       match them at one corner leave them apart at the other.
+   * - flat timing
+     - The top's sign-off met hold, but the tile views it was timed with
+       carried the tile's derates, and flat timing of the same netlists
+       and SPEF misses hold from row 3's ``rmap_bits`` into the strip by
+       32.1 ps at SS, 22.4 ps at TT and 20.1 ps at FF (review R32). Inside
+       the row 0 tiles, setup misses by 3.9 ps at SS. The views are now
+       written without derates, and on the fourth pass's trial build the
+       row 3 miss is 4.9 ps at SS.
    * - routing
-     - Shorts of the tie net at the array's edge and two spacings at SRAM
-       pins in the clean rebuild. Each edge tile now has separate
-       tie cells, not yet measured.
-   * - second route
-     - Stopped at 427 violations (*Top: second route, with the tile clock
-       balance in the ECO*, section "Detailed route"). The wide M7 rule that
-       caused its M7 markers is out of the flow, and the present grid adds
-       about 80 M6 shorts in the router's first pass.
-   * - tile slack
-     - OPEN on the neighbor inputs (setup -4.0 ps at SS, hold -16.1 ps at FF
-       in the clean rebuild). The neighbor budget is now split 300, 100 and
-       543 ps (review R16), not yet measured.
+     - Two M4 spacings at the queue SRAMs' ``rd_out[0]`` pins (review R31,
+       now a 0.96 um gap in the floorplan) and one M6 spacing of a tile
+       clock net.
+   * - die area
+     - 156,964.95 um2 against the locked 156,961 um2, which takes the
+       frozen outline's height as 444.9 um instead of 444.912 um.
+   * - top Liberty
+     - ``make check-top-liberty`` on the third pass: 1,278 arcs at FF within
+       the tolerance, and at SS one arc outside it (``cfg_ack`` from
+       ``cfg_clk``, 270.0 ps in the view against 261.9 ps flat, +8.2 ps
+       against a tolerance of 7.9 ps).
    * - SRAM views
      - Typical only, so the SRAMs' timing and power are estimates. Their
        delays are derated by 10% each way.
-   * - views of the top
-     - No abstract or timing model of ``npd_top`` is written.
-
-The clock latency, the inter-tile skew, the static drop and the power of the
-final top all wait for the routed top of the present flow and its sign-off
-run.

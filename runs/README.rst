@@ -251,6 +251,16 @@ block's.
      - 3
      - not counted
      - closure-third-pass.rst
+   * - top, fourth pass: floorplan of 248c77b, second ECO of 657ade5
+     - npd_top
+     - sign-off subset, no ``--record``
+     - +21.9
+     - 0
+     - -6.1 (SS)
+     - 0
+     - 7
+     - not counted
+     - closure-fourth-pass.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's
@@ -261,4 +271,7 @@ Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 (``flow/gds_image.py``, drawn from the tile's GDS), reduced with ``convert
 -filter point -resize 480x480 -colors 16``; ``npd_top_routed.png`` is drawn
 and reduced the same way from ``build/npd_top/final.png``. Cell area at the top counts standard cells only, without
-the tiles and the SRAMs.
+the tiles and the SRAMs. ``npd_top_nets.png`` is ``make
+build/npd_top/final_nets.png`` (``flow/net_image.py``, drawn from the DEF)
+of the third pass: tiles, SRAMs and strip as boxes, the tile clock nets in
+red and the M7 of every other net in blue.

@@ -28,6 +28,20 @@ detailed route, the ECO of commit fe611c4 and the second ECO of commit
 passed: timing, clocks, IR, LVS and DRC pass; slew on the over-array
 nets, 3 routing markers and the die-area goal that the locked limit
 misstates are open, each in `signoff/pending` with its figure and cause.
+The figures below are of that run and of the project's checks on its
+database, measured at commits 248c77b to 657ade5 of this session's work.
+
+Flat timing of the third pass found a hold miss that its sign-off could
+not see: the tile's timing views carried the tile's derates, and row 3's
+`rmap_bits` paths into the strip miss hold by 32.1 ps at SS (R32). The
+views are now written without derates. A fourth build of the top from
+its floorplan on the corrected views, with a gap between the stacked
+queue SRAMs (R31), is a trial and not a run of record
+(`runs/closure-fourth-pass.rst`): flat timing there misses the row 3 paths
+by 4.9 ps at SS, no routing marker is left at the SRAM pins, but a subset
+of sign-off fails hold at SS by 6.1 ps on one endpoint, the port skew
+(48.6 ps) and the clock-pin slew at TT (78.5 ps), and finds 7 M7 spacings
+beside the wide tile clock nets. Its whole sign-off was not run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,7 +55,7 @@ misstates are open, each in `signoff/pending` with its figure and cause.
 | tile utilization | 58% at the start | 64.5% routed | `make check-utilization` |
 | tile slice bands | every scripted register in its band | 1,422 of 1,422 | `make check-slices` |
 | top setup slack, func | 0 at every corner | SS +34.3 ps, TT +167.8 ps, FF +223.2 ps | top sign-off, third pass |
-| top hold slack | 0 at every corner | SS +1.9 ps, TT +3.1 ps, FF +0.7 ps, func and shift | top sign-off, third pass |
+| top hold slack | 0 at every corner | SS +1.9 ps, TT +3.1 ps, FF +0.7 ps, func and shift | top sign-off, third pass, on tile views with the tile's derates (R32) |
 | top port skew and clock-pin slew | 5% of the period, 60 ps at TT | 42.3 ps at SS, 48.3 ps (pass) | top sign-off, third pass |
 | top slew | 320 ps | 157 pins over at SS, worst 571 ps, over-array `rmap_bits` nets | top sign-off, third pass |
 | routing | clean | 3 markers: 2 M4 spacings at stacked queue SRAM pins (R31), 1 M6 spacing of a tile clock net | top sign-off, third pass |
@@ -51,8 +65,10 @@ misstates are open, each in `signoff/pending` with its figure and cause.
 | scan chains | at most 900 (tile) and 1,000 flops | every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift`, third pass |
 | no unknown control output after reset | none | none at both levels | `make reset-x`, third pass |
 | inter-tile clock skew | 25 ps at every corner | SS 32.1 ps, TT 12.9 ps, FF 21.3 ps | `make check-clock-skew`, third pass |
-| flat timing | 0 | func SS setup -3.9 ps, hold -39.4 ps (row 3 to the strip); FF hold -25.7 ps; neighbor paths met; shift met | `make flat-timing` |
-| over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (202 too slow) | `make check-over-array` |
+| flat timing | 0 | func SS setup -3.9 ps (inside the row 0 tiles), hold -32.1 ps at SS, -22.4 ps at TT, -20.1 ps at FF (row 3 to the strip); neighbor crossings met at every corner (worst setup +555.4 ps at SS, hold +24.7 ps at FF); shift met | `make flat-timing`, third pass |
+| over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (204 too slow) | `make check-over-array`, third pass |
+| closure figures | reported | all five reports written (`doc/closure.rst`) | `make closure`, third pass |
+| hand-off views | both levels | written for both; the top's are marked not signed off; top Liberty against flat: FF pass, SS one arc 0.3 ps over the tolerance | `make handoff HANDOFF_ALLOW_UNSIGNED=1`, `make check-top-liberty`, third pass |
 
 Closed since the runs before, each measured by sign-off:
 
@@ -72,16 +88,22 @@ Open:
 
 - Top slew on the over-array `rmap_bits` nets (R7): 157 pins at SS.
 - Top routing: 2 M4 spacings at the stacked queue SRAMs' `rd_out[0]`
-  pins (R31, needs a floorplan gap and a new top build) and 1 M6 spacing
-  of `tile_clock_west_net` that the router's own check does not report.
+  pins (R31; the floorplan now has a 0.96 um gap, and the fourth pass has
+  no marker there) and 1 M6 spacing of `tile_clock_west_net` that the
+  router's own check does not report. On the fourth pass, 7 M7 spacings
+  beside the wide tile clock nets take their place.
 - Tile clock distribution (R22): the tiles' clock pins are 32.1 ps apart
   at SS on the third pass (`make check-clock-skew`, limit 25 ps; 12.9 ps
-  at TT, 21.3 ps at FF). Flat timing and the over-array check were not
-  run on the third pass's database, so their rows above are of the
-  second pass; scan shift and reset-x pass on it.
-- Release: `make signoff` from a clean clone, `make handoff-top` and
-  `make closure` on the final databases were not run; `make handoff-tile`
-  passed on the signed-off tile.
+  at TT, 21.3 ps at FF), and 29.8 ps at FF on the fourth.
+- Flat timing: the row 3 hold miss (R32) in the run of record, and 3.9 ps
+  of setup inside the row 0 tiles, whose clock pin sees the slow edge of
+  about 270 um of M7.
+- The top's Liberty view at SS: one arc (`cfg_ack` from `cfg_clk`) 8.2 ps
+  slower than flat timing, against a tolerance of 7.9 ps.
+- Release: `make signoff` from a clean clone was not run, so there is no
+  release run and no `v1.0` tag. `make handoff` (with
+  `HANDOFF_ALLOW_UNSIGNED=1` for the top) and `make closure` ran on the
+  third pass; the views are not committed, since the top is not signed off.
 - The surviving mutants that no port-level test can reach are listed, each
   with its reason, in `tb/README.rst`.
 
@@ -89,9 +111,12 @@ Routed outline for the limits: the tile is 75.6 x 75.6 um (5,715.36 um2),
 and the top 352.8 x 444.912 um (156,964.95 um2), over the locked goal of
 156,961 um2, which takes the height as 444.9 um (listed in `signoff/pending`).
 
-![routed top](runs/npd_top_routed.png)
+![routed top by net class](runs/npd_top_nets.png)
 
-The routed top of the second pass, drawn from its GDS (the third pass re-routed nine nets and added hold cells).
+The routed top of the third pass by net class (`flow/net_image.py`): tiles,
+SRAMs and the strip as boxes, the tile clock nets in red and the M7 of
+every other net in blue. `runs/npd_top_routed.png` is the second pass
+drawn from its GDS.
 
 ## Layout of the repository
 
@@ -132,10 +157,11 @@ The whole build and sign-off, outside CI:
 
     make signoff
 
-It builds the tile to GDS and its views, then the top to GDS on those views,
-runs `signoff run` on both configurations, and then the project's own
-checks (`make checks flat-timing reset-x scan-shift`). It fails if any of
-them fails. Other targets:
+It builds the tile to GDS and its views, then the top to GDS on those
+views while the tile's `signoff run` goes on beside it, then runs `signoff
+run` on the top and the project's own checks (`make checks flat-timing
+reset-x scan-shift`). It fails if any of them fails. The six flat timing
+sessions run at once and need about 32 GB between them. Other targets:
 
 | Target | Result |
 |---|---|
@@ -145,7 +171,7 @@ them fails. Other targets:
 | `make TILE_VIEW_DB=final.odb views-tile` | the tile's hand-off abstract and Liberty views (`build/npd_tile/views/`) |
 | the same with `-top` | the top's stages (`cts-top`, `grt-top`, `route-top` for the tree and routing, `eco-top`, and `fix-top` for the second ECO, from which the top is finished) |
 | `make checks`, `reset-x`, `scan-shift`, `flat-timing` | the project's own checks, described in `scripts/README.rst` and `tb/README.rst`; each has a `-bad` target that must fail |
-| `make handoff`, `check-top-liberty` | the hand-off views of both levels with their manifest (`mk/handoff.mk`), and the check of the top's Liberty against the flat top; not yet run on a top final database |
+| `make handoff`, `check-top-liberty` | the hand-off views of both levels with their manifest (`mk/handoff.mk`), and the check of the top's Liberty against the flat top at SS and FF |
 | `make closure` | the figures of `doc/closure.rst` (weight nets and the M6 bands, window select, neighbor crossings, latency, limits by level) |
 | `python3 model/test_model.py` | the model's self-test |
 | `python3 model/gen_cases.py` | regenerate `tests/cases/` |
