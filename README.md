@@ -29,7 +29,7 @@ passed: timing, clocks, IR, LVS and DRC pass; slew on the over-array
 nets, 3 routing markers and the die-area goal that the locked limit
 misstates are open, each in `signoff/pending` with its figure and cause.
 The figures below are of that run and of the project's checks on its
-database, measured at commits 248c77b to 657ade5 of this session's work.
+database, measured at commits 248c77b to 657ade5.
 
 Flat timing of the third pass found a hold miss that its sign-off could
 not see: the tile's timing views carried the tile's derates, and row 3's
