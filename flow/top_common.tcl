@@ -1,5 +1,14 @@
 # Top clock and route helpers
 
+# Clock routing layers
+# The tree is built on M5 estimates, and the clock nets are routed on M4
+# and up to match. On M2 to M7, a strip leaf net whose sinks lay west of
+# the syndrome SRAMs was routed round them on M2 and M3 (135 um of M2):
+# 87 ps of wire and 261 ps of slew at SS, which broke the port skew limit
+# on eight syndrome registers and the clock pin slew at TT on nine dealer
+# registers at sign-off in the fourth pass.
+set min_clock_layer M4
+
 # Slack figures at both corners
 proc report_corners {stage} {
     foreach corner {ss ff} {

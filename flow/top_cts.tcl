@@ -119,25 +119,16 @@ foreach iterm $sram_pins {
 # between each pair of columns and from there one buffer per column on the strip's north edge,
 # so that every column is reached over the same length of wire. Each
 # column buffer drives four tile drivers, one per tile, and each driver
-# drives its own tile's clk pin over a net of double width and spacing.
-# The rule covers M6 and M7, where these nets run their length. On M2 to
-# M5 they keep the default width: there they only reach the cells' pins
-# and the tiles' 24 nm clk pins, and a wider wire joined to such a pin
-# makes a shape that is not a rectangle, which the router could not
-# clear (195 "Rect Only" violations on these nets, sticking through
-# 45 iterations, on a top routed with the rule on every layer).
-# M6 takes three times its minimum width, not two: the deck bars an M6
-# width that is an even multiple of the minimum (M6.W.3, 26 markers on
-# the 64 nm M6 of a top routed with double width).
-# M7, where the nets run their length over the array, takes five times
-# its minimum (160 nm, a width of the layer's width table and an odd
-# multiple). The nets differ in length from about 10 um (row 3) to about
-# 270 um (row 0), and the delay cells that balance them scale between
-# corners while the wire does not: at double width the balance on
-# extraction left 31.5 ps at SS and 26.1 ps at FF between the tiles. At
-# five times the width the wire's resistance, and with it the part that
-# no cell can match at both corners, falls by 2.5 times.
-create_ndr -name tile_clock -width {M6 *3 M7 *5} -spacing {M6:M7 *2}
+# drives its own tile's clk pin over a net of minimum width and double
+# spacing on M6 and M7, where these nets run their length.
+# The wires keep the minimum width. Sign-off's extraction, like the
+# flow's, takes every wire at its layer's minimum width, so a wider rule
+# (three times on M6, five times on M7, in the third and fourth passes)
+# gained no resistance that any timing figure saw, and the wide M7 wires
+# broke the deck's width-dependent spacing beside the over-array nets
+# (7 M7 spacing markers at sign-off in the fourth pass) where the router's
+# rules had none. Double spacing keeps the coupling off these nets.
+create_ndr -name tile_clock -spacing {M6:M7 *2}
 set column_x {}
 foreach iterm $tile_pins {
     regexp {u_tile_(\d)_(\d)} [[$iterm getInst] getName] -> row column
@@ -211,13 +202,12 @@ estimate_parasitics -placement
 puts "== [llength $tile_nets] tile clock nets on the tile_clock rule"
 
 # Balance the tiles against each other and against the strip
-# The tile nets are vertical and on five-times-width M7 for most of their
-# length, so from here on vertical clock wire is estimated as M7 at a
-# fifth of its resistance, with a third more capacitance for the width
-# (an estimate; the global-route stage and the ECO balance again), and
-# horizontal clock wire as M6.
+# The tile nets are vertical on M7 for most of their length, so from here
+# on vertical clock wire is estimated as M7 and horizontal clock wire as
+# M6 (the platform's values; the global-route stage and the ECO balance
+# again, the ECO on extraction).
 set_wire_rc -clock -h_resistance 1.18619E-02 -h_capacitance 1.76146E-01 \
-    -v_resistance 2.506E-03 -v_capacitance 1.96E-01
+    -v_resistance 1.25311E-02 -v_capacitance 1.47030E-01
 proc estimate {} {
     estimate_parasitics -placement
 }

@@ -42,7 +42,7 @@ foreach corner {ss ff} {
 set balance [expr {$spread > 20.0}]
 puts [format "== tile clock pins %.1f ps apart at worst, %s" $spread [expr {$balance ? "balancing" : "no balance"}]]
 
-set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+set_routing_layers -signal M2-$max_layer -clock $min_clock_layer-$max_layer
 set before [dict create]
 set locked {}
 foreach inst [$block getInsts] {

@@ -281,15 +281,17 @@ if {$step eq "hold"} {
     }
     set corner [lindex $corners 0]
     load_with_parasitics $::env(NPD_FIX_FROM)
-    set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+    set_routing_layers -signal M2-$max_layer -clock $min_clock_layer-$max_layer
     set block [ord::get_db_block]
     make_obstructions
     slack_line "before repair"
     set before [masters]
     global_route -start_incremental
-    # The flow's hold margin at FF; at TT and SS the figures before the
-    # repair are within a few ps, and 5 ps keeps the added cells few.
-    set margin [dict get {ff 10 tt 5 ss 5} $corner]
+    # The flow's hold margin, 10 ps, at every corner. With 5 ps at TT and
+    # SS, the route after the repair took SS hold from +0.5 ps to -6.1 ps
+    # on an over-array net (the fourth pass), so the route's own change
+    # needs the full margin.
+    set margin [dict get {ff 10 tt 10 ss 10} $corner]
     set released [release_held $margin]
     puts "== [llength $released] held over-array nets released for hold repair: [lmap net $released {$net getName}]"
     repair_timing -hold -hold_margin $margin
@@ -305,7 +307,7 @@ if {$step eq "hold"} {
     save_stage $::env(NPD_FIX_TO)
 } elseif {$step eq "route"} {
     load_stage $::env(NPD_FIX_FROM)
-    set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+    set_routing_layers -signal M2-$max_layer -clock $min_clock_layer-$max_layer
     set block [ord::get_db_block]
 
     # Nets in the first ECO's remaining router violations routed again:

@@ -8,19 +8,8 @@ set block [ord::get_db_block]
 set insertion [tile_insertion]
 
 # M7 wire
-# The estimate takes every net at the default width, which is what the
-# over-array nets are routed with. The tile clock nets run on M7 at five
-# times that width, so the tile clock figures and their balance are taken
-# with M7 at the wide wire's resistance and capacitance (the values of
-# the tree stage), and every other figure and repair with the platform's
-# M7. The ECO balances the tiles again on extraction.
-proc with_wide_m7 {script} {
-    set_layer_rc -layer M7 -resistance 2.506E-03 -capacitance 1.96E-01
-    estimate_parasitics -global_routing
-    uplevel 1 $script
-    set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.47030E-01
-    estimate_parasitics -global_routing
-}
+# Every net is estimated at its layer's minimum width, the width that the
+# over-array nets and the tile clock nets are routed with.
 
 # Over-array nets
 # The router has no layer range for single nets. Over the tiles only M7
@@ -50,7 +39,7 @@ puts "== [llength $over_array] over-array nets at default width"
 # tile clock net runs on M7.
 set adjustment 0.25
 set adjustment_m7 0.1
-set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+set_routing_layers -signal M2-$max_layer -clock $min_clock_layer-$max_layer
 set_global_routing_layer_adjustment M2-M6 $adjustment
 set_global_routing_layer_adjustment M7 $adjustment_m7
 puts "== layer adjustment $adjustment on M2-M6, $adjustment_m7 on M7"
@@ -64,17 +53,15 @@ global_route -congestion_report_file $report_dir/7_grt_congestion.rpt -congestio
 # Timing on routed estimates
 estimate_parasitics -global_routing
 report_corners "global route"
-with_wide_m7 {report_tile_clocks "global route" $insertion}
+report_tile_clocks "global route" $insertion
 
 # Tile clock balance on routed estimates
 # The tree stage balanced the tiles on placement estimates of their clock
 # nets. On the routed nets the north tiles' clocks came out up to 146 ps
 # before the south tiles' (the first global route of this script on the
 # final tile views), so the tiles are balanced again here.
-with_wide_m7 {
-    balance_tiles_routed $insertion 3
-    report_tile_clocks "tiles balanced" $insertion
-}
+balance_tiles_routed $insertion 3
+report_tile_clocks "tiles balanced" $insertion
 report_corners "tiles balanced"
 
 # Repair on routed estimates
@@ -88,7 +75,7 @@ check_placement -verbose
 global_route -congestion_report_file $report_dir/7_grt_congestion_repair.rpt -congestion_iterations 50
 estimate_parasitics -global_routing
 report_corners "after repair, incremental route"
-with_wide_m7 {report_tile_clocks "after repair, incremental route" $insertion}
+report_tile_clocks "after repair, incremental route" $insertion
 
 # Tile clock balance after repair
 # The repair moves the strip's clock arrivals, so the tiles are balanced
@@ -96,10 +83,8 @@ with_wide_m7 {report_tile_clocks "after repair, incremental route" $insertion}
 # incremental route had sent one tile's clock net (u_tile_1_3) up a
 # channel on M2 and M3 for 243 um, 180 ps later at SS, though the net was
 # dont_touch and its cells locked.
-with_wide_m7 {
-    balance_tiles_routed $insertion 2
-    report_tile_clocks "after repair" $insertion
-}
+balance_tiles_routed $insertion 2
+report_tile_clocks "after repair" $insertion
 
 # Reports
 report_corners "after repair"

@@ -40,7 +40,7 @@ puts "== M5 obstruction along the east edge of $strips tiles"
 # Route
 set report_dir $build_dir/reports
 file mkdir $report_dir
-set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+set_routing_layers -signal M2-$max_layer -clock $min_clock_layer-$max_layer
 # On the first route of the top the router's count fell slowly after 20
 # iterations (158 after 20, 137 after 30, 134 after 48), so the stage
 # ends after 30 and leaves what remains to the ECO stage and the record.
