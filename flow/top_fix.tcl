@@ -319,16 +319,21 @@ if {$step eq "hold"} {
     set report [open $report_dir/9_eco_drc.rpt]
     foreach line [split [read $report] "\n"] {
         foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-            lappend names [string map {\\ ""} $name]
+            lappend names $name
         }
     }
     close $report
     set nets {}
-    foreach name [lsort -unique $names] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            # Internal bus nets keep the escapes in the database
-            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    foreach raw [lsort -unique $names] {
+        # The report escapes brackets and slashes. Port-level bus nets have
+        # no escapes in the database, internal bus nets keep those of the
+        # brackets, and the tree's nets below a module's clock keep all of
+        # them (clknet_0_u_compactor\/g_capture\[0\].capture_clk).
+        set name [string map {\\ ""} $raw]
+        set net "NULL"
+        foreach candidate [list $name [string map {[ \\[ ] \\]} $name] $raw] {
+            set net [$block findNet $candidate]
+            if {$net ne "NULL"} break
         }
         if {$net eq "NULL"} {
             error "net $name of the router report not found"
