@@ -400,6 +400,35 @@ the top-level testbench (``+test=NAME``) or model tests.
        other cell locked, and routes their nets again.
      - the finish stage's placement check, the top's sign-off routing,
        DRC and LVS checks
+   * - R34
+     - The strip's clock tree is built on M5 estimates, while its nets
+       were routed on M2 to M7. A leaf net whose registers lay west of the
+       syndrome SRAMs (``clknet_2_1_0_clk_regs``) went round them on M2 and
+       M3, with about 135 um of M2: 87 ps of wire delay and 261 ps of slew
+       at SS at its far buffer. Eight syndrome input registers came 48.6 ps
+       after the port registers' mean (limit 47.2 ps), and a dealer gate's
+       branch with nine registers saw 78.5 ps of clock slew at TT (limit
+       60 ps), in the fourth pass's sign-off.
+     - serious
+     - Clock nets are routed on M4 to M7 in every top stage after the
+       tree (``min_clock_layer``), the layers that the tree's estimate
+       stands for.
+     - the top's sign-off ``clocks`` check, not yet run on the fifth pass
+       that carries the fix (run record "Closure: fifth pass")
+   * - R35
+     - The tile clock nets were routed on a rule of three times the
+       minimum width on M6 and five times on M7. The extraction, in the
+       flow as in sign-off, takes every wire at its layer's minimum width,
+       so no timing figure saw the lower resistance (R22), and the wide M7
+       wires broke the deck's width-dependent spacing beside the
+       over-array nets: 7 M7 spacing markers in the fourth pass's
+       sign-off, none in the router's own check.
+     - minor
+     - The tile clock rule keeps the minimum width with double spacing on
+       M6 and M7, and the tree and global-route stages estimate these nets
+       with the platform's M7 values.
+     - the top's sign-off ``routing`` check, not yet run on the fifth pass
+       that carries the fix (run record "Closure: fifth pass")
 
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at

@@ -261,6 +261,16 @@ block's.
      - 7
      - not counted
      - closure-fourth-pass.rst
+   * - top, fifth pass: tree and later stages of 8ff6e30 on the fourth pass's placement, second ECO of 00aad4c
+     - npd_top
+     - first ECO (second ECO's route running)
+     - +28.4
+     - 0
+     - -43.6 (SS), -8.8 (FF), before the second ECO
+     - 0
+     - 386 (first ECO)
+     - not counted
+     - closure-fifth-pass.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's

@@ -41,7 +41,12 @@ queue SRAMs (R31), is a trial and not a run of record
 by 4.9 ps at SS, no routing marker is left at the SRAM pins, but a subset
 of sign-off fails hold at SS by 6.1 ps on one endpoint, the port skew
 (48.6 ps) and the clock-pin slew at TT (78.5 ps), and finds 7 M7 spacings
-beside the wide tile clock nets. Its whole sign-off was not run.
+beside the wide tile clock nets. Its whole sign-off was not run. A fifth
+build from the clock tree on, with the clock nets routed on M4 to M7 (R34),
+the tile clock nets at minimum width with double spacing (R35) and a 10 ps
+hold margin at every corner in the second ECO, had reached the second
+ECO's detailed route when these figures were written
+(`runs/closure-fifth-pass.rst`); no sign-off check has been run on it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -91,7 +96,11 @@ Open:
   pins (R31; the floorplan now has a 0.96 um gap, and the fourth pass has
   no marker there) and 1 M6 spacing of `tile_clock_west_net` that the
   router's own check does not report. On the fourth pass, 7 M7 spacings
-  beside the wide tile clock nets take their place.
+  beside the wide tile clock nets take their place; the fifth pass routes
+  those nets at minimum width (R35), not yet measured by sign-off.
+- The fourth pass's port skew and clock-pin slew misses (R34): traced to a
+  strip clock net routed on M2 and M3 round the syndrome SRAMs; the fifth
+  pass routes clock nets on M4 to M7, not yet measured by sign-off.
 - Tile clock distribution (R22): the tiles' clock pins are 32.1 ps apart
   at SS on the third pass (`make check-clock-skew`, limit 25 ps; 12.9 ps
   at TT, 21.3 ps at FF), and 29.8 ps at FF on the fourth.
