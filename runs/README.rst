@@ -263,7 +263,7 @@ block's.
      - closure-fourth-pass.rst
    * - top, fifth pass: tree and later stages of 8ff6e30 on the fourth pass's placement, second ECO of 00aad4c
      - npd_top
-     - first ECO (second ECO's route running)
+     - first ECO (second ECO's route running, 4 violations after 44 passes)
      - +28.4
      - 0
      - -43.6 (SS), -8.8 (FF), before the second ECO

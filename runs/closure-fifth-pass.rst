@@ -58,7 +58,8 @@ second ECO, route      0 violations after 7        2,539 after the first
                        passes                      pass, 22 to 31 from the
                                                    tenth to the seventeenth
                                                    (M6, V6 and M7 shorts and
-                                                   spacings), still running
+                                                   spacings), 4 after pass
+                                                   44, still running
 =====================  ==========================  ==========================
 
 The second ECO's route session first stopped on the name of a tree net in
