@@ -232,10 +232,16 @@ the top-level testbench (``+test=NAME``) or model tests.
        latest at FF (run record "Closure: tile budgets, gated scan outputs
        and the top's third build").
      - serious
-     - Open. Equal wire to every row is out of reach: nets of the north
-       row's length need drivers up to 257 um along the strip, which for
-       the two inner columns of row 3 falls outside the strip or inside
-       the SRAMs' footprints. A wider wire does not help either. The tile
+     - Open. With every driver on the strip's north edge, nets of the
+       north row's length would need drivers up to 257 um along the
+       strip, which for the two inner columns of row 3 falls outside the
+       strip. Drivers on the strip's south edge and in the gaps between
+       the SRAMs reach every tile over the same Manhattan length
+       (279.4 um); at the tree stage that put all 16 clock pins within
+       6.4 ps at SS and 6.3 ps at FF with no delay cell, but at global
+       route rows 2 and 3 ran on M2 to M4 and came out up to 160 ps late
+       (R36, trial record "Trial: tile clock nets of equal length by
+       construction"). A wider wire does not help either. The tile
        nets were routed at five times the minimum width on M7 (160 nm),
        and the extraction (OpenRCX with the kit's rules, as in sign-off)
        gave row 0's net 3,665 ohm, against 3,556 ohm at double width: it
@@ -429,6 +435,24 @@ the top-level testbench (``+test=NAME``) or model tests.
        with the platform's M7 values.
      - the top's sign-off ``routing`` check, not yet run on the fifth pass
        that carries the fix (run record "Closure: fifth pass")
+
+   * - R36
+     - The global router gives the clock layer range (M4 to M7 on the
+       top) only to clock nets that drive no register clock pin. Each tile
+       clock net drives the tile's clk pin, a register clock in the
+       tile's timing view, so it takes the signal range, M2 to M7. Nets
+       that run straight up over the tiles still land on M7, the only
+       free vertical layer there; nets with a run along the strip or up a
+       channel do not. In the equal-length trial, rows 2 and 3 were routed
+       with 91 to 183 um of M3 and up to 185 um of M4, and their wire delay
+       was 192 to 239 ps at SS against 78 to 100 ps for rows 0 and 1.
+     - serious
+     - Open. A distribution that depends on the tile clock nets' layers
+       needs their routing guides or routes written by the flow and kept
+       through every later stage; the router has no layer range for
+       single nets.
+     - trial record "Trial: tile clock nets of equal length by
+       construction"
 
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at

@@ -263,7 +263,7 @@ block's.
      - closure-fourth-pass.rst
    * - top, fifth pass: tree and later stages of 8ff6e30 on the fourth pass's placement, second ECO of 00aad4c
      - npd_top
-     - first ECO (second ECO's route running, 4 violations after 44 passes)
+     - first ECO (the second ECO's route not finished: 4 violations after 44 passes)
      - +28.4
      - 0
      - -43.6 (SS), -8.8 (FF), before the second ECO
@@ -271,6 +271,16 @@ block's.
      - 386 (first ECO)
      - not counted
      - closure-fifth-pass.rst
+   * - top, trial: tile clock nets of equal length (drivers on the strip's south edge), on the fifth pass's placement
+     - npd_top
+     - first global route
+     - -33.9
+     - -180.5
+     - -193.1 (SS), -98.3 (FF), before repair
+     - 0
+     - not run
+     - not counted
+     - tile-clock-equal-wire-trial.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's

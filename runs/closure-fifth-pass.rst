@@ -4,10 +4,13 @@ Closure: fifth pass, clock layers and the tile clock rule (in progress)
 A build of the top from its clock tree stage, on the fourth pass's
 placement (flow of commit 248c77b up to placement) and on the signed-off
 tile of ``closure-second-pass.rst`` (unchanged), with the flow of commit
-8ff6e30 from the tree on and the second ECO of commit 00aad4c. It is not a
-run of record: when this record was written the second ECO's detailed
-route was still running, and no sign-off check had been run on the build.
-The third pass stays the run of record.
+8ff6e30 from the tree on and the second ECO of commit 00aad4c. It was not
+finished and is not a run of record. The second ECO's detailed route ended
+with the session that ran it, at 4 violations after its 44th pass. It was
+started once more and stopped five minutes in, before its route, in favour
+of a whole build and sign-off of commit 88f10a4 from a clean clone, which
+carries the same flow from synthesis on. No sign-off check was run on this
+build.
 
 Three causes found on the fourth pass were fixed ahead of this build.
 
@@ -59,7 +62,7 @@ second ECO, route      0 violations after 7        2,539 after the first
                                                    tenth to the seventeenth
                                                    (M6, V6 and M7 shorts and
                                                    spacings), 4 after pass
-                                                   44, still running
+                                                   44, not finished
 =====================  ==========================  ==========================
 
 The second ECO's route session first stopped on the name of a tree net in
@@ -90,6 +93,10 @@ the rule), and setup at SS read -192.3 ps at its first global route
 against -44.4 ps. It was stopped in its second global route and never
 reached extraction, so its effect on slew is not known.
 
-Not run on this build yet: the finish stage, any sign-off check, flat
-timing, ``make checks``, ``reset-x``, ``scan-shift``, ``make closure`` and
-``make handoff``.
+Not run on this build: the rest of the second ECO's route, the finish
+stage, any sign-off check, flat timing, ``make checks``, ``reset-x``,
+``scan-shift``, ``make closure`` and ``make handoff``.
+
+The per-tile split of the tile clock arrivals after the first ECO, from
+``runs/trials/tile_clock_split.tcl`` on ``9_eco.odb`` and ``9_eco.spef``,
+is in ``tile-clock-equal-wire-trial.rst``.
