@@ -241,7 +241,14 @@ the top-level testbench (``+test=NAME``) or model tests.
        6.4 ps at SS and 6.3 ps at FF with no delay cell, but at global
        route rows 2 and 3 ran on M2 to M4 and came out up to 160 ps late
        (R36, trial record "Trial: tile clock nets of equal length by
-       construction"). A wider wire does not help either. The tile
+       construction"). With guides written by the flow, nets of rows 1
+       to 3 led through M6 detours in the keep-out band routed to the
+       north row's length, and the clock pins then spread over 55.1 ps
+       at SS and 52.6 ps at FF with no delay cell, the same tiles early
+       and late at both corners: equal-length nets carry 62 to 117 ps of
+       wire (trial record "Trial: tile clock nets led to the north row's
+       length by the flow's own guides"), which needs a balance with
+       wire rather than cells. A wider wire does not help either. The tile
        nets were routed at five times the minimum width on M7 (160 nm),
        and the extraction (OpenRCX with the kit's rules, as in sign-off)
        gave row 0's net 3,665 ohm, against 3,556 ohm at double width: it

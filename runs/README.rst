@@ -281,6 +281,16 @@ block's.
      - not run
      - not counted
      - tile-clock-equal-wire-trial.rst
+   * - top, trial: tile clock nets of rows 1 to 3 led through guided M6 detours, on the fifth pass's first ECO, no tile delay cell
+     - npd_top
+     - ECO detailed route, 2 passes, extracted
+     - not read
+     - not read
+     - not read
+     - not read
+     - 362 (whole top)
+     - not counted
+     - tile-clock-detour-trial.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's
