@@ -77,10 +77,21 @@ the top-level testbench (``+test=NAME``) or model tests.
        about 495 ps of slew, over the 320 ps limit.
      - serious
      - Launch and capture flops on the strip's north edge under each column
-       (at most about 270 um), double-width M7, drive-4 flops at both ends,
-       60 fF load on the tile's top-facing outputs.
-     - top electrical check at sign-off; over-array net script (first full
-       run)
+       (at most about 270 um), drive-4 flops at both ends, 60 fF load on
+       the tile's top-facing outputs. Open after three attempts, none of
+       which cleared it: the strongest legal drivers at both ends (third
+       and fourth passes: 157 pins over the limit at SS on the third,
+       worst 571 ps); a rule of three times the minimum width on M7, on
+       all nets and on the 80 scan_out nets alone, which did not route;
+       and double M7 spacing on all 1,380 nets, whose global route took
+       32 minutes a call and read -192.3 ps of setup at SS, stopped before
+       extraction. What limits it: row 0's nets run about 268 um of M7 at
+       about 0.27 fF/um with their neighbours (71.8 fF on
+       ``rmap_bits[882]``), the extraction takes every wire at the
+       minimum width, and no cell may stand between the strip and the
+       tiles.
+     - top electrical check at sign-off; over-array net script; run
+       records "Closure: fourth pass" and "Closure: fifth pass"
    * - R8
      - One tile netlist serves row 0 (about 260 um of wire) and row 3 (about
        10 um). With one input budget the row-3 tiles miss hold by about
@@ -460,6 +471,48 @@ the top-level testbench (``+test=NAME``) or model tests.
        single nets.
      - trial record "Trial: tile clock nets of equal length by
        construction"
+
+   * - R37
+     - The tree builder gives the register trees' 97 root nets its own
+       non-default rules (``CTS_NDR_*``), which double the spacing on
+       every layer from M1 up. Since R34 the clock nets route on M4 to
+       M7, so each of these nets climbs from its M1 and M2 pins at the
+       cells, where double spacing to the VDD and VSS rails cannot be
+       met; the fourth pass, before R34, had no such marker (its first ECO
+       left 42, on tie nets). The first ECO of the whole build of 88f10a4
+       left 359 router
+       violations, 233 of them M1 and M2 spacings between such nets and
+       the rails (the others: 78 M5 and M6 shorts on the edge tiles' tie
+       nets). The second ECO's route starts from these; in the fifth pass
+       it was at 4 violations only after 44 passes.
+     - serious
+     - The tree stage gives the 97 root nets a rule with double spacing
+       on M4 to M7 only (``clock_root``) in place of the builder's. On the
+       whole build's first-ECO database, these nets moved to that rule and
+       routed again left no M1 or M2 marker after the router's first pass
+       (270 markers on M3 to M7 there, not yet taken to convergence). No
+       whole build has run with it yet.
+     - router reports ``9_eco_drc.rpt``; run record "Closure: whole build
+       of 88f10a4 from a clean clone"
+
+   * - R38
+     - The tile's timing views for the top are written from the tile's
+       func constraints (R32), which hold ``scan_en`` at 0. The gated
+       ``scan_out`` outputs are then constant, and the views carry no arc
+       to them. The top reads the 80 tile ``scan_out`` outputs as
+       asynchronous (``crossings``) and leaves its 80 ``scan_out`` ports
+       unconstrained in func and shift (``constrained``). The fourth pass,
+       the first on such views, ran only a subset of sign-off without
+       these checks, and the whole build of 88f10a4 found them.
+     - serious
+     - ``flow/tile_view.tcl`` writes the views with ``scan_en`` free, as
+       the hand-off views are written. A view written that way from the
+       whole build's tile has arcs to ``scan_out`` from ``clk`` and from
+       ``scan_en``, and the same ``rmap_bits`` arcs as before. No top has
+       been built on such views yet.
+     - the top's ``crossings`` and ``constrained`` checks at sign-off, not
+       yet run with the fix; run record "Closure: whole build of 88f10a4
+       from a clean clone"
 
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at

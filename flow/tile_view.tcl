@@ -9,6 +9,11 @@ if {$routed} {
     set ::clock_tree_built 1
 }
 set ::npd_view 1
+# Scan enable free, as for the hand-off views: with the func constraints'
+# scan_en held at 0, the gated scan_out outputs are constant and the view
+# had no arc to them, so the top read them as asynchronous and left its
+# scan_out ports unconstrained in both modes (R38).
+set ::npd_scan_free 1
 if {$routed} {
     puts "== reading $build_dir/$view_db"
     read_db $build_dir/$view_db

@@ -49,6 +49,32 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx16f_ASAP7_75t_L 
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
+# Root nets' rule
+# The tree builder gives each tree's root net a rule of its own with double
+# spacing on every layer from M1 up. With the clock nets on M4 to M7 each
+# such net climbs from its cells' M1 and M2 pins, where double spacing to
+# the supply rails cannot be met: the first ECO of a whole build left 233
+# M1 and M2 spacings against the rails on these nets (R37). They get double
+# spacing on M4 to M7 only.
+create_ndr -name clock_root -spacing {M4:M7 *2}
+set clock_root ""
+foreach rule [$block getNonDefaultRules] {
+    if {[$rule getName] eq "clock_root"} {
+        set clock_root $rule
+    }
+}
+if {$clock_root eq ""} {
+    error "no clock_root rule"
+}
+set root_nets 0
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || ![string match CTS_NDR* [$rule getName]]} continue
+    $net setNonDefaultRule $clock_root
+    incr root_nets
+}
+puts "== $root_nets root nets of the register trees on the clock_root rule"
+
 # Hang the SRAMs on the register tree
 # Each SRAM clock pin gets a copy of the nearest leaf buffer of the ungated
 # tree, fed from that leaf's input, so that the SRAM is clocked with the
