@@ -271,6 +271,16 @@ block's.
      - 386 (first ECO)
      - not counted
      - closure-fifth-pass.rst
+   * - whole build of 88f10a4 from a clean clone (``make signoff``), run of record
+     - npd_top
+     - sign-off with ``--record``
+     - +2.0
+     - 0
+     - -5.4 (SS), 3 endpoints
+     - 0
+     - 0 (router); sign-off routing clean
+     - not counted
+     - closure-clean-build.rst
    * - top, trial: tile clock nets of equal length (drivers on the strip's south edge), on the fifth pass's placement
      - npd_top
      - first global route

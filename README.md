@@ -21,32 +21,31 @@ The RTL is frozen at commit 325a177. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
 
 The tile is signed off: SIGNOFF PASS with `--record`, built with the flow
-of commit 02e9a2e (`runs/closure-second-pass.rst`). The top is not: its
-run of record, built on that tile with the flow of commit 112982c up to its
-detailed route, the ECO of commit fe611c4 and the second ECO of commit
-6e47ac5 (`runs/closure-third-pass.rst`), is SIGNOFF OPEN with 26 checks
-passed: timing, clocks, IR, LVS and DRC pass; slew on the over-array
-nets, 3 routing markers and the die-area goal that the locked limit
-misstates are open, each in `signoff/pending` with its figure and cause.
-The figures below are of that run and of the project's checks on its
-database, measured at commits 248c77b to 657ade5.
+of commit 02e9a2e (`runs/closure-second-pass.rst`), and the whole build
+below gave it the same PASS and the same slack.
 
-Flat timing of the third pass found a hold miss that its sign-off could
-not see: the tile's timing views carried the tile's derates, and row 3's
-`rmap_bits` paths into the strip miss hold by 32.1 ps at SS (R32). The
-views are now written without derates. A fourth build of the top from
-its floorplan on the corrected views, with a gap between the stacked
-queue SRAMs (R31), is a trial and not a run of record
-(`runs/closure-fourth-pass.rst`): flat timing there misses the row 3 paths
-by 4.9 ps at SS, no routing marker is left at the SRAM pins, but a subset
-of sign-off fails hold at SS by 6.1 ps on one endpoint, the port skew
-(48.6 ps) and the clock-pin slew at TT (78.5 ps), and finds 7 M7 spacings
-beside the wide tile clock nets. Its whole sign-off was not run. A fifth
-build from the clock tree on, with the clock nets routed on M4 to M7 (R34),
-the tile clock nets at minimum width with double spacing (R35) and a 10 ps
-hold margin at every corner in the second ECO, had reached the second
-ECO's detailed route when these figures were written
-(`runs/closure-fifth-pass.rst`); no sign-off check has been run on it.
+The top is not signed off. Its run of record is a whole build and
+sign-off of commit 88f10a4 from a clean clone, `make signoff` at 12
+threads in 5 h 7 min (`runs/closure-clean-build.rst`). `make signoff`
+exited with status 2. The top's sign-off, run again on that build with
+`--record` and the misses listed in `signoff/pending`, is SIGNOFF OPEN
+with 23 checks passed:
+
+- Open, with a fix in the flow since the run: `crossings` and
+  `constrained`, 80 `scan_out` crossings and ports. The tile's timing
+  views had no arc to the gated `scan_out` outputs (R38).
+- Open: `slack`, hold -5.4 ps at SS on 3 `rmap_bits` paths (worst from
+  `u_tile_0_1`) after
+  the second ECO's route; `clocks`, 72.4 ps of clock-pin transition at TT
+  (limit 60) on 5 pins of the dealer's fetch-clock tree, not yet traced;
+  `electrical`, over-array slew (R7); `goals`, the die area that the
+  locked limit misstates.
+- Routing, DRC, LVS, IR, levels and the rest pass; the third pass's 3
+  routing markers are gone.
+
+The figures below are of this run unless a row names another. The
+third pass (`runs/closure-third-pass.rst`) was the run of record before
+it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,22 +55,22 @@ ECO's detailed route when these figures were written
 | mutants, coverage | as locked | pass at both levels | `signoff run` |
 | tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile sign-off |
 | tile setup and hold slack | 0 at every corner | SS setup +4.7 ps, FF hold +4.9 ps | tile sign-off |
-| SLVT share | at most 28% | tile 17.8%, top 5.1% | `make check-vt`, third pass |
+| SLVT share | at most 28% | tile 17.8%, top 5.4% | `make check-vt`, whole build of 88f10a4 |
 | tile utilization | 58% at the start | 64.5% routed | `make check-utilization` |
 | tile slice bands | every scripted register in its band | 1,422 of 1,422 | `make check-slices` |
-| top setup slack, func | 0 at every corner | SS +34.3 ps, TT +167.8 ps, FF +223.2 ps | top sign-off, third pass |
-| top hold slack | 0 at every corner | SS +1.9 ps, TT +3.1 ps, FF +0.7 ps, func and shift | top sign-off, third pass, on tile views with the tile's derates (R32) |
-| top port skew and clock-pin slew | 5% of the period, 60 ps at TT | 42.3 ps at SS, 48.3 ps (pass) | top sign-off, third pass |
-| top slew | 320 ps | 157 pins over at SS, worst 571 ps, over-array `rmap_bits` nets | top sign-off, third pass |
-| routing | clean | 3 markers: 2 M4 spacings at stacked queue SRAM pins (R31), 1 M6 spacing of a tile clock net | top sign-off, third pass |
-| static IR drop | tile 1%, top 2% | top 1.36% (9.5 mV, worst rail) | sign-off `ir`, third pass |
+| top setup slack, func | 0 at every corner | SS +2.0 ps, TT and FF met | top sign-off, whole build of 88f10a4 |
+| top hold slack | 0 at every corner | SS -5.4 ps (3 endpoints, func and shift), TT and FF met | top sign-off, whole build of 88f10a4 |
+| top port skew and clock-pin slew | 5% of the period, 60 ps at TT | port skew met; clock-pin slew 72.4 ps at TT on 5 pins | top sign-off, whole build of 88f10a4 |
+| top slew | 320 ps | 130 pins over at SS (76 at TT, 71 at FF), worst 530 ps, over-array `rmap_bits` nets | top sign-off, whole build of 88f10a4 |
+| routing | clean | clean | top sign-off, whole build of 88f10a4 |
+| static IR drop | tile 1%, top 2% | top 1.50% on VDD (10.5 mV), 1.29% on VSS | sign-off `ir`, whole build of 88f10a4 |
 | levels | the tile's PASS under the top | pass | top sign-off |
-| LVS and DRC | clean | pass | top sign-off, third pass |
-| scan chains | at most 900 (tile) and 1,000 flops | every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift`, third pass |
-| no unknown control output after reset | none | none at both levels | `make reset-x`, third pass |
-| inter-tile clock skew | 25 ps at every corner | SS 32.1 ps, TT 12.9 ps, FF 21.3 ps | `make check-clock-skew`, third pass |
-| flat timing | 0 | func SS setup -3.9 ps (inside the row 0 tiles), hold -32.1 ps at SS, -22.4 ps at TT, -20.1 ps at FF (row 3 to the strip); neighbor crossings met at every corner (worst setup +555.4 ps at SS, hold +24.7 ps at FF); shift met | `make flat-timing`, third pass |
-| over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (204 too slow) | `make check-over-array`, third pass |
+| LVS and DRC | clean | pass | top sign-off, whole build of 88f10a4 |
+| scan chains | at most 900 (tile) and 1,000 flops | every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift`, whole build of 88f10a4 |
+| no unknown control output after reset | none | none at both levels | `make reset-x`, whole build of 88f10a4 |
+| inter-tile clock skew | 25 ps at every corner | SS 38.0 ps, TT 22.0 ps, FF 31.9 ps | `make check-clock-skew`, whole build of 88f10a4 |
+| flat timing | 0 | func: SS setup -7.0 ps (inside the row 0 tiles); hold -5.2 ps at SS and -1.8 ps at TT (`rmap_bits` into the strip), -5.4 ps at FF (scan inputs inside the row 0 tiles); neighbor crossings met at every corner (worst hold +15.6 ps at FF); shift met | `make flat-timing`, whole build of 88f10a4 |
+| over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (806 of 1,024 `rmap_bits` nets, worst 530.3 ps) | `make check-over-array`, whole build of 88f10a4 |
 | closure figures | reported | all five reports written (`doc/closure.rst`) | `make closure`, third pass |
 | hand-off views | both levels | written for both; the top's are marked not signed off; top Liberty against flat: FF pass, SS one arc 0.3 ps over the tolerance | `make handoff HANDOFF_ALLOW_UNSIGNED=1`, `make check-top-liberty`, third pass |
 
@@ -89,30 +88,54 @@ in `runs/closure-third-pass.rst`: hold at every corner in both modes, the
 east tiles' tie shorts, and the M7 shorts against the power via pads with
 the LVS short and DRC markers they caused.
 
+Closed by the whole build of 88f10a4 (`runs/closure-clean-build.rst`):
+the top's routing (the third pass's 3 markers; the 0.96 um gap between the
+stacked queue SRAMs, R31, and the tile clock nets at minimum width, R35)
+and its port skew (R34).
+
 Open:
 
-- Top slew on the over-array `rmap_bits` nets (R7): 157 pins at SS.
-- Top routing: 2 M4 spacings at the stacked queue SRAMs' `rd_out[0]`
-  pins (R31; the floorplan now has a 0.96 um gap, and the fourth pass has
-  no marker there) and 1 M6 spacing of `tile_clock_west_net` that the
-  router's own check does not report. On the fourth pass, 7 M7 spacings
-  beside the wide tile clock nets take their place; the fifth pass routes
-  those nets at minimum width (R35), not yet measured by sign-off.
-- The fourth pass's port skew and clock-pin slew misses (R34): traced to a
-  strip clock net routed on M2 and M3 round the syndrome SRAMs; the fifth
-  pass routes clock nets on M4 to M7, not yet measured by sign-off.
-- Tile clock distribution (R22): the tiles' clock pins are 32.1 ps apart
-  at SS on the third pass (`make check-clock-skew`, limit 25 ps; 12.9 ps
-  at TT, 21.3 ps at FF), and 29.8 ps at FF on the fourth.
-- Flat timing: the row 3 hold miss (R32) in the run of record, and 3.9 ps
-  of setup inside the row 0 tiles, whose clock pin sees the slow edge of
-  about 270 um of M7.
-- The top's Liberty view at SS: one arc (`cfg_ack` from `cfg_clk`) 8.2 ps
-  slower than flat timing, against a tolerance of 7.9 ps.
-- Release: `make signoff` from a clean clone was not run, so there is no
-  release run and no `v1.0` tag. `make handoff` (with
-  `HANDOFF_ALLOW_UNSIGNED=1` for the top) and `make closure` ran on the
-  third pass; the views are not committed, since the top is not signed off.
+- Top slew on the over-array `rmap_bits` nets (R7): 130 pins over at SS,
+  worst 530 ps, after three attempts (see `doc/design_review.rst`).
+- Top hold at SS: -5.4 ps on 3 `rmap_bits` paths, left by the second
+  ECO's route after its repair. A repair round after that route is not in
+  the flow.
+- Top clock-pin transition at TT: 72.4 ps on 5 pins of the dealer's
+  fetch-clock tree (limit 60 ps), not traced.
+- The tile's timing views had no arc to the gated `scan_out` outputs, so
+  the top's `crossings` and `constrained` checks fail on 80 `scan_out`
+  crossings and ports (R38). `flow/tile_view.tcl` now writes the views
+  with `scan_en` free; no top has been built on such views yet.
+- Root clock nets' rule (R37): the tree builder's rules double the
+  spacing from M1 up, and the first ECO left 233 M1 and M2 spacings
+  against the rails on those nets, which the second ECO's route then
+  clears slowly. The flow now gives these nets double spacing on M4 to
+  M7 only; no whole build has run with it yet.
+- Tile clock distribution (R22): the tiles' clock pins are 38.0 ps apart
+  at SS, 22.0 ps at TT and 31.9 ps at FF (`make check-clock-skew`, limit
+  25 ps). Two trials of equal wire by construction are recorded. Drivers
+  on the strip's south edge (`runs/tile-clock-equal-wire-trial.rst`) put
+  the 16 clock pins within 6.4 ps at the tree, but the router took the
+  nets of rows 2 and 3 onto M2 to M4, since it keeps clock nets that drive
+  a register clock pin out of the clock layer range (R36). Guides that the
+  flow writes itself (`runs/tile-clock-detour-trial.rst`) kept rows 1 to
+  3 on M6 detours of row 0's length; routed on the fifth pass with no
+  delay cell, the pins spread over 55.1 ps at SS and 52.6 ps at FF, the
+  same tiles early and late at both corners, since nets of equal length
+  carry 62 to 117 ps of wire. That spread calls for a balance with wire
+  in place of delay cells; the flow does not have it yet.
+- Flat timing: hold from the tiles into the strip (-5.2 ps at SS), and
+  7.0 ps of setup and 5.4 ps of hold at FF inside the row 0 tiles, whose
+  clock pin sees the slow edge of about 270 um of M7; the tile is not
+  signed off with that edge.
+- The top's Liberty view at SS, on the third pass: one arc (`cfg_ack` from
+  `cfg_clk`) 8.2 ps slower than flat timing, against a tolerance of 7.9 ps.
+- Release: `make signoff` ran from a clean clone of 88f10a4 and failed
+  (status 2) on the misses above, several of them unlisted at the time,
+  so it is not a release run; there is no `v1.0` tag. `make handoff`
+  (with `HANDOFF_ALLOW_UNSIGNED=1` for the top), `make closure` and
+  `make check-top-liberty` last ran on the third pass; the views are not
+  committed, since the top is not signed off.
 - The surviving mutants that no port-level test can reach are listed, each
   with its reason, in `tb/README.rst`.
 
