@@ -69,7 +69,11 @@ checks passed. Failed: ``crossings``, ``routing``, ``slack``, ``clocks``,
   corner (+2.0 ps at SS).
 - ``clocks``: the clock-pin transition at TT is 72.4 ps (limit 60 ps) at
   ``u_dealer/lane_source[3]``, on 5 of 2,613 clock pins, in the dealer's
-  fetch-clock tree. Port skew passes. The cause was not traced.
+  fetch-clock tree. Port skew passes. The pin's leaf net,
+  ``clknet_4_5_0_u_dealer/fetch_clk``, is driven by a BUFx16f at
+  (70.5, 46.2) um, east of the syndrome SRAMs, and reaches 7 flops at
+  x 1.5 to 38 um and y 70 to 90 um, west of them and in the gap between
+  them (read from ``final.odb``; the net's route was not read).
 - ``crossings`` and ``constrained``: 80 crossings from the tiles'
   ``scan_out`` outputs, read as asynchronous, and the top's 80
   ``scan_out`` ports unconstrained in both modes. The tile's timing views

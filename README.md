@@ -37,7 +37,8 @@ with 23 checks passed:
 - Open: `slack`, hold -5.4 ps at SS on 3 `rmap_bits` paths (worst from
   `u_tile_0_1`) after
   the second ECO's route; `clocks`, 72.4 ps of clock-pin transition at TT
-  (limit 60) on 5 pins of the dealer's fetch-clock tree, not yet traced;
+  (limit 60) on 5 pins of one leaf net of the dealer's fetch-clock tree,
+  whose buffer east of the syndrome SRAMs drives flops west of them;
   `electrical`, over-array slew (R7); `goals`, the die area that the
   locked limit misstates.
 - Routing, DRC, LVS, IR, levels and the rest pass; the third pass's 3
@@ -101,7 +102,10 @@ Open:
   ECO's route after its repair. A repair round after that route is not in
   the flow.
 - Top clock-pin transition at TT: 72.4 ps on 5 pins of the dealer's
-  fetch-clock tree (limit 60 ps), not traced.
+  fetch-clock tree (limit 60 ps). The leaf net `clknet_4_5_0` of that
+  tree runs from its buffer at (70.5, 46.2) um to 7 flops at x 1.5 to
+  38 um, west of and between the syndrome SRAMs; the tree's clustering
+  lets one leaf span the SRAMs.
 - The tile's timing views had no arc to the gated `scan_out` outputs, so
   the top's `crossings` and `constrained` checks fail on 80 `scan_out`
   crossings and ports (R38). `flow/tile_view.tcl` now writes the views
