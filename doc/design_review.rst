@@ -489,9 +489,11 @@ the top-level testbench (``+test=NAME``) or model tests.
      - The tree stage gives the 97 root nets a rule with double spacing
        on M4 to M7 only (``clock_root``) in place of the builder's. On the
        whole build's first-ECO database, these nets moved to that rule and
-       routed again left no M1 or M2 marker after the router's first pass
-       (270 markers on M3 to M7 there, not yet taken to convergence). No
-       whole build has run with it yet.
+       routed again left no M1 or M2 marker: 270 markers on M3 to M7
+       after the router's first pass, 46 after its second and 41 in its
+       final count (M5 and M6
+       shorts for the most part), against 359 after the flow's 12 passes
+       on the builder's rules. No whole build has run with it yet.
      - router reports ``9_eco_drc.rpt``; run record "Closure: whole build
        of 88f10a4 from a clean clone"
 

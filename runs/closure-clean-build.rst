@@ -135,6 +135,7 @@ rules to one with double spacing on M4 to M7 only (R37), dropped their
 wires and routed the top again in the router's ECO mode. After the first
 pass the router counted 270 markers, none on M1 or M2 (80 M4 spacings,
 51 M4 and M5 shorts, the rest on M3 to M7), against 359 before, of which
-233 were these nets' M1 and M2 spacings to the rails. The second pass had
-not ended when this record was written, and the trial's markers were not
-traced.
+233 were these nets' M1 and M2 spacings to the rails. The second pass
+ended at 46, and the router's final count was 41: 36 M5 and M6 shorts,
+3 M7 spacings, 1 M4 and 1 M7 short, none on M1 or M2. The 41 markers were not traced net by net; the
+shorts lie on the layers of the tie-net shorts of the ECO before.
