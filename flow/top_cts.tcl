@@ -75,6 +75,73 @@ foreach net [$block getNets] {
 }
 puts "== $root_nets root nets of the register trees on the clock_root rule"
 
+# Leaf buffers beside their registers
+# The tree builder places a leaf buffer at its branch point, which for a
+# cluster between the syndrome SRAMs lies east of them: in the whole build
+# of 88f10a4 the leaf clknet_4_5_0_u_dealer/fetch_clk was driven from
+# (71.1, 46.3) um, about 90 um from its 7 registers' centroid at
+# (15.0, 80.1) um, and its clock pins reached 72.4 ps of transition at TT
+# on the routed top (limit 60 ps). A leaf buffer farther than 25 um from
+# its registers' centroid is moved onto the register nearest that
+# centroid, and is legalized with the rest of the tree below. Its input
+# wire, driven by the stronger tree buffer above it, takes the length.
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set leaf_limit [expr {25.0 * $dbu}]
+set moved_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set sinks {}
+    set dummies {}
+    set other 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+            lappend sinks [$iterm getInst]
+        } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+            # The tree builder's dummy loads go with their buffer.
+            lappend dummies [$iterm getInst]
+        } else {
+            incr other
+        }
+    }
+    if {![llength $sinks] || $other} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+        lassign [inst_center $sink] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set center_x [expr {$sum_x / [llength $sinks]}]
+    set center_y [expr {$sum_y / [llength $sinks]}]
+    lassign [inst_center $inst] x y
+    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+    if {$distance <= $leaf_limit} continue
+    set nearest ""
+    set nearest_distance 1e12
+    foreach sink $sinks {
+        lassign [inst_center $sink] x y
+        set d [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$d < $nearest_distance} {
+            set nearest $sink
+            set nearest_distance $d
+        }
+    }
+    lassign [$nearest getLocation] x y
+    foreach cell [concat [list $inst] $dummies] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
+    incr moved_leaves
+    puts [format "== leaf %s moved %.1f um, beside %s" [$inst getName] \
+        [expr {$distance / double($dbu)}] [$nearest getName]]
+}
+puts "== $moved_leaves leaf buffers moved beside their registers"
+
 # Hang the SRAMs on the register tree
 # Each SRAM clock pin gets a copy of the nearest leaf buffer of the ungated
 # tree, fed from that leaf's input, so that the SRAM is clocked with the

@@ -29,6 +29,20 @@
 #   hold   one corner (NPD_CORNERS), NPD_FIX_FROM to NPD_FIX_TO: hold repair
 #          (and setup repair at SS), with the obstructions made first
 #   route  the route of every change, extraction and reports, to 10_fix.odb
+#
+# A second round runs the same steps on the extracted 10_fix.odb, to
+# 11_touch.odb: in the whole build of 88f10a4 the route of the first
+# round's changes took 3 SS hold paths on over-array nets from the
+# repair's +10 ps to -5.4 ps, and the flow had no repair after it. The
+# second round repairs, on the first round's own extraction, only what
+# fails by its smaller margin, so that its route is of a few cells. Its
+# settings:
+#   NPD_FIX_SPEF    the parasitics that the hold sessions read (9_eco.spef)
+#   NPD_FIX_MARGIN  the hold margin in ps (10)
+#   NPD_FIX_OUT     the route step's database and parasitics (10_fix)
+#   NPD_FIX_REROUTE 1 to route again the nets of 9_eco_drc.rpt (1)
+#   NPD_FIX_LOG     the route session's log, read for unreachable pins
+#                   (top_fix_route)
 
 source flow/common.tcl
 source flow/top_common.tcl
@@ -37,6 +51,14 @@ set ::clock_tree_built 1
 set step $::env(NPD_FIX_STEP)
 set report_dir $build_dir/reports
 file mkdir $report_dir
+
+proc fix_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set out [fix_setting NPD_FIX_OUT 10_fix]
 
 # Obstructions
 # Made once, in the first session, before any global route reads the
@@ -249,7 +271,7 @@ proc load_with_parasitics {odb} {
     global build_dir level platform_dir corners
     puts "== reading $build_dir/$odb"
     read_db $build_dir/$odb
-    set spef $build_dir/9_eco.spef
+    set spef $build_dir/[fix_setting NPD_FIX_SPEF 9_eco.spef]
     foreach corner $corners {
         read_spef -corner $corner $spef
     }
@@ -291,7 +313,8 @@ if {$step eq "hold"} {
     # SS, the route after the repair took SS hold from +0.5 ps to -6.1 ps
     # on an over-array net (the fourth pass), so the route's own change
     # needs the full margin.
-    set margin [dict get {ff 10 tt 10 ss 10} $corner]
+    set margin [fix_setting NPD_FIX_MARGIN [dict get {ff 10 tt 10 ss 10} $corner]]
+    puts "== hold margin $margin ps at $corner"
     set released [release_held $margin]
     puts "== [llength $released] held over-array nets released for hold repair: [lmap net $released {$net getName}]"
     repair_timing -hold -hold_margin $margin
@@ -316,13 +339,15 @@ if {$step eq "hold"} {
     # that the new obstructions cover is a violation that the detailed
     # route repairs.
     set names {}
-    set report [open $report_dir/9_eco_drc.rpt]
-    foreach line [split [read $report] "\n"] {
-        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-            lappend names $name
+    if {[fix_setting NPD_FIX_REROUTE 1]} {
+        set report [open $report_dir/9_eco_drc.rpt]
+        foreach line [split [read $report] "\n"] {
+            foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+                lappend names $name
+            }
         }
+        close $report
     }
-    close $report
     set nets {}
     foreach raw [lsort -unique $names] {
         # The report escapes brackets and slashes. Port-level bus nets have
@@ -399,11 +424,11 @@ if {$step eq "hold"} {
     }
 
     # Detailed route of every change, to convergence
-    if {![eco_detailed_route $build_dir/logs/top_fix_route.log -output_drc $report_dir/10_fix_drc.rpt -verbose 1]} {
+    if {![eco_detailed_route $build_dir/logs/[fix_setting NPD_FIX_LOG top_fix_route].log -output_drc $report_dir/${out}_drc.rpt -verbose 1]} {
         error "the detailed route of the second ECO did not finish"
     }
     set violations 0
-    set file [open $report_dir/10_fix_drc.rpt]
+    set file [open $report_dir/${out}_drc.rpt]
     foreach line [split [read $file] "\n"] {
         if {[string match "violation type:*" $line]} {
             incr violations
@@ -411,18 +436,19 @@ if {$step eq "hold"} {
     }
     close $file
     puts "== $violations router violations"
-    save_stage 10_fix.odb
+    save_stage $out.odb
 
     # Extract
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/10_fix.spef
+    write_spef $build_dir/$out.spef
     foreach corner $corners {
-        read_spef -corner $corner $build_dir/10_fix.spef
+        read_spef -corner $corner $build_dir/$out.spef
     }
-    slack_line "after the second ECO"
-    report_tile_clocks "after the second ECO" [tile_insertion]
-    report_checks -path_delay max -scenes ss -group_path_count 10 -format end > $report_dir/10_fix_setup_ends.rpt
-    report_checks -path_delay min -scenes ff -group_path_count 100 -format end > $report_dir/10_fix_hold_ends.rpt
+    slack_line "after the second ECO ($out)"
+    report_tile_clocks "after the second ECO ($out)" [tile_insertion]
+    report_checks -path_delay max -scenes ss -group_path_count 10 -format end > $report_dir/${out}_setup_ends.rpt
+    report_checks -path_delay min -scenes ff -group_path_count 100 -format end > $report_dir/${out}_hold_ends.rpt
+    report_checks -path_delay min -scenes ss -group_path_count 100 -format end > $report_dir/${out}_hold_ss_ends.rpt
 } else {
     error "NPD_FIX_STEP is '$step', not hold or route"
 }
