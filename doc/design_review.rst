@@ -516,6 +516,50 @@ the top-level testbench (``+test=NAME``) or model tests.
        yet run with the fix; run record "Closure: whole build of 88f10a4
        from a clean clone"
 
+   * - R39
+     - The tree builder places each leaf buffer of the register trees at
+       its branch point. For a cluster of registers between the syndrome
+       SRAMs that point lies outside them: in the whole build of 88f10a4
+       the leaf ``clknet_4_5_0_u_dealer/fetch_clk`` was driven from
+       (70.5, 46.2) um, about 90 um from the centroid of its 7 registers
+       at x 1.5 to 38 um, and 5 of their clock pins reached 72.4 ps of
+       transition at TT at sign-off (``clocks``, limit 60 ps).
+     - serious
+     - The tree stage moves every leaf buffer that stands more than 25 um
+       from its registers' centroid onto the register nearest that
+       centroid, with the builder's dummy loads of its net, before the
+       tree is legalized; its input wire, driven by the stronger tree
+       buffer above it, takes the length. On the whole build's placement
+       it moved 34 leaves (the res_queue's gated trees and three of the
+       dealer's), and the tree and global-route figures stayed within
+       the run-to-run spread of the flow (setup at SS -12.2 ps at global
+       route against -3.9 ps, the compactor's work registers in both).
+     - the top's sign-off ``clocks`` check on the whole build that
+       carries the fix
+
+   * - R40
+     - The second ECO repairs hold at each corner and then routes its
+       changes. Its repair at SS stopped at +0.7 ps, not at the 10 ps
+       margin, since the paths had no more setup slack to give
+       (RSZ-0064), and the route of its 98 hold cells took 3 SS hold paths
+       on ``rmap_bits`` nets from u_tile_0_1 to -5.4 ps. The flow had no
+       repair after that route.
+     - serious
+     - A second round of the second ECO (``11_touch.odb``) repairs hold
+       at FF, TT and SS on the first round's own extraction with a 5 ps
+       margin, and routes and extracts again. Trial on a copy of the
+       whole build of 88f10a4's ``10_fix.odb`` at 4 threads: the FF and TT
+       sessions found nothing that they could repair, the SS session
+       added 4 hold buffers and stopped at +1.9 ps on the estimate
+       (RSZ-0064 again), and after the route (0 violations, 89 minutes,
+       since the router passes over the whole die for these cells) and
+       extraction SS hold was -1.5 ps on one endpoint and SS setup -0.8
+       ps in the flow's own timing. The paths are over-array nets whose
+       far-end slew (R7) raises both the capture flop's setup and its
+       hold time, so the repair has little setup to trade.
+     - the top's sign-off ``slack`` check on the whole build that carries
+       the fix
+
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at
 the worst rail in the third pass.
