@@ -551,7 +551,7 @@ the top-level testbench (``+test=NAME``) or model tests.
        whole build of 88f10a4's ``10_fix.odb`` at 4 threads: the FF and TT
        sessions found nothing that they could repair, the SS session
        added 4 hold buffers and stopped at +1.9 ps on the estimate
-       (RSZ-0064 again), and after the route (0 violations, 89 minutes,
+       (RSZ-0064 again), and after the route (0 violations, 82 minutes at 4 threads,
        since the router passes over the whole die for these cells) and
        extraction SS hold was -1.5 ps on one endpoint and SS setup -0.8
        ps in the flow's own timing. The paths are over-array nets whose
