@@ -64,8 +64,10 @@ checks passed. Failed: ``crossings``, ``routing``, ``slack``, ``clocks``,
   third pass's 3 markers matched nothing. The row is gone.
 - ``slack``: hold -5.4 ps at SS in func and shift, 3 endpoints, from
   ``u_tile_0_1/rmap_bits[6]`` into ``u_compactor/g_capture[1].bits[6]``.
-  The second ECO repaired hold with 10 ps to spare and then routed its
-  cells; that route took these paths below zero. Setup passes at every
+  The second ECO's repair at SS stopped at +0.7 ps, short of its 10 ps
+  margin (RSZ-0064 in ``top_fix_ss.log``: the paths had no setup slack
+  left to trade), and the route of its cells took these paths below zero
+  (R40). Setup passes at every
   corner (+2.0 ps at SS).
 - ``clocks``: the clock-pin transition at TT is 72.4 ps (limit 60 ps) at
   ``u_dealer/lane_source[3]``, on 5 of 2,613 clock pins, in the dealer's
