@@ -560,6 +560,28 @@ the top-level testbench (``+test=NAME``) or model tests.
      - the top's sign-off ``slack`` check on the whole build that carries
        the fix
 
+   * - R41
+     - ``write_timing_model`` gives each output pin of a block's timing
+       view the capacitance of the net inside the block, while that pin's
+       delay and transition tables already carry the net, indexed by the
+       load outside. A timer adds the pin's capacitance to the load that
+       it looks the tables up with, so that net counts twice. The top's
+       hand-off view at SS had ``cfg_ack`` from ``cfg_clk`` 8.4 ps slower
+       than flat timing (``make check-top-liberty``; tolerance 7.9 ps),
+       and 8.2 ps on the third pass.
+     - minor
+     - ``flow/handoff_view.tcl`` sets the output pins of the hand-off
+       views to zero capacitance. On the whole build of fbefbf1's SS view
+       so edited, every one of the 1,598 arcs was within the tolerance,
+       the largest difference +5.4 ps (``syn_ready``, +21.9 ps before).
+       Open: the tile's views for the top's own flow
+       (``flow/tile_view.tcl``) are written the same way, so the top's
+       stages and sign-off count each tile output's inside net twice, a
+       pessimism on the ``rmap_bits`` and neighbor nets. Changing them
+       changes the top's build and waits for a build that measures it.
+     - ``make check-top-liberty`` on the hand-off views of the whole
+       build of fbefbf1
+
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at
 the worst rail in the third pass.
