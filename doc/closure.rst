@@ -236,36 +236,36 @@ each direction's worst setup and hold at SS, TT and FF in both modes, with
 the sender and receiver pins of each path.
 
 The figures below come from ``make flat-timing`` on the final netlists and
-SPEF of the top's third pass (the run of record) and the signed-off tile,
-run at commit eb6f351. Slack is in ps, and each path runs from the
-sender's output pin to the receiver's input pin.
+SPEF of the whole build of fbefbf1 (the run of record, with the signed-off
+tile), read by ``make closure`` at commit fbefbf1. Slack is in ps, and each
+path runs from the sender's output pin to the receiver's input pin.
 
 =======  =========  ==========  =========  =================================  =================================
 Run      Direction  Setup (ps)  Hold (ps)  Worst setup path                   Worst hold path
 =======  =========  ==========  =========  =================================  =================================
-SS func  southward  +555.4      +109.6     ``u_tile_1_1`` to ``u_tile_2_1``,  ``u_tile_0_2`` to ``u_tile_1_2``,
+SS func  southward  +546.5      +105.2     ``u_tile_2_1`` to ``u_tile_3_1``,  ``u_tile_0_2`` to ``u_tile_1_2``,
                                            ``event[7]``                       ``claim[2]``
-SS func  northward  +569.2      +95.9      ``u_tile_1_2`` to ``u_tile_0_2``,  ``u_tile_2_1`` to ``u_tile_1_1``,
+SS func  northward  +564.8      +87.5      ``u_tile_1_2`` to ``u_tile_0_2``,  ``u_tile_3_1`` to ``u_tile_2_1``,
                                            ``state[0]``                       ``event[6]``
-SS func  eastward   +572.8      +79.1      ``u_tile_1_2`` to ``u_tile_1_3``,  ``u_tile_1_0`` to ``u_tile_1_1``,
+SS func  eastward   +561.3      +77.7      ``u_tile_1_2`` to ``u_tile_1_3``,  ``u_tile_2_0`` to ``u_tile_2_1``,
                                            ``event[6]``                       ``event[3]``
-SS func  westward   +559.8      +113.1     ``u_tile_1_1`` to ``u_tile_1_0``,  ``u_tile_1_3`` to ``u_tile_1_2``,
+SS func  westward   +558.4      +101.6     ``u_tile_2_1`` to ``u_tile_2_0``,  ``u_tile_1_3`` to ``u_tile_1_2``,
                                            ``state[0]``                       ``event[4]``
-TT func  southward  +657.1      +77.0
-TT func  northward  +683.1      +52.0
-TT func  eastward   +668.1      +48.7
-TT func  westward   +663.7      +65.0
-FF func  southward  +711.2      +57.1
-FF func  northward  +744.6      +24.7      ``u_tile_1_2`` to ``u_tile_0_2``,  ``u_tile_2_2`` to ``u_tile_1_2``,
+TT func  southward  +656.1      +76.3
+TT func  northward  +682.4      +50.7
+TT func  eastward   +659.2      +51.2
+TT func  westward   +666.2      +56.1
+FF func  southward  +705.6      +52.1
+FF func  northward  +739.5      +18.5      ``u_tile_2_3`` to ``u_tile_1_3``,  ``u_tile_1_0`` to ``u_tile_0_0``,
                                            ``state[0]``                       ``event[6]``
-FF func  eastward   +719.6      +28.6
-FF func  westward   +716.5      +36.4
+FF func  eastward   +712.2      +31.9
+FF func  westward   +719.8      +29.1
 =======  =========  ==========  =========  =================================  =================================
 
 Every crossing is met at every corner. The worst setup is southward at SS
-(+555.4 ps) and the worst hold northward at FF (+24.7 ps). In shift the
+(+546.5 ps) and the worst hold northward at FF (+18.5 ps). In shift the
 setup slack is over 9.6 ns, and hold is the same as in func apart from a
-few paths (worst +26.7 ps at FF). ``neighbor.txt`` lists the pins of every
+few paths (worst +20.8 ps at FF). ``neighbor.txt`` lists the pins of every
 row, the shift rows included.
 
 Latency and throughput
@@ -329,7 +329,7 @@ Limit                 Level     Measured              Limit  Source
 ====================  ========  ====================  =====  ===================================
 SLVT share            npd_tile  17.8% (4,476 of       28%    ``check-vt`` on the final tile
                                 25,130 cells)
-SLVT share            npd_top   5.1% (747 of 14,686   28%    ``check-vt`` on the final top
+SLVT share            npd_top   5.5% (757 of 13,871   28%    ``check-vt`` on the final top
                                 cells)
 utilization           npd_tile  64.5%                 75%    ``check-utilization``, 52.8% at the
                                                              floorplan stage
@@ -341,22 +341,23 @@ longest chain         npd_top   841 flops (84         1,000  scan trace of the t
                                 chains)                      netlist
 IR drop, VDD          npd_tile  0.21%                 1%     tile sign-off, ``ir`` check
 IR drop, VSS          npd_tile  0.24%                 1%     tile sign-off, ``ir`` check
-IR drop, VDD          npd_top   1.36%                 2%     top sign-off, ``ir`` check
-IR drop, VSS          npd_top   0.87%                 2%     top sign-off, ``ir`` check
-IR drop, sum by rail  both      VDD 1.57%, VSS 1.11%  3%     tile plus top
+IR drop, VDD          npd_top   1.47%                 2%     top sign-off, ``ir`` check
+IR drop, VSS          npd_top   1.03%                 2%     top sign-off, ``ir`` check
+IR drop, sum by rail  both      VDD 1.69%, VSS 1.26%  3%     tile plus top
 ====================  ========  ====================  =====  ===================================
 
-The top's figures are those of its third pass, the run of record. Every
-chain shifted as traced at both levels. The tile's five chains end in
-their ``scan_en`` gate, and the top's 84 chains run 608 to 841 flops on
-``clk`` and 90 on ``cfg_clk``.
+The top's figures are those of the whole build of fbefbf1, the run of
+record, read by ``make closure`` at commit fbefbf1. Every chain shifted as
+traced at both levels. The tile's five chains end in their ``scan_en``
+gate, and the top's 84 chains run 608 to 841 flops on ``clk`` and 90 on
+``cfg_clk``.
 
 Open
 ----
 
-- The flat timing results are of the third pass, whose tile views hid a
-  hold miss from row 3 into the strip (design review R32). Flat timing
-  itself reads it (-32.1 ps at SS), but the neighbor crossings do not
-  touch those paths.
+- Flat timing of the whole build of fbefbf1 fails in func (setup -74.9 ps
+  at SS from ``scan_in[5]`` into a scan input of ``u_tile_0_1``, hold
+  -5.3 ps at FF at scan inputs inside the row 0 tiles), but the neighbor
+  crossings do not touch those paths.
 - No figure here is measured by a top that sign-off passes. Each waits for
   the top's next run of record.

@@ -271,7 +271,7 @@ block's.
      - 386 (first ECO)
      - not counted
      - closure-fifth-pass.rst
-   * - whole build of 88f10a4 from a clean clone (``make signoff``), run of record
+   * - whole build of 88f10a4 from a clean clone (``make signoff``)
      - npd_top
      - sign-off with ``--record``
      - +2.0
@@ -301,6 +301,26 @@ block's.
      - 362 (whole top)
      - not counted
      - tile-clock-detour-trial.rst
+   * - whole build of fbefbf1 (tile of 88f10a4, top from synthesis, ``make signoff``), run of record
+     - npd_top
+     - sign-off with ``--record``
+     - +18.0
+     - 0
+     - +3.9 (SS), +0.1 (FF)
+     - 0
+     - 0 (router); sign-off routing clean
+     - not counted
+     - closure-leaf-build.rst
+   * - top, trial: second round of the second ECO on a copy of 88f10a4's ``10_fix.odb``
+     - npd_top
+     - second ECO route and extraction, 4 threads
+     - -0.8
+     - -0.8
+     - -1.5 (SS), +0.1 (FF)
+     - 0
+     - 0 (router)
+     - not counted
+     - closure-leaf-build.rst, R40
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's
@@ -313,5 +333,5 @@ Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 and reduced the same way from ``build/npd_top/final.png``. Cell area at the top counts standard cells only, without
 the tiles and the SRAMs. ``npd_top_nets.png`` is ``make
 build/npd_top/final_nets.png`` (``flow/net_image.py``, drawn from the DEF)
-of the third pass: tiles, SRAMs and strip as boxes, the tile clock nets in
+of the whole build of fbefbf1, as is ``npd_top_routed.png``: tiles, SRAMs and strip as boxes, the tile clock nets in
 red and the M7 of every other net in blue.

@@ -24,29 +24,28 @@ The tile is signed off: SIGNOFF PASS with `--record`, built with the flow
 of commit 02e9a2e (`runs/closure-second-pass.rst`), and the whole build
 below gave it the same PASS and the same slack.
 
-The top is not signed off. Its run of record is a whole build and
-sign-off of commit 88f10a4 from a clean clone, `make signoff` at 12
-threads in 5 h 7 min (`runs/closure-clean-build.rst`). `make signoff`
-exited with status 2. The top's sign-off, run again on that build with
-`--record` and the misses listed in `signoff/pending`, is SIGNOFF OPEN
-with 23 checks passed:
+The top is not signed off. Its run of record is a whole build of commit
+fbefbf1 (`runs/closure-leaf-build.rst`): the tile as built at 88f10a4,
+whose flow has not changed since but for its timing views, which were
+rebuilt; the top from synthesis; then `make signoff` at 12 threads, 3 h 7
+min for the top and sign-off, exit status 2. It is not a clean-clone run.
+The top's sign-off, run again on that build with `--record` and the
+misses listed in `signoff/pending`, is SIGNOFF OPEN with 26
+checks passed:
 
-- Open, with a fix in the flow since the run: `crossings` and
-  `constrained`, 80 `scan_out` crossings and ports. The tile's timing
-  views had no arc to the gated `scan_out` outputs (R38).
-- Open: `slack`, hold -5.4 ps at SS on 3 `rmap_bits` paths (worst from
-  `u_tile_0_1`) after
-  the second ECO's route; `clocks`, 72.4 ps of clock-pin transition at TT
-  (limit 60) on 5 pins of one leaf net of the dealer's fetch-clock tree,
-  whose buffer east of the syndrome SRAMs drives flops west of them;
-  `electrical`, over-array slew (R7); `goals`, the die area that the
-  locked limit misstates.
-- Routing, DRC, LVS, IR, levels and the rest pass; the third pass's 3
-  routing markers are gone.
+- Open: `clocks`, port skew at SS, 47.8 ps against at most 47.15 ps on 18
+  of 207 port registers (the res_queue's `res_data` registers, earliest
+  already, made 3.9 ps earlier by the leaf move of R39); `electrical`,
+  over-array slew (R7); `goals`, the die area that the locked limit
+  misstates.
+- Closed by this build: hold at every corner (SS +3.9 ps), the clock-pin
+  transition at TT (35.5 ps, R39), the `scan_out` crossings and ports
+  (R38), and the first ECO's router violations (42 against 359, R37).
+- Routing, DRC, LVS, IR, levels and the rest pass.
 
 The figures below are of this run unless a row names another. The
-third pass (`runs/closure-third-pass.rst`) was the run of record before
-it.
+whole build of 88f10a4 (`runs/closure-clean-build.rst`) was the run of
+record before it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,26 +53,26 @@ it.
 | marker latency, worst cycles | at most 160 | 137 | bench `workload`, `signoff run` |
 | bench on RTL and final netlists (gatesim) | all pass | pass at both levels | `signoff run` |
 | mutants, coverage | as locked | pass at both levels | `signoff run` |
-| tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile sign-off |
+| tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile sign-off, whole build of fbefbf1 |
 | tile setup and hold slack | 0 at every corner | SS setup +4.7 ps, FF hold +4.9 ps | tile sign-off |
-| SLVT share | at most 28% | tile 17.8%, top 5.4% | `make check-vt`, whole build of 88f10a4 |
+| SLVT share | at most 28% | tile 17.8%, top 5.5% | `make check-vt`, whole build of fbefbf1 |
 | tile utilization | 58% at the start | 64.5% routed | `make check-utilization` |
 | tile slice bands | every scripted register in its band | 1,422 of 1,422 | `make check-slices` |
-| top setup slack, func | 0 at every corner | SS +2.0 ps, TT and FF met | top sign-off, whole build of 88f10a4 |
-| top hold slack | 0 at every corner | SS -5.4 ps (3 endpoints, func and shift), TT and FF met | top sign-off, whole build of 88f10a4 |
-| top port skew and clock-pin slew | 5% of the period, 60 ps at TT | port skew met; clock-pin slew 72.4 ps at TT on 5 pins | top sign-off, whole build of 88f10a4 |
-| top slew | 320 ps | 130 pins over at SS (76 at TT, 71 at FF), worst 530 ps, over-array `rmap_bits` nets | top sign-off, whole build of 88f10a4 |
-| routing | clean | clean | top sign-off, whole build of 88f10a4 |
-| static IR drop | tile 1%, top 2% | top 1.50% on VDD (10.5 mV), 1.29% on VSS | sign-off `ir`, whole build of 88f10a4 |
+| top setup slack, func | 0 at every corner | SS +18.0 ps, TT +163.5 ps, FF +240.5 ps | top sign-off, whole build of fbefbf1 |
+| top hold slack | 0 at every corner | SS +3.9 ps, TT +4.9 ps, FF +0.1 ps, func and shift | top sign-off, whole build of fbefbf1 |
+| top port skew and clock-pin slew | 5% of the period, 60 ps at TT | port skew 47.8 ps at SS (18 registers over), met at TT and FF; clock-pin slew 35.5 ps at TT | top sign-off, whole build of fbefbf1 |
+| top slew | 320 ps | 133 pins over at SS (83 at TT, 73 at FF), worst 557 ps, over-array `rmap_bits` nets | top sign-off, whole build of fbefbf1 |
+| routing | clean | clean | top sign-off, whole build of fbefbf1 |
+| static IR drop | tile 1%, top 2% | top 1.47% on VDD (10.3 mV), 1.03% on VSS | sign-off `ir`, whole build of fbefbf1 |
 | levels | the tile's PASS under the top | pass | top sign-off |
-| LVS and DRC | clean | pass | top sign-off, whole build of 88f10a4 |
-| scan chains | at most 900 (tile) and 1,000 flops | every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift`, whole build of 88f10a4 |
-| no unknown control output after reset | none | none at both levels | `make reset-x`, whole build of 88f10a4 |
-| inter-tile clock skew | 25 ps at every corner | SS 38.0 ps, TT 22.0 ps, FF 31.9 ps | `make check-clock-skew`, whole build of 88f10a4 |
-| flat timing | 0 | func: SS setup -7.0 ps (inside the row 0 tiles); hold -5.2 ps at SS and -1.8 ps at TT (`rmap_bits` into the strip), -5.4 ps at FF (scan inputs inside the row 0 tiles); neighbor crossings met at every corner (worst hold +15.6 ps at FF); shift met | `make flat-timing`, whole build of 88f10a4 |
-| over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (806 of 1,024 `rmap_bits` nets, worst 530.3 ps) | `make check-over-array`, whole build of 88f10a4 |
-| closure figures | reported | all five reports written (`doc/closure.rst`) | `make closure`, third pass |
-| hand-off views | both levels | written for both; the top's are marked not signed off; top Liberty against flat: FF pass, SS one arc 0.3 ps over the tolerance | `make handoff HANDOFF_ALLOW_UNSIGNED=1`, `make check-top-liberty`, third pass |
+| LVS and DRC | clean | pass | top sign-off, whole build of fbefbf1 |
+| scan chains | at most 900 (tile) and 1,000 flops | every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift`, whole build of fbefbf1 |
+| no unknown control output after reset | none | none at both levels | `make reset-x`, whole build of fbefbf1 |
+| inter-tile clock skew | 25 ps at every corner | SS 36.1 ps, TT 10.0 ps, FF 23.0 ps | `make check-clock-skew`, whole build of fbefbf1 |
+| flat timing | 0 | func: SS setup -74.9 ps from `scan_in[5]` to a scan input of `u_tile_0_1`, -6.8 ps inside the row 0 tiles; hold -0.0 ps at TT (`rmap_bits` into the strip), -5.3 ps at FF (scan inputs inside the row 0 tiles); neighbor crossings met at every corner (worst hold +18.5 ps at FF); shift met | `make flat-timing`, whole build of fbefbf1 |
+| over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (775 of 1,024 `rmap_bits` nets, worst 557.0 ps; a 348.9 um scan net at 837.5 ps) | `make check-over-array`, whole build of fbefbf1 |
+| closure figures | reported | all five reports written (`doc/closure.rst`) | `make closure`, whole build of fbefbf1 |
+| hand-off views | both levels | written for both; the top's are marked not signed off; top Liberty against flat: SS and FF pass (largest difference +5.4 ps), with the output pin fix of R41 | `make handoff HANDOFF_ALLOW_UNSIGNED=1`, `make check-top-liberty`, whole build of fbefbf1 |
 
 Closed since the runs before, each measured by sign-off:
 
@@ -94,29 +93,24 @@ the top's routing (the third pass's 3 markers; the 0.96 um gap between the
 stacked queue SRAMs, R31, and the tile clock nets at minimum width, R35)
 and its port skew (R34).
 
+Closed by the whole build of fbefbf1 (`runs/closure-leaf-build.rst`):
+the `scan_out` crossings and ports (R38), the top's hold at SS (-5.4 ps
+in the build of 88f10a4; the second ECO's second round, R40, had nothing
+to repair in this build, so the gain is not its own), the clock-pin
+transition at TT (R39), and the first ECO's router violations on the
+root nets' rule (R37).
+
 Open:
 
-- Top slew on the over-array `rmap_bits` nets (R7): 130 pins over at SS,
-  worst 530 ps, after three attempts (see `doc/design_review.rst`).
-- Top hold at SS: -5.4 ps on 3 `rmap_bits` paths, left by the second
-  ECO's route after its repair. A repair round after that route is not in
-  the flow.
-- Top clock-pin transition at TT: 72.4 ps on 5 pins of the dealer's
-  fetch-clock tree (limit 60 ps). The leaf net `clknet_4_5_0` of that
-  tree runs from its buffer at (70.5, 46.2) um to 7 flops at x 1.5 to
-  38 um, west of and between the syndrome SRAMs; the tree's clustering
-  lets one leaf span the SRAMs.
-- The tile's timing views had no arc to the gated `scan_out` outputs, so
-  the top's `crossings` and `constrained` checks fail on 80 `scan_out`
-  crossings and ports (R38). `flow/tile_view.tcl` now writes the views
-  with `scan_en` free; no top has been built on such views yet.
-- Root clock nets' rule (R37): the tree builder's rules double the
-  spacing from M1 up, and the first ECO left 233 M1 and M2 spacings
-  against the rails on those nets, which the second ECO's route then
-  clears slowly. The flow now gives these nets double spacing on M4 to
-  M7 only; no whole build has run with it yet.
-- Tile clock distribution (R22): the tiles' clock pins are 38.0 ps apart
-  at SS, 22.0 ps at TT and 31.9 ps at FF (`make check-clock-skew`, limit
+- Top slew on the over-array `rmap_bits` nets (R7): 133 pins over at SS,
+  worst 557 ps, after three attempts (see `doc/design_review.rst`).
+- Top port skew at SS: 47.8 ps against at most 47.15 ps on 18 `res_data`
+  registers of the res_queue. They were the earliest port registers
+  before (43.9 ps in the build of 88f10a4), and the leaf move of R39 put
+  their leaf buffers nearer them. The tree stage has no balance of the
+  port registers; one attempt.
+- Tile clock distribution (R22): the tiles' clock pins are 36.1 ps apart
+  at SS, 10.0 ps at TT and 23.0 ps at FF (`make check-clock-skew`, limit
   25 ps). Two trials of equal wire by construction are recorded. Drivers
   on the strip's south edge (`runs/tile-clock-equal-wire-trial.rst`) put
   the 16 clock pins within 6.4 ps at the tree, but the router took the
@@ -128,18 +122,17 @@ Open:
   same tiles early and late at both corners, since nets of equal length
   carry 62 to 117 ps of wire. That spread calls for a balance with wire
   in place of delay cells; the flow does not have it yet.
-- Flat timing: hold from the tiles into the strip (-5.2 ps at SS), and
-  7.0 ps of setup and 5.4 ps of hold at FF inside the row 0 tiles, whose
-  clock pin sees the slow edge of about 270 um of M7; the tile is not
-  signed off with that edge.
-- The top's Liberty view at SS, on the third pass: one arc (`cfg_ack` from
-  `cfg_clk`) 8.2 ps slower than flat timing, against a tolerance of 7.9 ps.
-- Release: `make signoff` ran from a clean clone of 88f10a4 and failed
-  (status 2) on the misses above, several of them unlisted at the time,
-  so it is not a release run; there is no `v1.0` tag. `make handoff`
-  (with `HANDOFF_ALLOW_UNSIGNED=1` for the top), `make closure` and
-  `make check-top-liberty` last ran on the third pass; the views are not
-  committed, since the top is not signed off.
+- Flat timing: setup -74.9 ps at SS from the port `scan_in[5]` over a
+  348.9 um net into a scan input of `u_tile_0_1`, which the func
+  constraints time although `scan_en` is 0 there; 6.8 ps of setup at SS
+  and 5.3 ps of hold at FF inside the row 0 tiles, whose clock pin sees
+  the slow edge of about 270 um of M7 (the tile is not signed off with
+  that edge); -0.0 ps of hold at TT from row 3 into the strip.
+- Release: no release run yet. The whole build of fbefbf1 is not a
+  clean-clone run; a release run is `make signoff` once from a clean
+  clone of the release commit, whose misses must all be listed. There is
+  no `v1.0` tag, and the hand-off views are not committed, since the top
+  is not signed off.
 - The surviving mutants that no port-level test can reach are listed, each
   with its reason, in `tb/README.rst`.
 
@@ -149,10 +142,10 @@ and the top 352.8 x 444.912 um (156,964.95 um2), over the locked goal of
 
 ![routed top by net class](runs/npd_top_nets.png)
 
-The routed top of the third pass by net class (`flow/net_image.py`): tiles,
-SRAMs and the strip as boxes, the tile clock nets in red and the M7 of
-every other net in blue. `runs/npd_top_routed.png` is the second pass
-drawn from its GDS.
+The routed top of the whole build of fbefbf1 by net class
+(`flow/net_image.py`): tiles, SRAMs and the strip as boxes, the tile clock
+nets in red and the M7 of every other net in blue.
+`runs/npd_top_routed.png` is the same build drawn from its GDS.
 
 ## Layout of the repository
 
