@@ -277,18 +277,19 @@ The figure is measured on the routed top in three places:
 =======================================  =============================
 Figure                                   Value
 =======================================  =============================
-``clk`` insertion delay, SS, TT, FF      664 ps, 499 ps, 404 ps
-``cfg_clk`` insertion delay, SS, TT, FF  148 ps, 108 ps, 86 ps
+``clk`` insertion delay, SS, TT, FF      677 ps, 506 ps, 406 ps
+``cfg_clk`` insertion delay, SS, TT, FF  145 ps, 105 ps, 84 ps
 tile insertion delay, in its views       227.7 ps at SS, 170.9 ps at TT,
                                          138.8 ps at FF (mean over the
                                          tile's registers)
-skew between the tiles' registers        32.1 ps at SS, 12.9 ps at TT,
-                                         21.3 ps at FF (``make
+skew between the tiles' registers        36.1 ps at SS, 10.0 ps at TT,
+                                         23.0 ps at FF (``make
                                          check-clock-skew``)
 =======================================  =============================
 
-The insertion delays are the ``clock_arrival`` figures of the third pass's
-sign-off run, the run of record, and include the outside driver. The skew
+The insertion delays are the ``clock_arrival`` figures of the sign-off run
+of the whole build of fbefbf1, the run of record, and include the outside
+driver. The skew
 is of the same database.
 
 Resets and the register port
@@ -480,12 +481,10 @@ Limits and open items
 The list of open items in *Hachioji-NPD*, section "Status", is the current
 one, and each miss of the top's sign-off has an entry in the top's pending
 list of sign-off. The tile is signed off (SIGNOFF PASS). The top is not:
-its run of record, the third pass, is SIGNOFF OPEN (26 checks passed),
-with the open items below. The figures come from that run and from the
-project's own checks on the same database (run record *Closure: third
-pass, the second ECO of the top*). A fourth build of the top on corrected
-tile views is a trial only (run record *Closure: fourth pass, the top
-rebuilt on hold-true tile views*).
+its run of record, the whole build of fbefbf1, is SIGNOFF OPEN (26 checks
+passed), with the open items below. The figures come from that run and
+from the project's own checks on the same database (run record *Closure:
+whole build of fbefbf1 (leaf buffers, second round of the second ECO)*).
 
 .. list-table::
    :header-rows: 1
@@ -494,37 +493,36 @@ rebuilt on hold-true tile views*).
    * - Item
      - State
    * - slew on the over-array nets (review R7)
-     - 157 pins over the 320 ps limit at SS, worst 571 ps, at the
+     - 133 pins over the 320 ps limit at SS, worst 557 ps, at the
        strip's capture flops of the north tiles' ``rmap_bits``. The nets run
        up to 300 um over the array with no repeater, since no cell row
        exists outside the strip, and the extraction takes a wide M7 wire
        at the default width's resistance. Time any chip-level use of these
        nets' timing with the partition's own SPEF.
+   * - port skew at SS
+     - 47.8 ps against at most 47.15 ps (5% of the period) on 18 of the
+       207 port registers, the res_queue's ``res_data`` registers, which
+       clock earlier than the port registers' mean. The ``res_*`` output
+       budgets count from that mean, so these outputs can change up to
+       47.8 ps before the budget's reference at SS, 0.65 ps more than the
+       port skew that the budgets allow for. The partition's own timing
+       of these outputs, hold included, passes at sign-off.
    * - skew between the tiles' registers (review R22)
-     - 32.1 ps at SS, 12.9 ps at TT and 21.3 ps at FF against 25 ps
+     - 36.1 ps at SS, 10.0 ps at TT and 23.0 ps at FF against 25 ps
        (``make check-clock-skew``). The tile clock nets run from about
        10 um (row 3) to about 270 um (row 0), and the delay cells that
        match them at one corner leave them apart at the other.
    * - flat timing
-     - The top's sign-off met hold, but the tile views it was timed with
-       carried the tile's derates, and flat timing of the same netlists
-       and SPEF misses hold from row 3's ``rmap_bits`` into the strip by
-       32.1 ps at SS, 22.4 ps at TT and 20.1 ps at FF (review R32). Inside
-       the row 0 tiles, setup misses by 3.9 ps at SS. The views are now
-       written without derates, and on the fourth pass's trial build the
-       row 3 miss is 4.9 ps at SS.
-   * - routing
-     - Two M4 spacings at the queue SRAMs' ``rd_out[0]`` pins (review R31,
-       now a 0.96 um gap in the floorplan) and one M6 spacing of a tile
-       clock net.
+     - The top's sign-off meets setup and hold on the tiles' views. Flat
+       timing of the same netlists and SPEF misses in func: setup by
+       74.9 ps at SS from the port ``scan_in[5]`` into a scan input of
+       ``u_tile_0_1`` (the func constraints time ``scan_in`` although
+       ``scan_en`` is 0), setup by 6.8 ps at SS inside the row 0 tiles,
+       and hold by 5.3 ps at FF at scan inputs inside the row 0 tiles.
+       Shift is met.
    * - die area
      - 156,964.95 um2 against the locked 156,961 um2, which takes the
        frozen outline's height as 444.9 um instead of 444.912 um.
-   * - top Liberty
-     - ``make check-top-liberty`` on the third pass: 1,278 arcs at FF within
-       the tolerance, and at SS one arc outside it (``cfg_ack`` from
-       ``cfg_clk``, 270.0 ps in the view against 261.9 ps flat, +8.2 ps
-       against a tolerance of 7.9 ps).
    * - SRAM views
      - Typical only, so the SRAMs' timing and power are estimates. Their
        delays are derated by 10% each way.
