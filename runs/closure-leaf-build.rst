@@ -99,7 +99,14 @@ checks passed. Failed: ``slack``, ``crossings``, ``constrained`` and
   over. The res_data registers were already the earliest port registers
   in the build of 88f10a4 (43.9 ps), and R39 moved the res_queue's output
   leaves 28 to 43 um nearer their registers, which made these clocks
-  earlier. TT (33.8 ps) and FF (25.7 ps) pass.
+  earlier. TT (33.8 ps) and FF (25.7 ps) pass. Read from this build's
+  ``final.odb`` and SPEF at SS (``report_checks -format
+  full_clock_expanded`` through ``res_data[32]``): these registers hang
+  two buffers below the res_queue's output gate (``clkbuf_0`` with fanout
+  8, then the moved leaf ``clkbuf_3_0_0`` with fanout 9), and the gate
+  hangs from ``clkbuf_leaf_8_clk`` through two delay buffers that the tree
+  builder added; the ungated trees of the other port registers are deeper.
+  The tree stage does not balance the port registers against their mean.
 - ``electrical``: 133 pins over the 320 ps slew limit at SS, 83 at TT and
   73 at FF, worst 557 ps at ``u_compactor/g_capture[2].bits[16]`` D, on
   the over-array nets (R7).
