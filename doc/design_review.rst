@@ -534,8 +534,13 @@ the top-level testbench (``+test=NAME``) or model tests.
        dealer's), and the tree and global-route figures stayed within
        the run-to-run spread of the flow (setup at SS -12.2 ps at global
        route against -3.9 ps, the compactor's work registers in both).
-     - the top's sign-off ``clocks`` check on the whole build that
-       carries the fix
+     - the top's sign-off ``clocks`` check on the whole build of
+       fbefbf1: the worst clock-pin transition at TT is 35.5 ps (72.4 ps
+       before). The same build's tree stage moved 41 leaves, and port skew
+       at SS failed there, 47.8 ps against at most 47.15 ps on 18
+       ``res_data`` registers of the res_queue, which were the earliest
+       port registers before (43.9 ps) and whose moved leaves made them
+       earlier (run record "Closure: whole build of fbefbf1")
 
    * - R40
      - The second ECO repairs hold at each corner and then routes its
@@ -557,8 +562,11 @@ the top-level testbench (``+test=NAME``) or model tests.
        ps in the flow's own timing. The paths are over-array nets whose
        far-end slew (R7) raises both the capture flop's setup and its
        hold time, so the repair has little setup to trade.
-     - the top's sign-off ``slack`` check on the whole build that carries
-       the fix
+     - the top's sign-off ``slack`` check on the whole build of fbefbf1:
+       hold passes at every corner (SS +3.9 ps, FF +0.1 ps), but the first
+       round's route left nothing under the second round's margin that it
+       could repair, so that build does not measure the round itself; the
+       trial above does
 
    * - R41
      - ``write_timing_model`` gives each output pin of a block's timing
