@@ -590,6 +590,27 @@ the top-level testbench (``+test=NAME``) or model tests.
      - ``make check-top-liberty`` on the hand-off views of the whole
        build of fbefbf1
 
+   * - R42
+     - The top's func constraints give the ``scan_in`` ports a quarter of
+       the period from the core clock's mean arrival and time them into
+       the scan inputs of the tiles' and the strip's flops, although no
+       flop samples a scan input while ``scan_en`` is 0; the flow even
+       frees ``scan_en`` in func on purpose, so that the scan muxes get
+       hold repair in the same pass. The over-array scan nets are long: in
+       the whole build of fbefbf1, ``scan_in[5]`` reaches
+       ``u_tile_0_1/scan_in[0]`` over 348.9 um from a BUFx10 with 389 ps
+       of wire at SS, and flat timing misses setup at SS by 74.9 ps at
+       a scan input of that tile. Sign-off of the top, on the tile's
+       views, passes the same path (+163.5 ps at TT, its worst setup
+       there).
+     - minor
+     - Open. Either a false path from the ``scan_in`` ports in func, with
+       the proof beside it that the scan inputs are not sampled while
+       ``scan_en`` is 0 (shift times them at its own 10 ns period), or a
+       flop at the strip end of each over-array scan net. Either changes
+       the top's build and waits for a build that measures it.
+     - ``make flat-timing`` on the whole build of fbefbf1
+
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at
 the worst rail in the third pass.
