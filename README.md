@@ -104,11 +104,19 @@ Open:
 
 - Top slew on the over-array `rmap_bits` nets (R7): 133 pins over at SS,
   worst 557 ps, after three attempts (see `doc/design_review.rst`).
+- The tile's timing views that the top's flow reads give each output pin
+  the capacitance of the net inside the tile, which the view's tables
+  already carry (R41), so the top counts that net twice on every tile
+  output (2.64 fF on `rmap_bits[6]` at SS). The hand-off views are
+  written without it; the flow's views wait for a build that measures
+  the change.
 - Top port skew at SS: 47.8 ps against at most 47.15 ps on 18 `res_data`
   registers of the res_queue. They were the earliest port registers
   before (43.9 ps in the build of 88f10a4), and the leaf move of R39 put
-  their leaf buffers nearer them. The tree stage has no balance of the
-  port registers; one attempt.
+  their leaf buffers nearer them. They hang two buffers below the
+  res_queue's output gate, shallower than the other port registers'
+  trees, and the tree stage has no balance of the port registers; one
+  attempt (R39 made it worse).
 - Tile clock distribution (R22): the tiles' clock pins are 36.1 ps apart
   at SS, 10.0 ps at TT and 23.0 ps at FF (`make check-clock-skew`, limit
   25 ps). Two trials of equal wire by construction are recorded. Drivers
@@ -124,7 +132,7 @@ Open:
   in place of delay cells; the flow does not have it yet.
 - Flat timing: setup -74.9 ps at SS from the port `scan_in[5]` over a
   348.9 um net into a scan input of `u_tile_0_1`, which the func
-  constraints time although `scan_en` is 0 there; 6.8 ps of setup at SS
+  constraints time although `scan_en` is 0 there (R42); 6.8 ps of setup at SS
   and 5.3 ps of hold at FF inside the row 0 tiles, whose clock pin sees
   the slow edge of about 270 um of M7 (the tile is not signed off with
   that edge); -0.0 ps of hold at TT from row 3 into the strip.
