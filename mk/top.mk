@@ -55,8 +55,15 @@ $(TOP)/11_touch.odb: $(TOP)/10_fix.odb flow/top_fix.tcl flow/eco_route.tcl $(TOP
 	@$(TOUCH) NPD_FIX_STEP=hold NPD_CORNERS=ss NPD_FIX_FROM=11_touch_tt.odb NPD_FIX_TO=11_touch_ss.odb $(call FIX_SESSION,touch_ss)
 	@NPD_FIX_REROUTE=0 NPD_FIX_OUT=11_touch NPD_FIX_LOG=top_fix_touch_route NPD_FIX_STEP=route NPD_CORNERS="ss ff" \
 	    NPD_FIX_FROM=11_touch_ss.odb $(call FIX_SESSION,touch_route)
+# Port skew ECO (flow/top_skew.tcl): one delay buffer at the root of the
+# res_queue's output-gate tree, whose res_data registers are the earliest
+# port registers, routed on the routed top.
+skew-top: $(TOP)/12_skew.odb
+.PHONY: skew-top
+$(TOP)/12_skew.odb: $(TOP)/11_touch.odb flow/top_skew.tcl flow/eco_route.tcl $(TOP_ROUTE_COMMON)
+	@$(call STAGE,npd_top,top_skew)
 # FINAL_FROM on the command line names another routed database.
-TOP_FINAL_FROM ?= $(if $(filter command line,$(origin FINAL_FROM)),$(FINAL_FROM),11_touch.odb)
+TOP_FINAL_FROM ?= $(if $(filter command line,$(origin FINAL_FROM)),$(FINAL_FROM),12_skew.odb)
 $(TOP)/final.odb: private export NPD_ROUTED := $(TOP_FINAL_FROM)
 $(TOP)/final.odb: $(TOP)/$(TOP_FINAL_FROM) flow/finish.tcl
 	@$(call STAGE,npd_top,finish)
