@@ -611,6 +611,25 @@ the top-level testbench (``+test=NAME``) or model tests.
        the top's build and waits for a build that measures it.
      - ``make flat-timing`` on the whole build of fbefbf1
 
+   * - R43
+     - The res_queue's ``res_data`` registers hang two buffers below the
+       output gate's clock gate, a shallower tree than the other port
+       registers', and clock before the port registers' mean at SS: 43.9
+       ps in the whole build of 88f10a4 and 47.8 ps in that of fbefbf1,
+       where the leaf move of R39 brought their leaves nearer (limit
+       47.15 ps, 5% of the period). The tree stage does not balance the
+       port registers against their mean.
+     - serious
+     - A scripted ECO on the routed top (``flow/top_skew.tcl``,
+       ``12_skew.odb``) puts one BUFx2 between the output gate's GCLK and
+       its tree and routes the two nets that change. On a copy of the
+       whole build of fbefbf1 (``runs/trials/port_skew_eco.tcl``, 10
+       threads), sign-off's port skew came to 33.0 ps at SS, 27.2 ps at
+       TT and 24.5 ps at FF, with setup and hold as before.
+     - the top's sign-off ``clocks`` check on the build of fbefbf1
+       continued with the ECO (run record "Closure: whole build of
+       fbefbf1")
+
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at
 the worst rail in the third pass.
