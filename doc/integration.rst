@@ -288,8 +288,9 @@ skew between the tiles' registers        36.1 ps at SS, 10.0 ps at TT,
 =======================================  =============================
 
 The insertion delays are the ``clock_arrival`` figures of the sign-off run
-of the whole build of fbefbf1, the run of record, and include the outside
-driver. The skew
+of the whole build of fbefbf1 before its port skew ECO, and include the
+outside driver; the ECO moved the ``clk`` mean by 0.4 ps at SS (677.7 ps)
+and 0.2 ps at FF. The skew
 is of the same database.
 
 Resets and the register port
@@ -481,10 +482,11 @@ Limits and open items
 The list of open items in *Hachioji-NPD*, section "Status", is the current
 one, and each miss of the top's sign-off has an entry in the top's pending
 list of sign-off. The tile is signed off (SIGNOFF PASS). The top is not:
-its run of record, the whole build of fbefbf1, is SIGNOFF OPEN (26 checks
-passed), with the open items below. The figures come from that run and
-from the project's own checks on the same database (run record *Closure:
-whole build of fbefbf1 (leaf buffers, second round of the second ECO)*).
+its run of record, the whole build of fbefbf1 carried on with the port
+skew ECO of commit 6444233, is SIGNOFF OPEN (27 checks passed), with the
+open items below. The figures come from that run and from the project's
+own checks on the same database (run record *Closure: whole build of
+fbefbf1 (leaf buffers, second round of the second ECO)*).
 
 .. list-table::
    :header-rows: 1
@@ -499,14 +501,6 @@ whole build of fbefbf1 (leaf buffers, second round of the second ECO)*).
        exists outside the strip, and the extraction takes a wide M7 wire
        at the default width's resistance. Time any chip-level use of these
        nets' timing with the partition's own SPEF.
-   * - port skew at SS
-     - 47.8 ps against at most 47.15 ps (5% of the period) on 18 of the
-       207 port registers, the res_queue's ``res_data`` registers, which
-       clock earlier than the port registers' mean. The ``res_*`` output
-       budgets count from that mean, so these outputs can change up to
-       47.8 ps before the budget's reference at SS, 0.65 ps more than the
-       port skew that the budgets allow for. The partition's own timing
-       of these outputs, hold included, passes at sign-off.
    * - skew between the tiles' registers (review R22)
      - 36.1 ps at SS, 10.0 ps at TT and 23.0 ps at FF against 25 ps
        (``make check-clock-skew``). The tile clock nets run from about
@@ -515,7 +509,7 @@ whole build of fbefbf1 (leaf buffers, second round of the second ECO)*).
    * - flat timing
      - The top's sign-off meets setup and hold on the tiles' views. Flat
        timing of the same netlists and SPEF misses in func: setup by
-       74.9 ps at SS from the port ``scan_in[5]`` into a scan input of
+       73.9 ps at SS from the port ``scan_in[5]`` into a scan input of
        ``u_tile_0_1`` (the func constraints time ``scan_in`` although
        ``scan_en`` is 0), setup by 6.8 ps at SS inside the row 0 tiles,
        and hold by 5.3 ps at FF at scan inputs inside the row 0 tiles.

@@ -301,7 +301,7 @@ block's.
      - 362 (whole top)
      - not counted
      - tile-clock-detour-trial.rst
-   * - whole build of fbefbf1 (tile of 88f10a4, top from synthesis, ``make signoff``), run of record
+   * - whole build of fbefbf1 (tile of 88f10a4, top from synthesis, ``make signoff``)
      - npd_top
      - sign-off with ``--record``
      - +18.0
@@ -309,6 +309,26 @@ block's.
      - +3.9 (SS), +0.1 (FF)
      - 0
      - 0 (router); sign-off routing clean
+     - not counted
+     - closure-leaf-build.rst
+   * - the same build carried on with the port skew ECO of 6444233 (``make gds-top``), run of record
+     - npd_top
+     - sign-off with ``--record``
+     - +18.0
+     - 0
+     - +3.9 (SS), +0.1 (FF)
+     - 0
+     - 0 (router); sign-off routing clean
+     - not counted
+     - closure-leaf-build.rst
+   * - top, trial: port skew ECO on a copy of fbefbf1's ``11_touch.odb``
+     - npd_top
+     - ECO route, finish, sign-off of ``clocks``, ``slack`` and ``electrical``, 10 threads
+     - +18.0
+     - 0
+     - +3.9 (SS), +0.1 (FF)
+     - 0
+     - 0 (router)
      - not counted
      - closure-leaf-build.rst
    * - top, trial: second round of the second ECO on a copy of 88f10a4's ``10_fix.odb``

@@ -13,6 +13,12 @@ the flow fixes that the whole build of 88f10a4 called for (run record
 - R40: a second round of the second ECO, on the first round's own
   extraction (fbefbf1).
 
+The build was then carried on, in the same clone, with the port skew ECO
+of commit 6444233 (R43; section "Port skew ECO" below), and that last
+stage's database is the run of record: the sections up to "Project
+checks" are of the build of fbefbf1 as it first stood, and the section
+"Port skew ECO" gives what changed.
+
 How it was built
 ----------------
 
@@ -168,6 +174,46 @@ On this build, in the clone, at 3 threads:
   capacitance (R41). With the hand-off views of f5824a9, which set it to
   zero, and the rest of this build unchanged: PASS at SS (largest
   difference +5.4 ps, ``syn_ready``) and at FF (+5.0 ps).
+
+Port skew ECO
+-------------
+
+``runs/trials/port_skew_eco.tcl`` ran first on a copy of this build's
+``11_touch.odb`` at 10 threads: one BUFx2 between the output gate's GCLK
+and ``clkbuf_0_u_res_queue/output_clk``, at (318.38, 45.36) um, the
+router's pass over the die (0 violations, 30 minutes), extraction, the
+finish stage, and ``signoff run --only clocks,slack,electrical``: port
+skew 33.0 ps at SS (``res_data[32]`` at 644.6 ps against a mean of 677.7
+ps), 27.2 ps at TT and 24.5 ps at FF, 0 of 207 port registers over;
+setup and hold as before to the tenth of a picosecond; the same 133 slew
+pins.
+
+The same script became the flow's stage ``flow/top_skew.tcl``
+(``12_skew.odb``, commit 6444233). In this clone, ``make NUM_CORES=12
+TILE_VIEW_DB=final.odb gds-top`` ran it and the finish and GDS stages on
+this build, from 14:04 to 14:29 UTC: the same cell at the same place, 0
+router violations, and the flow's timing as before (setup +18.0 ps at SS,
+hold +3.9 ps at SS and +0.1 ps at FF). Then, on that database:
+
+- The top's sign-off with ``--record`` from the checkout at f632a93, with
+  the port skew row gone from ``signoff/pending``: SIGNOFF OPEN, 27
+  checks passed (``lock`` passes); open: ``electrical`` (the same 133
+  slew pins at SS, R7) and ``goals`` (die area). ``clocks`` passes: port
+  skew 33.0 ps at SS, 27.2 ps at TT and 24.5 ps at FF, clock-pin
+  transition 35.5 ps at TT. Setup +18.0 ps at SS, +163.2 ps at TT and
+  +240.3 ps at FF; hold +3.9 ps at SS, +4.9 ps at TT and +0.1 ps at FF.
+  IR drop 1.47% on VDD and 1.03% on VSS. Routing, LVS and DRC pass
+  (``runs/signoff.csv``).
+- ``make checks``: the same figures as before (inter-tile skew 36.1 ps at
+  SS, 23.0 ps at FF, 10.0 ps at TT; the same over-array misses; SLVT,
+  utilization and slices pass). ``make reset-x scan-shift``: PASS at both
+  levels.
+- ``make flat-timing``: FAIL in func at every corner, shift passes. SS:
+  setup -73.9 ps at the same scan input of ``u_tile_0_1`` from
+  ``scan_in[5]`` (the port budget counts from the new mean), -6.8 ps
+  inside the row 0 tiles; TT: hold -0.0 ps from ``u_tile_3_2``; FF: hold
+  -5.3 ps at scan inputs inside the row 0 tiles. Neighbor crossings as
+  before.
 
 Trial: the second round on the build of 88f10a4
 ------------------------------------------------

@@ -15,15 +15,15 @@ npd_tile,timed_endpoints,12583
 npd_tile,wire_length_um,136038
 npd_top,bench_marker_latency,137
 npd_top,bench_round_cycles,64
-npd_top,cell_area_um2,2064.99
+npd_top,cell_area_um2,2065.07
 npd_top,core_area_um2,31903.1
 npd_top,die_area_um2,156965
 npd_top,excepted_endpoints,344
 npd_top,exceptions,28
 npd_top,hold_slack_ns,0.000129
-npd_top,max_delays_ns,12.5633
+npd_top,max_delays_ns,12.5637
 npd_top,period_ns,0.943
-npd_top,power_mw,91.2331
+npd_top,power_mw,91.2332
 npd_top,setup_slack_ns,0.017955
 npd_top,synth_cells,8512
 npd_top,timed_endpoints,16050

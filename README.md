@@ -25,21 +25,20 @@ of commit 02e9a2e (`runs/closure-second-pass.rst`), and the whole build
 below gave it the same PASS and the same slack.
 
 The top is not signed off. Its run of record is a whole build of commit
-fbefbf1 (`runs/closure-leaf-build.rst`): the tile as built at 88f10a4,
-whose flow has not changed since but for its timing views, which were
-rebuilt; the top from synthesis; then `make signoff` at 12 threads, 3 h 7
-min for the top and sign-off, exit status 2. It is not a clean-clone run.
-The top's sign-off, run again on that build with `--record` and the
-misses listed in `signoff/pending`, is SIGNOFF OPEN with 26
-checks passed:
+fbefbf1 carried on with the port skew ECO of commit 6444233
+(`runs/closure-leaf-build.rst`): the tile as built at 88f10a4, whose flow
+has not changed since but for its timing views, which were rebuilt; the
+top from synthesis; `make signoff` at 12 threads, 3 h 7 min for the top
+and sign-off, exit status 2; then, in the same clone, `make gds-top` for
+the new ECO stage and its finish. It is not a clean-clone run. The top's
+sign-off of the ECO's database with `--record` and the misses listed in
+`signoff/pending` is SIGNOFF OPEN with 27 checks passed:
 
-- Open: `clocks`, port skew at SS, 47.8 ps against at most 47.15 ps on 18
-  of 207 port registers (the res_queue's `res_data` registers, earliest
-  already, made 3.9 ps earlier by the leaf move of R39); `electrical`,
-  over-array slew (R7); `goals`, the die area that the locked limit
-  misstates.
+- Open: `electrical`, over-array slew (R7, three attempts); `goals`, the
+  die area that the locked limit misstates.
 - Closed by this build: hold at every corner (SS +3.9 ps), the clock-pin
-  transition at TT (35.5 ps, R39), the `scan_out` crossings and ports
+  transition at TT (35.5 ps, R39), the port skew (33.0 ps at SS after the
+  ECO of R43; 47.8 ps before it), the `scan_out` crossings and ports
   (R38), and the first ECO's router violations (42 against 359, R37).
 - Routing, DRC, LVS, IR, levels and the rest pass.
 
@@ -58,9 +57,9 @@ record before it.
 | SLVT share | at most 28% | tile 17.8%, top 5.5% | `make check-vt`, whole build of fbefbf1 |
 | tile utilization | 58% at the start | 64.5% routed | `make check-utilization` |
 | tile slice bands | every scripted register in its band | 1,422 of 1,422 | `make check-slices` |
-| top setup slack, func | 0 at every corner | SS +18.0 ps, TT +163.5 ps, FF +240.5 ps | top sign-off, whole build of fbefbf1 |
+| top setup slack, func | 0 at every corner | SS +18.0 ps, TT +163.2 ps, FF +240.3 ps | top sign-off, whole build of fbefbf1 |
 | top hold slack | 0 at every corner | SS +3.9 ps, TT +4.9 ps, FF +0.1 ps, func and shift | top sign-off, whole build of fbefbf1 |
-| top port skew and clock-pin slew | 5% of the period, 60 ps at TT | port skew 47.8 ps at SS (18 registers over), met at TT and FF; clock-pin slew 35.5 ps at TT | top sign-off, whole build of fbefbf1 |
+| top port skew and clock-pin slew | 5% of the period (47.15 ps), 60 ps at TT | port skew 33.0 ps at SS, 27.2 ps at TT, 24.5 ps at FF; clock-pin slew 35.5 ps at TT | top sign-off, whole build of fbefbf1 |
 | top slew | 320 ps | 133 pins over at SS (83 at TT, 73 at FF), worst 557 ps, over-array `rmap_bits` nets | top sign-off, whole build of fbefbf1 |
 | routing | clean | clean | top sign-off, whole build of fbefbf1 |
 | static IR drop | tile 1%, top 2% | top 1.47% on VDD (10.3 mV), 1.03% on VSS | sign-off `ir`, whole build of fbefbf1 |
@@ -69,10 +68,10 @@ record before it.
 | scan chains | at most 900 (tile) and 1,000 flops | every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift`, whole build of fbefbf1 |
 | no unknown control output after reset | none | none at both levels | `make reset-x`, whole build of fbefbf1 |
 | inter-tile clock skew | 25 ps at every corner | SS 36.1 ps, TT 10.0 ps, FF 23.0 ps | `make check-clock-skew`, whole build of fbefbf1 |
-| flat timing | 0 | func: SS setup -74.9 ps from `scan_in[5]` to a scan input of `u_tile_0_1`, -6.8 ps inside the row 0 tiles; hold -0.0 ps at TT (`rmap_bits` into the strip), -5.3 ps at FF (scan inputs inside the row 0 tiles); neighbor crossings met at every corner (worst hold +18.5 ps at FF); shift met | `make flat-timing`, whole build of fbefbf1 |
+| flat timing | 0 | func: SS setup -73.9 ps from `scan_in[5]` to a scan input of `u_tile_0_1`, -6.8 ps inside the row 0 tiles; hold -0.0 ps at TT (`rmap_bits` into the strip), -5.3 ps at FF (scan inputs inside the row 0 tiles); neighbor crossings met at every corner (worst hold +18.5 ps at FF); shift met | `make flat-timing`, whole build of fbefbf1 |
 | over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (775 of 1,024 `rmap_bits` nets, worst 557.0 ps; a 348.9 um scan net at 837.5 ps) | `make check-over-array`, whole build of fbefbf1 |
-| closure figures | reported | all five reports written (`doc/closure.rst`) | `make closure`, whole build of fbefbf1 |
-| hand-off views | both levels | written for both; the top's are marked not signed off; top Liberty against flat: SS and FF pass (largest difference +5.4 ps), with the output pin fix of R41 | `make handoff HANDOFF_ALLOW_UNSIGNED=1`, `make check-top-liberty`, whole build of fbefbf1 |
+| closure figures | reported | all five reports written (`doc/closure.rst`) | `make closure`, whole build of fbefbf1 before its port skew ECO |
+| hand-off views | both levels | written for both; the top's are marked not signed off; top Liberty against flat: SS and FF pass (largest difference +5.4 ps), with the output pin fix of R41 | `make handoff HANDOFF_ALLOW_UNSIGNED=1`, `make check-top-liberty`, whole build of fbefbf1 before its port skew ECO |
 
 Closed since the runs before, each measured by sign-off:
 
@@ -93,12 +92,13 @@ the top's routing (the third pass's 3 markers; the 0.96 um gap between the
 stacked queue SRAMs, R31, and the tile clock nets at minimum width, R35)
 and its port skew (R34).
 
-Closed by the whole build of fbefbf1 (`runs/closure-leaf-build.rst`):
-the `scan_out` crossings and ports (R38), the top's hold at SS (-5.4 ps
-in the build of 88f10a4; the second ECO's second round, R40, had nothing
-to repair in this build, so the gain is not its own), the clock-pin
-transition at TT (R39), and the first ECO's router violations on the
-root nets' rule (R37).
+Closed by the whole build of fbefbf1 and its port skew ECO
+(`runs/closure-leaf-build.rst`): the `scan_out` crossings and ports
+(R38), the top's hold at SS (-5.4 ps in the build of 88f10a4; the second
+ECO's second round, R40, had nothing to repair in this build, so the gain
+is not its own), the clock-pin transition at TT (R39), the port skew that
+R39 pushed over (R43), and the first ECO's router violations on the root
+nets' rule (R37).
 
 Open:
 
@@ -110,13 +110,6 @@ Open:
   output (2.64 fF on `rmap_bits[6]` at SS). The hand-off views are
   written without it; the flow's views wait for a build that measures
   the change.
-- Top port skew at SS: 47.8 ps against at most 47.15 ps on 18 `res_data`
-  registers of the res_queue. They were the earliest port registers
-  before (43.9 ps in the build of 88f10a4), and the leaf move of R39 put
-  their leaf buffers nearer them. They hang two buffers below the
-  res_queue's output gate, shallower than the other port registers'
-  trees, and the tree stage has no balance of the port registers; one
-  attempt (R39 made it worse).
 - Tile clock distribution (R22): the tiles' clock pins are 36.1 ps apart
   at SS, 10.0 ps at TT and 23.0 ps at FF (`make check-clock-skew`, limit
   25 ps). Two trials of equal wire by construction are recorded. Drivers
@@ -130,17 +123,21 @@ Open:
   same tiles early and late at both corners, since nets of equal length
   carry 62 to 117 ps of wire. That spread calls for a balance with wire
   in place of delay cells; the flow does not have it yet.
-- Flat timing: setup -74.9 ps at SS from the port `scan_in[5]` over a
+- Flat timing: setup -73.9 ps at SS from the port `scan_in[5]` over a
   348.9 um net into a scan input of `u_tile_0_1`, which the func
   constraints time although `scan_en` is 0 there (R42); 6.8 ps of setup at SS
   and 5.3 ps of hold at FF inside the row 0 tiles, whose clock pin sees
   the slow edge of about 270 um of M7 (the tile is not signed off with
   that edge); -0.0 ps of hold at TT from row 3 into the strip.
-- Release: no release run yet. The whole build of fbefbf1 is not a
-  clean-clone run; a release run is `make signoff` once from a clean
-  clone of the release commit, whose misses must all be listed. There is
-  no `v1.0` tag, and the hand-off views are not committed, since the top
-  is not signed off.
+- Release: no release run yet. The run of record is not a clean-clone
+  run: its tile was copied from the build of 88f10a4, its top's placement
+  was made before commit fbefbf1 (whose changes do not touch it), and its
+  last stage was added after the rest had run. Every flow file that it
+  ran is that of commit 6444233, at 12 threads, so a clean-clone `make
+  signoff` of the same flow should give the same figures and the misses
+  listed above; that is the release run, not yet made. There is no
+  `v1.0` tag, and the hand-off views are not committed, since the top is
+  not signed off.
 - The surviving mutants that no port-level test can reach are listed, each
   with its reason, in `tb/README.rst`.
 
@@ -150,7 +147,8 @@ and the top 352.8 x 444.912 um (156,964.95 um2), over the locked goal of
 
 ![routed top by net class](runs/npd_top_nets.png)
 
-The routed top of the whole build of fbefbf1 by net class
+The routed top of the whole build of fbefbf1, before its port skew ECO
+(one cell more), by net class
 (`flow/net_image.py`): tiles, SRAMs and the strip as boxes, the tile clock
 nets in red and the M7 of every other net in blue.
 `runs/npd_top_routed.png` is the same build drawn from its GDS.
