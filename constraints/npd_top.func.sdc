@@ -79,6 +79,16 @@ set_output_delay {*}$core_clock -max $quarter [get_ports $core_scan_out]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$port_clock -max $cfg_quarter [get_ports {scan_out[83]}]
 set_output_delay {*}$port_clock -min 0 [get_ports {scan_out[83]}]
+# With scan_en held at 0, no flop samples a scan input: the scan_in ports
+# reach only the SI pins of scan flops whose SE comes from scan_en, which
+# the scan chain tracer of make scan-shift proves on the final netlists
+# ("scan inputs reach only scan inputs"). Shift mode times these paths at
+# its own period. The place-and-route flow keeps the setup check, since it
+# leaves scan_en free, and every mode keeps the hold check.
+if {![info exists ::npd_scan_free] || !$::npd_scan_free} {
+    # No setup check from the scan inputs in func: nothing samples them
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 
 # Asynchronous resets
 # rst_n and cfg_rst_n may change at any time. Each enters a two-flop

@@ -604,12 +604,24 @@ the top-level testbench (``+test=NAME``) or model tests.
        views, passes the same path (+163.5 ps at TT, its worst setup
        there).
      - minor
-     - Open. Either a false path from the ``scan_in`` ports in func, with
-       the proof beside it that the scan inputs are not sampled while
-       ``scan_en`` is 0 (shift times them at its own 10 ns period), or a
-       flop at the strip end of each over-array scan net. Either changes
-       the top's build and waits for a build that measures it.
-     - ``make flat-timing`` on the whole build of fbefbf1
+     - The top's func constraints check no setup from the ``scan_in``
+       ports in sign-off (``set_false_path -setup``; the hold check
+       stays, and shift times the paths at its 10 ns period). The flow
+       keeps the setup check, since it leaves ``scan_en`` free, so the
+       build does not change. The proof is the scan chain tracer's
+       (``make scan-shift``): every ``scan_in`` port reaches, through
+       buffers and inverters, only ``SI`` pins of scan flops whose
+       Liberty next state ignores ``SI`` while ``SE`` is 0, and the
+       tiles' ``scan_in`` pins, whose own trace holds the same; every
+       ``SE`` pin comes from ``scan_en``. The tracer fails on
+       ``tests/cases/scan_shift_bad/scan_input_load.v``, where a scan
+       input also drives a ``D`` pin. On the whole build of fbefbf1,
+       flat timing at SS in func went from -73.9 ps to -6.8 ps (inside
+       the row 0 tiles), and the top's sign-off timing group (``--only
+       timing``) passed as before with 84 more excepted endpoints and
+       the worst TT setup from +163.2 ps to +168.0 ps.
+     - ``make flat-timing`` (SS func) and ``signoff run --only timing``
+       on the whole build of fbefbf1 with the constraints of this change
 
    * - R43
      - The res_queue's ``res_data`` registers hang two buffers below the
@@ -629,6 +641,32 @@ the top-level testbench (``+test=NAME``) or model tests.
      - the top's sign-off ``clocks`` check on the build of fbefbf1
        continued with the ECO (run record "Closure: whole build of
        fbefbf1")
+
+   * - R44
+     - Flat timing in shift held ``scan_en`` at 1 as the shift
+       constraints do, and OpenSTA passes no clock edge through an ICG
+       whose test enable is held at 1, so every register behind a clock
+       gate went untimed there and shift read as met. In the whole build
+       of fbefbf1 the scan links behind the tiles' clock gates were thus
+       never timed flat in shift: at FF in func the worst hold is -5.3 ps
+       at ``u_tile_0_0/u_hidden[0].u_unit/partial_q[35]`` ``SI``, a link
+       from an ingress register to one behind the partial sums' clock
+       gate, in a tile whose clock enters over about 270 um of M7
+       (119.5 ps from the tile's pin to its first buffer). The tile
+       alone signs off with +4.9 ps of hold at FF.
+     - serious
+     - Fixed in the check: flat timing leaves ``scan_en`` free in shift,
+       so that the gates pass the clock and both the ``SI`` and the
+       ``D`` paths get their hold check, and it now fails on any
+       register clock pin that no clock reaches (seen to fail on
+       ``tests/cases/flat_timing_bad/no_cfg_clock.sdc``, 90 pins). On
+       the whole build of fbefbf1, FF shift now misses hold by 5.3 ps on
+       the same links as func, and by 3.9 ps from row 3's ``rmap_bits``
+       into the strip. Open: the shift links inside the row 0 tiles need
+       about 5 ps more hold margin in the tile than the tile's own
+       sign-off asks, which waits for a tile build with it.
+     - ``make flat-timing`` (FF func and shift) on the whole build of
+       fbefbf1 with the check of this change
 
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at

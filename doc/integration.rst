@@ -197,8 +197,9 @@ Ports                                                   Clock    Func           
 ``cfg_ack``, ``cfg_rdata``                              cfg_clk  output 5 ns                    5 ns          output 2.5 ns
 ``rst_n``                                               clk      input 235.75 ps, asynchronous  see below     input 2.5 ns
 ``cfg_rst_n``                                           cfg_clk  input 2.5 ns, asynchronous     see below     input 2.5 ns
-``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[82]``  clk      input 235.75 ps                707.25 ps     input 2.5 ns
-``scan_in[83]``                                         cfg_clk  input 2.5 ns                   7.5 ns        input 2.5 ns
+``scan_en``, ``test_mode``                              clk      input 235.75 ps                707.25 ps     input 2.5 ns
+``scan_in[0]`` to ``[82]``                              clk      input 235.75 ps, hold only     not sampled   input 2.5 ns
+``scan_in[83]``                                         cfg_clk  input 2.5 ns, hold only        not sampled   input 2.5 ns
 ``scan_out[0]`` to ``[82]``                             clk      output 235.75 ps               707.25 ps     output 2.5 ns
 ``scan_out[83]``                                        cfg_clk  output 2.5 ns                  7.5 ns        output 2.5 ns
 ======================================================  =======  =============================  ============  =============
@@ -217,6 +218,12 @@ clock arrival for ``rst_n`` (943 ps plus that arrival, the latest over the
 corners) and by 10 ns for ``cfg_rst_n``. In shift the tester drives both
 resets in step with its clocks, and they are timed as ordinary inputs with a
 hold check.
+
+In func no register samples a ``scan_in`` port: each reaches only the scan
+inputs of scan flops, whose ``SE`` is held at 0 by ``scan_en``. The func
+constraints therefore keep only the hold check from these ports, and the
+chip may run its scan inputs over any distance in func. The scan chain
+tracer of ``make scan-shift`` proves the structure on the final netlists.
 
 Every output is driven from a flop, apart from the gated scan outputs of
 the tiles (see "Scan and test"). Each ``clk`` and ``cfg_clk`` input goes to

@@ -89,9 +89,10 @@ flat-timing: $(FLAT_INPUTS)
 
 # Run the bad inputs
 # Each must make the check fail, and for the cause that its summary names:
-# a tile SPEF path that does not exist, and a tile SPEF that covers one
-# port. The second runs without the top SPEF, since the top's nets into
-# the tiles would otherwise stop the run first.
+# a tile SPEF path that does not exist, a tile SPEF that covers one port,
+# and constraints without cfg_clk, whose registers then have no clock. The
+# second runs without the top SPEF, since the top's nets into the tiles
+# would otherwise stop the run first.
 FLAT_BAD_CASE = tests/cases/flat_timing_bad
 
 define flat_bad
@@ -111,3 +112,4 @@ endef
 flat-timing-bad: $(FLAT_INPUTS)
 	$(call flat_bad,missing-spef,$(FLAT_BAD_CASE)/missing/npd_tile.spef,missing tile SPEF)
 	$(call flat_bad,one-net-spef,$(FLAT_BAD_CASE)/npd_tile.spef,drivers without parasitics in a tile,SPEF_TOP=$(FLAT)/bad-one-net-spef/missing.spef FLAT_NO_TOP_SPEF=1)
+	$(call flat_bad,no-cfg-clock,$(SPEF_TILE),register clock pins without a clock,FLAT_SDC=$(FLAT_BAD_CASE)/no_cfg_clock.sdc)

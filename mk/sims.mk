@@ -27,12 +27,14 @@ scan-shift:
 	@mkdir -p $(SIMS)
 	python3 tb/scan_shift/scan_shift.py --tile $(NETLIST_TILE) --top $(NETLIST_TOP) --build $(SIMS)/scan_shift
 
-# The tracer must fail on the broken link and the test_mode gate, the shift on
-# the closed clock gate and the functional mode on the inverted scan_out gate
+# The tracer must fail on the broken link, the test_mode gate and the scan
+# input on a data pin, the shift on the closed clock gate and the functional
+# mode on the inverted scan_out gate
 scan-shift-bad:
 	@mkdir -p $(SIMS)
 	@for case in broken_link:"broken link" closed_gate:"scan_out\[3\] differs" \
 	        test_mode_gate:"enabled by port test_mode, not by scan_en" \
+	        scan_input_load:"scan_in\[3\] reaches flop_3_b/D" \
 	        inverted_gate:"scan_out\[1\] is not held at 0"; do \
 	    name=$${case%%:*}; reason=$${case#*:}; \
 	    if python3 tb/scan_shift/scan_shift.py npd_tile --tile tests/cases/scan_shift_bad/$$name.v \

@@ -14,6 +14,13 @@ of the mode, so clocks are propagated and the port budgets count from the
 reference register. Only one corner is loaded in a session, because the
 generated latencies mix when several are loaded.
 
+In shift the session then frees ``scan_en`` again, which the shift SDC holds
+at 1: OpenSTA passes no clock edge through an ICG whose test enable is held
+at 1, so every register behind a clock gate would go untimed (design review
+R44). With ``scan_en`` free, each scan flop's ``SI`` and ``D`` paths are
+both timed; hold does not depend on the period, and setup at 10 ns is met by
+far.
+
 The worst setup and hold slack is reported for each of these groups:
 
 ===============  ===========================================================
@@ -55,7 +62,7 @@ with tile pins and net loads), ``endpoints.rpt`` and ``annotation.rpt`` to
 ``build/flat/CORNER-MODE/``. The results file ``build/flat/results.txt``
 holds one line for each session::
 
-    ss func PASS overall=SETUP/HOLD neighbor=... southward=... unannotated_top=N unannotated_tiles=N
+    ss func PASS overall=SETUP/HOLD neighbor=... southward=... unannotated_top=N unannotated_tiles=N unclocked=N
 
 Slack is in ps. When a session fails, the line says FAIL and ends with the
 causes after a ``|``.
@@ -96,16 +103,21 @@ exit code or the time-out.
 - More than 20 loaded drivers lack full parasitics at the top or in any tile
   copy. Unloaded outputs, such as the 185 clock tree dummy loads of each
   tile, are ignored.
+- A register clock pin has no clock (``check_setup -no_clock``); the count
+  is the ``unclocked`` field of the results line.
 - A group has no path in func mode. In shift mode the scan flops take their
   scan input, so a functional group can be empty there. It is shown as
   ``none`` and does not fail.
 - Any reported slack is negative.
 
 ``make flat-timing-bad`` passes only when the script fails, for the named
-cause, on both cases of ``tests/cases/flat_timing_bad/``. The first is a tile
+cause, on each case of ``tests/cases/flat_timing_bad/``. The first is a tile
 SPEF path that does not exist. The second is a hand-written tile SPEF that
 covers only ``rst_n``, which leaves 22,145 loaded drivers unannotated in each
-tile copy. Both failed as they must.
+tile copy. Both failed as they must. The third, ``no_cfg_clock.sdc``,
+creates ``clk`` only; on the final files of the whole build of fbefbf1 it
+failed with 90 register clock pins without a clock, the register port's
+``cfg_clk`` registers.
 
 Run on stand-ins
 ----------------

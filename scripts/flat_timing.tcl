@@ -348,6 +348,34 @@ if {[get_clocks -quiet clk] eq ""} {
 }
 puts "== constraints read from $sdc, [expr {[clock seconds] - $start_time}] s"
 
+# Free scan_en in shift
+# The shift constraints hold scan_en at 1, and OpenSTA passes no clock edge
+# through an ICG whose test enable is held at 1, so every register behind a
+# clock gate would go untimed. With scan_en free, the gates pass the clock
+# and each scan flop's SI and D paths are both timed: every shift link gets
+# its hold check, and setup at the 10 ns shift period is met by far.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    puts "== shift: scan_en left free, so that the clock gates pass the clock"
+}
+
+# Every register clocked
+# A register clock pin that no clock reaches has no path to time, and would
+# read as met.
+sta::redirect_string_begin
+check_setup -no_clock -verbose
+set text [sta::redirect_string_end]
+set unclocked 0
+if {[regexp {There (?:is|are) (\d+) unclocked register/latch pins?} $text -> unclocked]} {
+    set listed [lrange [split [string trim $text] "\n"] 1 5]
+    puts "== $unclocked register clock pins without a clock, first: [join $listed {, }]"
+    lappend failures "$unclocked register clock pins without a clock"
+} elseif {[string trim $text] ne ""} {
+    stop "cannot read the unclocked check: '[string range [string trim $text] 0 80]'"
+} else {
+    puts "== every register clock pin has a clock"
+}
+
 # Collect the tile pins of each interface
 # A neighbor input is driven only by the next tile's output or a tie cell,
 # so its paths are those between tiles. The output pin is not named as a
@@ -461,5 +489,5 @@ set summary {}
 foreach name [dict keys $figures] {
     lappend summary "$name=[dict get $figures $name setup]/[dict get $figures $name hold]"
 }
-lappend summary "unannotated_top=$top_unannotated" "unannotated_tiles=$tile_unannotated"
+lappend summary "unannotated_top=$top_unannotated" "unannotated_tiles=$tile_unannotated" "unclocked=$unclocked"
 finish [join $summary " "]

@@ -247,6 +247,7 @@ class Cell:
         self.sequential = False
         self.clock_gate = False
         self.clocked_on = None
+        self.next_state = None
 
     def inputs(self):
         return [pin for pin, direction in self.directions.items() if direction == "input"]
@@ -282,6 +283,54 @@ class Cell:
             return None
         return inputs
 
+    def samples_without(self, pin, held):
+        """Whether the next state ignores pin while the pins in held keep their values"""
+        if not self.next_state:
+            raise NetlistError(f"cell {self.name} has no next_state to read")
+        expression = boolean_expression(self.next_state, self.name)
+        names = sorted(set(re.findall(r"[A-Za-z_]\w*", self.next_state)) - set(held) - {pin})
+        for values in range(1 << len(names)):
+            scope = {name: bool(values >> index & 1) for index, name in enumerate(names)}
+            scope.update({name: bool(value) for name, value in held.items()})
+            if eval(expression, {}, {**scope, pin: False}) != eval(expression, {}, {**scope, pin: True}):
+                return False
+        return True
+
+
+def boolean_expression(text, cell):
+    """A Liberty function as a Python expression: ! ' * & + | and parentheses"""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!'*&+|^()]|\S", text)
+    out = []
+    previous = None
+    for token in tokens:
+        operand_start = re.fullmatch(r"[A-Za-z_]\w*", token) or token in ("(", "!")
+        if operand_start and previous in ("name", ")", "'"):
+            out.append(" and ")
+        if re.fullmatch(r"[A-Za-z_]\w*", token):
+            out.append(token)
+            previous = "name"
+        elif token == "!":
+            out.append(" not ")
+            previous = "!"
+        elif token == "'":
+            # a postfix complement applies to the operand just before it
+            if previous != "name":
+                raise NetlistError(f"cannot read the function '{text}' of {cell}")
+            out[-1] = f"(not {out[-1]})"
+            previous = "'"
+        elif token in ("*", "&"):
+            out.append(" and ")
+            previous = "op"
+        elif token in ("+", "|"):
+            out.append(" or ")
+            previous = "op"
+        elif token in "()":
+            out.append(token)
+            previous = token
+        else:
+            raise NetlistError(f"cannot read the function '{text}' of {cell}")
+    return "".join(out)
+
 
 CELL = re.compile(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)')
 PIN = re.compile(r'^\s*(pin|bus)\s*\(\s*"?([\w$\[\]]+)"?\s*\)')
@@ -316,6 +365,8 @@ def read_liberty(paths):
                         cell.functions[pin] = text.split(":", 1)[1].strip(" ;\n\"")
                     elif re.match(r"(ff|latch|statetable)\s*\(", text):
                         cell.sequential = True
+                    elif text.startswith("next_state"):
+                        cell.next_state = text.split(":", 1)[1].strip(" ;\n\"")
                     elif text.startswith("clocked_on"):
                         cell.clocked_on = text.split(":", 1)[1].strip(" ;\n\"")
                     elif text.startswith("clock_gating_integrated_cell"):

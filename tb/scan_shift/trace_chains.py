@@ -68,6 +68,8 @@ class ModuleTrace:
         self.chains = {}
         self.scan_in_bits = {}
         self.scan_out_bits = {}
+        self.loads = {}
+        self.scan_in_loads = None
         self.build()
 
     def error(self, text, kind="netlist"):
@@ -96,6 +98,10 @@ class ModuleTrace:
             return [f"{pin}[{index}]" for index in range(len(bits) - 1, -1, -1)]
         return names
 
+    def add_load(self, net, load):
+        if not net.startswith("1'b"):
+            self.loads.setdefault(net, []).append(load)
+
     def set_driver(self, net, source):
         if net.startswith("1'b"):
             return
@@ -110,8 +116,12 @@ class ModuleTrace:
             if direction == "input":
                 for bit in module.expand_name(name):
                     self.set_driver(bit, ("port", bit))
+            elif direction == "output":
+                for bit in module.expand_name(name):
+                    self.add_load(bit, ("port", bit))
         for left, right in module.assigns:
             self.set_driver(left, ("alias", right))
+            self.add_load(right, ("alias", left))
 
         unknown = set()
         for instance in module.instances:
@@ -131,6 +141,8 @@ class ModuleTrace:
                     instance.bits[name] = net
                     if direction == "output":
                         self.set_driver(net, ("inst", instance, name))
+                    else:
+                        self.add_load(net, (instance, name))
 
             if instance.cell in self.subtraces:
                 continue
@@ -345,8 +357,67 @@ class ModuleTrace:
             if not is_scan_enable(result):
                 self.error(f"{pin} of {instance.name} is driven by {self.describe(result)}, not by scan_en", "scan enable")
 
+        self.check_scan_in_loads(scan_in)
         self.scan_in_bits = {bit: index for bit, index in scan_in.items()}
         self.scan_out_bits = {bit: index for bit, index in scan_out.items()}
+
+    def check_scan_in_loads(self, scan_in):
+        """Every load of a scan_in port is a scan input
+
+        Through buffers and inverters, a scan_in port may reach only the SI
+        pins of scan flops whose next state ignores SI while SE is 0 (SE
+        comes from scan_en, checked above) and the scan inputs of sub-blocks,
+        whose own trace checks them in turn. With scan_en at 0, nothing then
+        samples a scan_in port.
+        """
+        scan_flops = {flop.name for flop in self.scan_flops}
+        ignores_si = {}
+        counts = {"ports": 0, "SI": 0, "sub": 0, "buffers": 0}
+        for bit, index in sorted(scan_in.items(), key=lambda item: item[1]):
+            counts["ports"] += 1
+            label = f"scan_in[{index}]"
+            stack = [bit]
+            seen = set()
+            while stack:
+                net = stack.pop()
+                if net is None or net in seen:
+                    continue
+                seen.add(net)
+                for load in self.loads.get(net, []):
+                    if load[0] == "alias":
+                        stack.append(load[1])
+                        continue
+                    if load[0] == "port":
+                        self.error(f"{label} reaches output port {display(load[1])}", "scan input load")
+                        continue
+                    instance, pin = load
+                    if instance.cell in self.subtraces:
+                        if pin in self.subtraces[instance.cell].scan_in_bits:
+                            counts["sub"] += 1
+                        else:
+                            self.error(f"{label} reaches {instance.name}/{pin}, which is no scan input",
+                                       "scan input load")
+                        continue
+                    cell = self.cells[instance.cell]
+                    if cell.buffer_kind() is not None:
+                        counts["buffers"] += 1
+                        stack.append(instance.bits.get(cell.outputs()[0]))
+                        continue
+                    if instance.name in scan_flops and pin == "SI":
+                        if cell.name not in ignores_si:
+                            try:
+                                ignores_si[cell.name] = cell.samples_without("SI", {"SE": 0})
+                            except NetlistError as error:
+                                self.error(str(error), "scan input load")
+                                ignores_si[cell.name] = True
+                        if not ignores_si[cell.name]:
+                            self.error(f"{label} reaches {instance.name}/SI ({cell.name}), whose next state "
+                                       f"reads SI while SE is 0", "scan input load")
+                        counts["SI"] += 1
+                        continue
+                    self.error(f"{label} reaches {instance.name}/{pin} ({instance.cell}), which is no scan input",
+                               "scan input load")
+        self.scan_in_loads = counts
 
 
 def trace_module(name, modules, cells, done):
@@ -405,6 +476,10 @@ def report(trace, limit, chains_path, sources):
     gated = sum(chain.gated for chain in trace.chains.values())
     say(f"{module}: {len(lengths)} chains, {sum(lengths)} flops, longest {max(lengths)} (limit {limit}), "
         f"{gated} ending in a scan_en gate")
+    loads = trace.scan_in_loads
+    say(f"{module}: scan inputs reach only scan inputs: {loads['ports']} scan_in ports reach {loads['SI']} SI pins "
+        f"of scan flops that ignore SI while SE is 0 and {loads['sub']} sub-block scan inputs, "
+        f"through {loads['buffers']} buffers and inverters")
     if chains_path:
         os.makedirs(os.path.dirname(os.path.abspath(chains_path)), exist_ok=True)
         with open(chains_path, "w") as handle:
