@@ -61,6 +61,13 @@ from = ["u_reg_port.core_rdata"]
 to = ["u_reg_port.cfg_rdata"]
 reason = "held from the access until after the acknowledge is synchronized, and taken on the synchronized acknowledge"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*_*.scan_in"]
+modes = ["func"]
+reason = "scan inputs in func: the constraints time their hold only, since each port reaches only scan flops' scan inputs, which a flop ignores with scan_en at 0, and the tiles' scan inputs, as tb/scan_shift/trace_chains.py proves on the final netlists"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
