@@ -662,11 +662,60 @@ the top-level testbench (``+test=NAME``) or model tests.
        ``tests/cases/flat_timing_bad/no_cfg_clock.sdc``, 90 pins). On
        the whole build of fbefbf1, FF shift now misses hold by 5.3 ps on
        the same links as func, and by 3.9 ps from row 3's ``rmap_bits``
-       into the strip. Open: the shift links inside the row 0 tiles need
-       about 5 ps more hold margin in the tile than the tile's own
-       sign-off asks, which waits for a tile build with it.
+       into the strip. Open: the hold misses inside the row 0 tiles.
+       Their cause, read from the release run's flat report at FF
+       (``build/flat/ff-func/paths.rpt``, -4.8 ps at
+       ``u_tile_0_2/u_hidden[5].u_unit/g_word[1].g_byte[0].g_weight.weight_q[5]``
+       ``SI``): the tile's clock pin drives two tree roots at once
+       (``delaybuf_11_clk`` of the registers' tree and ``clkbuf_0_clk``),
+       so in flat timing the last pin that launch and capture share is
+       the top's ``tile_clock_driver_0_2`` output, and the 120.7 ps
+       (early) and 139.2 ps (late) of the net from it over the array
+       into the tile take the 5% derate each way without a reconvergence
+       credit: about 13 ps that the tile alone, whose common pin is its
+       own port, does not see: the tile alone at FF gives +6.0 ps at the
+       same register (+7.8 ps at ``u_hidden[0].u_unit/partial_q[35]``
+       ``SI``, the link that missed by 5.3 ps in the whole build of
+       fbefbf1). The clock pin's input transition is not the cause: with
+       0, 40, 80, 120 and 160 ps at ``clk``, those two holds are 7.0,
+       7.1, 7.1, 6.8 and 6.7 ps, and 8.7, 8.9, 8.8, 8.5 and 8.5 ps
+       (``runs/trials/tile_clk_slew.tcl`` on the release run's tile). The fix
+       this calls for is one clock buffer at the tile's pin that feeds
+       every tree, so that the over-array net is common to every path
+       in the tile; it waits for a tile build.
      - ``make flat-timing`` (FF func and shift) on the whole build of
-       fbefbf1 with the check of this change
+       fbefbf1 with the check of this change; the release run's flat
+       report and ``runs/trials/tile_clk_slew.tcl`` for the cause
+
+   * - R45
+     - The func constraints of R42 check only hold from the
+       ``scan_in`` ports, and sign-off's ``crossings`` check takes an
+       input with a false path as asynchronous: in the release run it
+       failed on 80 unlisted crossings from ``scan_in`` into the tiles'
+       ``scan_in`` pins. The timing group had passed on the change, and
+       ``crossings`` had not been run with it.
+     - minor
+     - The top's sign-off configuration lists these crossings in func
+       as ``static``, with the tracer's proof of R42 as the reason. On
+       the release run's build, ``signoff run --only crossings``
+       passes.
+     - sign-off ``crossings`` on the release run's build
+
+   * - R46
+     - In the release run the top's static drop on VDD is 2.07% (14.5
+       mV) at ``tile_clock_column_0`` (39.9, 88.3) um, over the 2%
+       limit; the whole build of fbefbf1 gave 1.47%. Column 0's trunk
+       buffer, the tile clock drivers of rows 0 to 2, their 27 delay
+       cells of the tile clock balance and the register port's column 0
+       clock root all sit within x 35.7 to 40 um in the strip's north
+       rows, between the two syndrome SRAMs, and every one of them
+       switches at the clock rate.
+     - serious
+     - Open. The balance's delay cells and the drivers of a column need
+       to spread along the strip, as R28 did for the drivers, or a
+       strap is needed over that gap between the SRAMs; both wait for a
+       top build.
+     - sign-off ``ir`` in the release run (listed in the pending list)
 
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at

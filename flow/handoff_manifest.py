@@ -69,7 +69,10 @@ def signoff_status(report, database):
         return False, f"{text}, a partial or early run that is no sign-off run"
     digest = sha256(database)
     listed = {path: value for path, value in run.get("inputs", {}).items()
-              if os.path.basename(path) == os.path.basename(database)}
+              if os.path.normpath(path) == os.path.normpath(database)}
+    if not listed:
+        listed = {path: value for path, value in run.get("inputs", {}).items()
+                  if os.path.basename(path) == os.path.basename(database)}
     if listed:
         if digest not in listed.values():
             return False, f"{text}, but the run read another {os.path.basename(database)} than {database}"
@@ -94,10 +97,13 @@ def run_input(report, path):
             inputs = json.load(handle).get("inputs", {})
     except (OSError, ValueError):
         return None
+    # The same path first: a top's run lists its tile's final.gds as well
     for name, digest in inputs.items():
-        if os.path.basename(name) == os.path.basename(path):
+        if os.path.normpath(name) == os.path.normpath(path):
             return digest
-    return None
+    same_name = [digest for name, digest in inputs.items()
+                 if os.path.basename(name) == os.path.basename(path)]
+    return same_name[0] if len(same_name) == 1 else None
 
 
 def stamp(path, header, kind):
