@@ -284,21 +284,19 @@ The figure is measured on the routed top in three places:
 =======================================  =============================
 Figure                                   Value
 =======================================  =============================
-``clk`` insertion delay, SS, TT, FF      677 ps, 506 ps, 406 ps
-``cfg_clk`` insertion delay, SS, TT, FF  145 ps, 105 ps, 84 ps
-tile insertion delay, in its views       227.7 ps at SS, 170.9 ps at TT,
-                                         138.8 ps at FF (mean over the
+``clk`` insertion delay, SS, TT, FF      675 ps, 504 ps, 404 ps
+``cfg_clk`` insertion delay, SS, TT, FF  143 ps, 105 ps, 83 ps
+tile insertion delay, in its views       227.3 ps at SS, 170.6 ps at TT,
+                                         138.5 ps at FF (mean over the
                                          tile's registers)
-skew between the tiles' registers        36.1 ps at SS, 10.0 ps at TT,
-                                         23.0 ps at FF (``make
+skew between the tiles' registers        37.8 ps at SS, 14.4 ps at TT,
+                                         31.4 ps at FF (``make
                                          check-clock-skew``)
 =======================================  =============================
 
-The insertion delays are the ``clock_arrival`` figures of the sign-off run
-of the whole build of fbefbf1 before its port skew ECO, and include the
-outside driver; the ECO moved the ``clk`` mean by 0.4 ps at SS (677.7 ps)
-and 0.2 ps at FF. The skew
-is of the same database.
+The insertion delays are the ``clock_arrival`` figures of the top's
+sign-off in the release run, and include the outside driver. The skew is
+of the same database.
 
 Resets and the register port
 ----------------------------
@@ -391,11 +389,11 @@ the SRAMs at the figures above and each tile at the power of its sign-off run.
 =============================  =================================
 Figure                         Value
 =============================  =================================
-static IR drop on VDD and VSS  1.36% (9.5 mV) and 0.87%, and 1.57%
-                               and 1.11% with the tile's own drop
+static IR drop on VDD and VSS  2.07% (14.5 mV, over the 2% limit,
+                               review R46) and 1.30%, and 2.29%
+                               and 1.54% with the tile's own drop
 power of the partition         91.2 mW over the bench workload at
-                               TT, 87.0 mW of it in the tiles and
-                               SRAMs
+                               TT
 =============================  =================================
 
 Routing over the partition
@@ -489,11 +487,12 @@ Limits and open items
 The list of open items in *Hachioji-NPD*, section "Status", is the current
 one, and each miss of the top's sign-off has an entry in the top's pending
 list of sign-off. The tile is signed off (SIGNOFF PASS). The top is not:
-its run of record, the whole build of fbefbf1 carried on with the port
-skew ECO of commit 6444233, is SIGNOFF OPEN (27 checks passed), with the
-open items below. The figures come from that run and from the project's
-own checks on the same database (run record *Closure: whole build of
-fbefbf1 (leaf buffers, second round of the second ECO)*).
+its run of record, the release run of commit 5c08a43 (*Hachioji-NPD 1.0
+release notes*), is SIGNOFF FAIL with 24 checks passed, on two misses
+that its pending list did not hold when it ran: the ``scan_in``
+crossings, which the configuration lists since, and the static drop on
+VDD. The figures come from that run and from the project's own checks on
+the same database.
 
 .. list-table::
    :header-rows: 1
@@ -501,26 +500,33 @@ fbefbf1 (leaf buffers, second round of the second ECO)*).
 
    * - Item
      - State
+   * - static drop on VDD (review R46)
+     - 2.07% (14.5 mV) against 2% at column 0's tile clock drivers and
+       their delay cells, between the two syndrome SRAMs. VSS is 1.30%.
+       Budget the partition's share of the chip's 3% with the VDD figure
+       until a build fixes it.
    * - slew on the over-array nets (review R7)
-     - 133 pins over the 320 ps limit at SS, worst 557 ps, at the
+     - 146 pins over the 320 ps limit at SS, worst 577.5 ps, at the
        strip's capture flops of the north tiles' ``rmap_bits``. The nets run
-       up to 300 um over the array with no repeater, since no cell row
+       up to 334 um over the array with no repeater, since no cell row
        exists outside the strip, and the extraction takes a wide M7 wire
        at the default width's resistance. Time any chip-level use of these
        nets' timing with the partition's own SPEF.
    * - skew between the tiles' registers (review R22)
-     - 36.1 ps at SS, 10.0 ps at TT and 23.0 ps at FF against 25 ps
+     - 37.8 ps at SS, 14.4 ps at TT and 31.4 ps at FF against 25 ps
        (``make check-clock-skew``). The tile clock nets run from about
        10 um (row 3) to about 270 um (row 0), and the delay cells that
        match them at one corner leave them apart at the other.
    * - flat timing
      - The top's sign-off meets setup and hold on the tiles' views. Flat
-       timing of the same netlists and SPEF misses in func: setup by
-       73.9 ps at SS from the port ``scan_in[5]`` into a scan input of
-       ``u_tile_0_1`` (the func constraints time ``scan_in`` although
-       ``scan_en`` is 0), setup by 6.8 ps at SS inside the row 0 tiles,
-       and hold by 5.3 ps at FF at scan inputs inside the row 0 tiles.
-       Shift is met.
+       timing of the same netlists and SPEF misses setup by 12.2 ps at SS
+       and hold by 4.8 ps at FF inside ``u_tile_0_2``, where the tile's
+       clock pin drives two tree roots, so that no reconvergence credit
+       covers the over-array clock net into the tile (review R44), and
+       hold by 3.2 ps at SS, 1.4 ps at TT and 3.1 ps at FF from row 3's
+       ``rmap_bits`` into the strip (review R41). Shift shows the same
+       holds. The ``scan_in`` ports are not sampled in func, and their
+       setup is no longer checked there (review R42).
    * - die area
      - 156,964.95 um2 against the locked 156,961 um2, which takes the
        frozen outline's height as 444.9 um instead of 444.912 um.

@@ -341,6 +341,26 @@ block's.
      - 0 (router)
      - not counted
      - closure-leaf-build.rst, R40
+   * - release run of 5c08a43 (fresh clone, ``make signoff``, 12 threads), run of record
+     - npd_tile
+     - sign-off with ``--record``
+     - +0.4
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 321 (router, ECO; clock rule against rails); sign-off routing clean
+     - 3,448 (sign-off)
+     - ../doc/release-1.0.rst
+   * - release run of 5c08a43, run of record
+     - npd_top
+     - sign-off with ``--record``
+     - +10.1
+     - 0
+     - +1.9 (SS), +0.4 (FF)
+     - 0
+     - 0 (router); sign-off routing clean
+     - 2,079 (sign-off)
+     - ../doc/release-1.0.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's
@@ -353,5 +373,6 @@ Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 and reduced the same way from ``build/npd_top/final.png``. Cell area at the top counts standard cells only, without
 the tiles and the SRAMs. ``npd_top_nets.png`` is ``make
 build/npd_top/final_nets.png`` (``flow/net_image.py``, drawn from the DEF)
-of the whole build of fbefbf1, as is ``npd_top_routed.png``: tiles, SRAMs and strip as boxes, the tile clock nets in
+of the release run of 5c08a43, as are ``npd_top_routed.png`` and
+``npd_tile_routed.png``: tiles, SRAMs and strip as boxes, the tile clock nets in
 red and the M7 of every other net in blue.

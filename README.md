@@ -10,7 +10,8 @@ control top (`npd_top`) with six SRAM macros.
 
 ![routed tile](runs/npd_tile_routed.png)
 
-The routed tile (75.6 um square), M2 to M6, drawn from its GDS.
+The routed tile of the release run (75.6 um square), M2 to M6, drawn from
+its GDS.
 
 The specification is `doc/plan.rst`, the ports, registers and protocols are
 in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
@@ -20,58 +21,60 @@ in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 The RTL is frozen at commit 325a177. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
 
-The tile is signed off: SIGNOFF PASS with `--record`, built with the flow
-of commit 02e9a2e (`runs/closure-second-pass.rst`), and the whole build
-below gave it the same PASS and the same slack.
+Release 1.0 is not made yet. Its release run, `make signoff` from a fresh
+clone of commit 5c08a43 with `SIGNOFF_FLAGS=--record`, ran from 18:02 to
+23:05 UTC on 2026-12-25 (5 h 2 min, 12 threads) and exited with status 2
+(`doc/release-1.0.rst`). It is the run of record, and the figures below
+are of it unless a row names another.
 
-The top is not signed off. Its run of record is a whole build of commit
-fbefbf1 carried on with the port skew ECO of commit 6444233
-(`runs/closure-leaf-build.rst`): the tile as built at 88f10a4, whose flow
-has not changed since but for its timing views, which were rebuilt; the
-top from synthesis; `make signoff` at 12 threads, 3 h 7 min for the top
-and sign-off, exit status 2; then, in the same clone, `make gds-top` for
-the new ECO stage and its finish. It is not a clean-clone run. The top's
-sign-off of the ECO's database with `--record` and the misses listed in
-`signoff/pending` is SIGNOFF OPEN with 27 checks passed:
+- The tile is signed off: SIGNOFF PASS with `--record`, 26 checks passed
+  (setup +0.4 ps at SS, hold +5.6 ps at FF).
+- The top is not signed off: SIGNOFF FAIL, 24 checks passed. Failed:
+  `crossings`, on the 80 crossings of the `scan_in` ports into the tiles
+  that the constraints of R42 made asynchronous to the check (R45; the
+  configuration lists them since, and `--only crossings` on this build
+  passes), and `ir`, VDD 2.07% against 2% at column 0's tile clock
+  drivers (R46, now in `signoff/pending`). Open as listed: `electrical`,
+  the over-array slew (R7), and `goals`, the die area that the locked
+  limit misstates.
+- Routing, DRC, LVS, levels, setup and hold at every corner in both
+  modes, the port skew and the clock-pin slew pass at the top.
+- The project's checks: `reset-x` and `scan-shift` pass; `checks` fails
+  on the inter-tile skew (R22) and the over-array nets (R7);
+  `flat-timing` fails inside the row 0 tiles (R44) and from row 3 into
+  the strip (R41).
 
-- Open: `electrical`, over-array slew (R7, three attempts); `goals`, the
-  die area that the locked limit misstates.
-- Closed by this build: hold at every corner (SS +3.9 ps), the clock-pin
-  transition at TT (35.5 ps, R39), the port skew (33.0 ps at SS after the
-  ECO of R43; 47.8 ps before it), the `scan_out` crossings and ports
-  (R38), and the first ECO's router violations (42 against 359, R37).
-- Routing, DRC, LVS, IR, levels and the rest pass.
-
-The figures below are of this run unless a row names another. The
-whole build of 88f10a4 (`runs/closure-clean-build.rst`) was the run of
-record before it.
+There is no `v1.0` tag: a second release run is needed once R46 is
+fixed. The hand-off views of this run are in `handoff/`; the top's
+manifest says that it is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput, mean cycles between end markers | at most 64 | 64 | bench `workload`, `signoff run` |
-| marker latency, worst cycles | at most 160 | 137 | bench `workload`, `signoff run` |
-| bench on RTL and final netlists (gatesim) | all pass | pass at both levels | `signoff run` |
-| mutants, coverage | as locked | pass at both levels | `signoff run` |
-| tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile sign-off, whole build of fbefbf1 |
-| tile setup and hold slack | 0 at every corner | SS setup +4.7 ps, FF hold +4.9 ps | tile sign-off |
-| SLVT share | at most 28% | tile 17.8%, top 5.5% | `make check-vt`, whole build of fbefbf1 |
-| tile utilization | 58% at the start | 64.5% routed | `make check-utilization` |
-| tile slice bands | every scripted register in its band | 1,422 of 1,422 | `make check-slices` |
-| top setup slack, func | 0 at every corner | SS +18.0 ps, TT +163.2 ps, FF +240.3 ps | top sign-off, whole build of fbefbf1 |
-| top hold slack | 0 at every corner | SS +3.9 ps, TT +4.9 ps, FF +0.1 ps, func and shift | top sign-off, whole build of fbefbf1 |
-| top port skew and clock-pin slew | 5% of the period (47.15 ps), 60 ps at TT | port skew 33.0 ps at SS, 27.2 ps at TT, 24.5 ps at FF; clock-pin slew 35.5 ps at TT | top sign-off, whole build of fbefbf1 |
-| top slew | 320 ps | 133 pins over at SS (83 at TT, 73 at FF), worst 557 ps, over-array `rmap_bits` nets | top sign-off, whole build of fbefbf1 |
-| routing | clean | clean | top sign-off, whole build of fbefbf1 |
-| static IR drop | tile 1%, top 2% | top 1.47% on VDD (10.3 mV), 1.03% on VSS | sign-off `ir`, whole build of fbefbf1 |
-| levels | the tile's PASS under the top | pass | top sign-off |
-| LVS and DRC | clean | pass | top sign-off, whole build of fbefbf1 |
-| scan chains | at most 900 (tile) and 1,000 flops | every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift`, whole build of fbefbf1 |
-| no unknown control output after reset | none | none at both levels | `make reset-x`, whole build of fbefbf1 |
-| inter-tile clock skew | 25 ps at every corner | SS 36.1 ps, TT 10.0 ps, FF 23.0 ps | `make check-clock-skew`, whole build of fbefbf1 |
-| flat timing | 0 | func: SS setup -73.9 ps from `scan_in[5]` to a scan input of `u_tile_0_1`, -6.8 ps inside the row 0 tiles; hold -0.0 ps at TT (`rmap_bits` into the strip), -5.3 ps at FF (scan inputs inside the row 0 tiles); neighbor crossings met at every corner (worst hold +18.5 ps at FF); shift met | `make flat-timing`, whole build of fbefbf1 |
-| over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (775 of 1,024 `rmap_bits` nets, worst 557.0 ps; a 348.9 um scan net at 837.5 ps) | `make check-over-array`, whole build of fbefbf1 |
-| closure figures | reported | all five reports written (`doc/closure.rst`) | `make closure`, whole build of fbefbf1 before its port skew ECO |
-| hand-off views | both levels | written for both; the top's are marked not signed off; top Liberty against flat: SS and FF pass (largest difference +5.4 ps), with the output pin fix of R41 | `make handoff HANDOFF_ALLOW_UNSIGNED=1`, `make check-top-liberty`, whole build of fbefbf1 before its port skew ECO |
+| throughput, mean cycles between end markers | at most 64 | 64 | bench `workload`, release run |
+| marker latency, worst cycles | at most 160 | 137 | bench `workload`, release run |
+| bench on RTL and final netlists (gatesim) | all pass | pass at both levels | release run |
+| mutants, coverage | as locked | pass at both levels | release run |
+| tile sign-off | SIGNOFF PASS | PASS, 26 checks | release run |
+| tile setup and hold slack | 0 at every corner | SS setup +0.4 ps, FF hold +5.6 ps | release run |
+| SLVT share | at most 28% | tile 17.8%, top 5.4% | `make check-vt`, release run |
+| tile utilization | 58% at the start | 64.4% routed | `make check-utilization`, release run |
+| tile slice bands | every scripted register in its band | 1,422 of 1,422 | `make check-slices`, release run |
+| top sign-off | SIGNOFF PASS | FAIL, 24 checks passed; `crossings` (R45, since listed) and `ir` (R46) | release run |
+| top setup slack, func | 0 at every corner | SS +10.1 ps, TT +148.0 ps, FF +226.8 ps | release run |
+| top hold slack | 0 at every corner | SS +1.9 ps, TT +3.6 ps, FF +0.4 ps, func and shift | release run |
+| top port skew and clock-pin slew | 5% of the period (47.15 ps), 60 ps at TT | port skew 39.6 ps at SS, 29.0 ps at TT, 23.0 ps at FF; clock-pin slew 33.7 ps at TT | release run |
+| top slew | 320 ps | 146 pins over at SS (78 at TT, 68 at FF), worst 577.5 ps, over-array `rmap_bits` nets | release run |
+| routing | clean | clean | release run |
+| static IR drop | tile 1%, top 2% | tile 0.24%; top 2.07% on VDD (14.5 mV, fails), 1.30% on VSS | release run |
+| levels | the tile's PASS under the top | pass | release run |
+| LVS and DRC | clean | pass | release run |
+| scan chains | at most 900 (tile) and 1,000 flops | tile 609, top 841; every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift`, release run |
+| no unknown control output after reset | none | none at both levels | `make reset-x`, release run |
+| inter-tile clock skew | 25 ps at every corner | SS 37.8 ps, TT 14.4 ps, FF 31.4 ps | `make check-clock-skew`, release run |
+| flat timing | 0 | func: SS setup -12.2 ps inside `u_tile_0_2`, hold -3.2 ps from row 3 into the strip; TT hold -1.4 ps (row 3); FF hold -4.8 ps inside `u_tile_0_2`, -3.1 ps (row 3); shift the same holds; neighbor crossings met (worst hold +5.4 ps at FF) | `make flat-timing`, release run |
+| over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (782 of 1,024 `rmap_bits` nets, worst 577.5 ps, longest 333.7 um) | `make check-over-array`, release run |
+| closure figures | reported | all five reports written: no signal net in the M6 bands, window select +142.2 ps at SS, neighbor crossings met (worst hold +5.4 ps at FF), marker latency 137 cycles (129.2 ns of the 170 ns window), one round per 64 cycles, IR drop by rail VDD 2.29% and VSS 1.54% of 3% (`doc/closure.rst` still gives the whole build of fbefbf1) | `make closure`, release run's build |
+| hand-off views | both levels | written for both; the top's are marked not signed off; top Liberty against flat: SS and FF pass (largest difference +1.2 ps) | `make handoff HANDOFF_ALLOW_UNSIGNED=1`, `make check-top-liberty`, release run's build |
 
 Closed since the runs before, each measured by sign-off:
 
@@ -100,18 +103,32 @@ is not its own), the clock-pin transition at TT (R39), the port skew that
 R39 pushed over (R43), and the first ECO's router violations on the root
 nets' rule (R37).
 
+Closed by the release run: the flat setup miss at SS from the `scan_in`
+ports (R42, -73.9 ps in the whole build of fbefbf1), whose setup the func
+constraints no longer check, as the scan chain tracer proves that no
+register samples them in func.
+
 Open:
 
-- Top slew on the over-array `rmap_bits` nets (R7): 133 pins over at SS,
-  worst 557 ps, after three attempts (see `doc/design_review.rst`).
-- The tile's timing views that the top's flow reads give each output pin
+- Top IR drop on VDD (R46): 2.07% in the release run, at column 0's tile
+  clock drivers and their 27 delay cells, packed between the two syndrome
+  SRAMs. No attempt yet.
+- Top slew on the over-array `rmap_bits` nets (R7): 146 pins over at SS,
+  worst 577.5 ps, after three attempts (see `doc/design_review.rst`).
+- Flat timing inside the row 0 tiles (R44): setup -12.2 ps at SS and hold
+  -4.8 ps at FF in `u_tile_0_2`. The tile's clock pin drives two tree
+  roots, so that flat timing credits no reconvergence on the over-array
+  net into the tile (about 13 ps at FF); one buffer at the pin that feeds
+  every tree is the fix, and waits for a tile build.
+- Flat timing from row 3 into the strip: hold -3.2 ps at SS, -1.4 ps at
+  TT and -3.1 ps at FF, which the top's sign-off on the tiles' views meets.
+  The tile's timing views that the top's flow reads give each output pin
   the capacitance of the net inside the tile, which the view's tables
   already carry (R41), so the top counts that net twice on every tile
-  output (2.64 fF on `rmap_bits[6]` at SS). The hand-off views are
-  written without it; the flow's views wait for a build that measures
-  the change.
-- Tile clock distribution (R22): the tiles' clock pins are 36.1 ps apart
-  at SS, 10.0 ps at TT and 23.0 ps at FF (`make check-clock-skew`, limit
+  output. The hand-off views are written without it; the flow's views
+  wait for a build that measures the change.
+- Tile clock distribution (R22): the tiles' clock pins are 37.8 ps apart
+  at SS, 14.4 ps at TT and 31.4 ps at FF (`make check-clock-skew`, limit
   25 ps). Two trials of equal wire by construction are recorded. Drivers
   on the strip's south edge (`runs/tile-clock-equal-wire-trial.rst`) put
   the 16 clock pins within 6.4 ps at the tree, but the router took the
@@ -123,21 +140,11 @@ Open:
   same tiles early and late at both corners, since nets of equal length
   carry 62 to 117 ps of wire. That spread calls for a balance with wire
   in place of delay cells; the flow does not have it yet.
-- Flat timing: setup -73.9 ps at SS from the port `scan_in[5]` over a
-  348.9 um net into a scan input of `u_tile_0_1`, which the func
-  constraints time although `scan_en` is 0 there (R42); 6.8 ps of setup at SS
-  and 5.3 ps of hold at FF inside the row 0 tiles, whose clock pin sees
-  the slow edge of about 270 um of M7 (the tile is not signed off with
-  that edge); -0.0 ps of hold at TT from row 3 into the strip.
-- Release: no release run yet. The run of record is not a clean-clone
-  run: its tile was copied from the build of 88f10a4, its top's placement
-  was made before commit fbefbf1 (whose changes do not touch it), and its
-  last stage was added after the rest had run. Every flow file that it
-  ran is that of commit 6444233, at 12 threads, so a clean-clone `make
-  signoff` of the same flow should give the same figures and the misses
-  listed above; that is the release run, not yet made. There is no
-  `v1.0` tag, and the hand-off views are not committed, since the top is
-  not signed off.
+- Release: the release run failed on R45 and R46 (`doc/release-1.0.rst`);
+  a second one is needed, and the `v1.0` tag waits for it.
+- The second round of the top's second ECO (R40) had nothing to repair in
+  the whole build of fbefbf1 or in the release run, so it has not yet
+  been seen to work on a build.
 - The surviving mutants that no port-level test can reach are listed, each
   with its reason, in `tb/README.rst`.
 
@@ -147,9 +154,7 @@ and the top 352.8 x 444.912 um (156,964.95 um2), over the locked goal of
 
 ![routed top by net class](runs/npd_top_nets.png)
 
-The routed top of the whole build of fbefbf1, before its port skew ECO
-(one cell more), by net class
-(`flow/net_image.py`): tiles, SRAMs and the strip as boxes, the tile clock
+The routed top of the release run, by net class (`flow/net_image.py`): tiles, SRAMs and the strip as boxes, the tile clock
 nets in red and the M7 of every other net in blue.
 `runs/npd_top_routed.png` is the same build drawn from its GDS.
 
