@@ -184,7 +184,37 @@ build of fbefbf1):
 Hand-off views
 --------------
 
-@@HANDOFF@@
+``make handoff HANDOFF_ALLOW_UNSIGNED=1`` wrote the views of both levels
+from the release run's databases: HANDOFF PASS for both, the tile's on its
+PASS, the top's marked not signed off, since its run's verdict is FAIL.
+The release run's own hand-off, at 5c08a43, named the top's layout
+wrongly: its manifest said that the sign-off run had read another
+``final.gds``, because the top's run also lists the tile's file of that
+name, and the manifest took the first. With the manifest matching by
+path (commit 9cdf0b7), the views were written again from the same
+databases at commit 9588ef7; they differ from the first only in their
+generator lines, and the layout, netlists and SPEF have the same
+checksums. ``make handoff-commit-views`` copied the text views into
+``handoff/``:
+
+=========================  ==================================================
+Level                      Views
+=========================  ==================================================
+``npd_tile``               LEF abstract, Liberty at SS, TT and FF, func and
+                           shift SDC, scan description (5 chains, 3,044
+                           flops, longest 609), manifest
+``npd_top``                the same (84 chains, 51,317 flops, longest 841,
+                           80 held low in func), manifest
+=========================  ==================================================
+
+Each manifest gives every file's sha256 and size, the commit, the
+database and the sign-off run with its verdict. The top's GDS is
+``2fd45d7e...`` (68,734,732 bytes) and the tile's ``356ec7ff...``
+(35,328,548 bytes).
+
+``make check-top-liberty`` on these views: PASS at SS and at FF, 1,598
+arcs each within 5 ps or 3% of flat timing of the top's netlist and SPEF;
+the largest difference is +1.2 ps (``scan_out[51]`` from ``scan_en``).
 
 Open items
 ----------

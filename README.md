@@ -172,6 +172,7 @@ nets in red and the M7 of every other net in blue.
 | `designs/` | design descriptions for sign-off |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
 | `runs/` | run table, run records and layout pictures |
+| `handoff/` | hand-off text views of both levels with their manifests, from the release run (`make handoff-commit-views`) |
 | `doc/` | specification, interface and review table |
 
 ## Tools
