@@ -524,9 +524,9 @@ the same database.
        clock pin drives two tree roots, so that no reconvergence credit
        covers the over-array clock net into the tile (review R44), and
        hold by 3.2 ps at SS, 1.4 ps at TT and 3.1 ps at FF from row 3's
-       ``rmap_bits`` into the strip (review R41). Shift shows the same
-       holds. The ``scan_in`` ports are not sampled in func, and their
-       setup is no longer checked there (review R42).
+       ``rmap_bits`` into the strip (review R41 gives the likely cause).
+       Shift shows the same holds. The ``scan_in`` ports are not sampled
+       in func, and their setup is no longer checked there (review R42).
    * - die area
      - 156,964.95 um2 against the locked 156,961 um2, which takes the
        frozen outline's height as 444.9 um instead of 444.912 um.

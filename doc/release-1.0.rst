@@ -47,7 +47,9 @@ The release run
 ---------------
 
 On this machine (15 cores, 48 GiB), in a fresh clone of commit 5c08a43
-with an empty ``build/`` on a local disk::
+with an empty ``build/`` on a local disk, every file of the clone given
+the same modification time first, so that ``make`` takes no committed
+file for newer than another::
 
     taskset -c 0-11 make NUM_CORES=12 SIGNOFF_TILE_JOBS=3 SIGNOFF_JOBS=12 \
         SIGNOFF_FLAGS=--record signoff

@@ -42,7 +42,7 @@ are of it unless a row names another.
 - The project's checks: `reset-x` and `scan-shift` pass; `checks` fails
   on the inter-tile skew (R22) and the over-array nets (R7);
   `flat-timing` fails inside the row 0 tiles (R44) and from row 3 into
-  the strip (R41).
+  the strip (R41 is the likely cause, not yet measured).
 
 There is no `v1.0` tag: a second release run is needed once R46 is
 fixed. The hand-off views of this run are in `handoff/`; the top's
