@@ -669,12 +669,14 @@ the top-level testbench (``+test=NAME``) or model tests.
        ``SI``): the tile's clock pin drives two tree roots at once
        (``delaybuf_11_clk`` of the registers' tree and ``clkbuf_0_clk``),
        so in flat timing the last pin that launch and capture share is
-       the top's ``tile_clock_driver_0_2`` output, and the 120.7 ps
-       (early) and 139.2 ps (late) of the net from it over the array
-       into the tile take the 5% derate each way without a reconvergence
-       credit: about 13 ps that the tile alone, whose common pin is its
-       own port, does not see: the tile alone at FF gives +6.0 ps at the
-       same register (+7.8 ps at ``u_hidden[0].u_unit/partial_q[35]``
+       the top's ``tile_clock_driver_0_2`` output. From there to the
+       two roots' outputs the launch takes 120.7 ps (early, through
+       ``delaybuf_11_clk``) and the capture 139.2 ps (late, through
+       ``clkbuf_0_clk``), mostly the net over the array into the tile,
+       and both take the 5% derate without a reconvergence credit,
+       which the tile alone, whose common pin is its own port, does not
+       see: the tile alone at FF gives +6.0 ps at the same register,
+       10.8 ps more (+7.8 ps at ``u_hidden[0].u_unit/partial_q[35]``
        ``SI``, the link that missed by 5.3 ps in the whole build of
        fbefbf1). The clock pin's input transition is not the cause: with
        0, 40, 80, 120 and 160 ps at ``clk``, those two holds are 7.0,
@@ -682,7 +684,11 @@ the top-level testbench (``+test=NAME``) or model tests.
        (``runs/trials/tile_clk_slew.tcl`` on the release run's tile). The fix
        this calls for is one clock buffer at the tile's pin that feeds
        every tree, so that the over-array net is common to every path
-       in the tile; it waits for a tile build.
+       in the tile; it waits for a tile build. The release run's flat
+       setup miss at SS, -12.2 ps from ``u_claim/step_q[1]`` to
+       ``u_claim/preclaim_q[63]`` in ``u_tile_0_2`` (+0.4 ps in the tile
+       alone), has the same cause: its launch clock takes 166.9 ps
+       (late) from that driver to the output of ``delaybuf_11_clk``.
      - ``make flat-timing`` (FF func and shift) on the whole build of
        fbefbf1 with the check of this change; the release run's flat
        report and ``runs/trials/tile_clk_slew.tcl`` for the cause

@@ -118,8 +118,8 @@ Open:
 - Flat timing inside the row 0 tiles (R44): setup -12.2 ps at SS and hold
   -4.8 ps at FF in `u_tile_0_2`. The tile's clock pin drives two tree
   roots, so that flat timing credits no reconvergence on the over-array
-  net into the tile (about 13 ps at FF); one buffer at the pin that feeds
-  every tree is the fix, and waits for a tile build.
+  net into the tile (10.8 ps at that register at FF); one buffer at the
+  pin that feeds every tree is the fix, and waits for a tile build.
 - Flat timing from row 3 into the strip: hold -3.2 ps at SS, -1.4 ps at
   TT and -3.1 ps at FF, which the top's sign-off on the tiles' views meets.
   The tile's timing views that the top's flow reads give each output pin
