@@ -94,3 +94,26 @@ proc logic_insts {} {
     }
     return $found
 }
+
+# Output pin capacitance of a timing view
+# write_timing_model gives each output pin the capacitance of the net
+# inside the block, while that pin's delay and transition tables already
+# carry the net, indexed by the load outside. A timer adds a pin's
+# capacitance to the load that it looks the tables up with, so the net
+# counted twice: at SS the top's cfg_ack came out 8.4 ps slower from
+# cfg_clk than in flat timing, outside the hand-off check's tolerance, and
+# every other arc within it with output pins at zero (R41).
+proc zero_output_capacitance {liberty} {
+    set file [open $liberty]
+    set text [read $file]
+    close $file
+    set pattern {(pin\("[^"]+"\) \{\s*direction : output;\s*capacitance : )[0-9.eE+-]+;}
+    set zeroed [regsub -all $pattern $text {\10.0;} text]
+    if {!$zeroed} {
+        error "no output pin capacitance found in $liberty"
+    }
+    set file [open $liberty w]
+    puts -nonewline $file $text
+    close $file
+    puts "== $zeroed output pins set to zero capacitance"
+}

@@ -32,6 +32,25 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
 
+# Drive every root from one buffer at the clk pin
+# The tree builder hangs two roots on the pin, the registers' tree and a
+# delay chain, so a top that times the tile flat finds the last common
+# clock pin in its own driver and derates the net over the array on both
+# sides (R44). One buffer at the pin makes it the common point.
+set clock_port [$block findBTerm clk]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set dbu [$block getDefUnits]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clk -buffer_name clkbuf_pin_clk -net_name clknet_pin_clk \
+    -location [list [expr {[$pin_box xCenter] / double($dbu)}] 1.5]
+set port_loads [[$clock_port getNet] getITerms]
+if {[llength $port_loads] != 1} {
+    error "clk still drives [llength $port_loads] pins"
+}
+set pin_buffer [[lindex $port_loads 0] getInst]
+set root_net [[$pin_buffer findITerm Y] getNet]
+$root_net setSigType CLOCK
+puts "== [$pin_buffer getName] drives [expr {[llength [$root_net getITerms]] - 1}] pins on [$root_net getName]"
+
 # Legalize the tree buffers
 estimate_parasitics -placement
 detailed_placement

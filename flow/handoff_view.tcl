@@ -49,21 +49,5 @@ sta::worst_slack_cmd max
 set liberty $out_dir/${level}_$view.lib
 write_timing_model -scene $corner -library_name ${level}_$view -cell_name $level $liberty
 
-# Output pin capacitance
-# write_timing_model gives each output pin the capacitance of the net
-# inside the block, while that pin's delay and transition tables already
-# carry the net, indexed by the load outside. A timer adds a pin's
-# capacitance to the load that it looks the tables up with, so the net
-# counted twice: at SS the top's cfg_ack came out 8.4 ps slower from
-# cfg_clk than in flat timing, outside the check's tolerance, and every
-# other arc within it with output pins at zero (R41).
-set file [open $liberty]
-set text [read $file]
-close $file
-set pattern {(pin\("[^"]+"\) \{\s*direction : output;\s*capacitance : )[0-9.eE+-]+;}
-set zeroed [regsub -all $pattern $text {\10.0;} text]
-set file [open $liberty w]
-puts -nonewline $file $text
-close $file
-puts "== $zeroed output pins set to zero capacitance"
+zero_output_capacitance $liberty
 puts "== $liberty"

@@ -68,4 +68,5 @@ if {$routed} {
 # constraints is not counted into every arc.
 set_input_transition 0 [all_inputs]
 write_timing_model -scene $corner -library_name npd_tile_$view -cell_name npd_tile $build_dir/views/npd_tile_$view.lib
+zero_output_capacitance $build_dir/views/npd_tile_$view.lib
 puts "== $build_dir/views/npd_tile_$view.lib"

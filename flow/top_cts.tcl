@@ -231,6 +231,52 @@ foreach iterm $tile_pins {
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {[$pin_box xCenter] / double($dbu)}]
 set strip_top [expr {[$core yMax] / double($dbu)}]
+
+# Keep each column's drivers clear of the SRAMs
+# A column's drivers and delay cells need free rows at the strip's north
+# edge. Placed above the syndrome SRAMs, column 0's were legalized into
+# the pin gap between them, 31 cells within 5 um, and that spot had the
+# top's worst static drop on VDD (R46). Such a column's group moves beside
+# the SRAMs, and its tile nets run sideways on M6 to the pins. SRAMs less
+# than a group's width apart count as one span.
+set group_half_width 11.0
+set sram_halo 2.16
+set spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {fakeram_256x128 fakeram_256x64}} continue
+    set box [$inst getBBox]
+    lappend spans [list [expr {[$box xMin] / double($dbu) - $sram_halo}] [expr {[$box xMax] / double($dbu) + $sram_halo}]]
+}
+set merged {}
+foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if {[llength $merged] && $low - [lindex $merged end 1] < 2 * $group_half_width} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+        lappend merged $span
+    }
+}
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set group_x {}
+dict for {column x} $column_x {
+    set placed $x
+    foreach span $merged {
+        lassign $span low high
+        if {$x + $group_half_width <= $low || $x - $group_half_width >= $high} continue
+        set west [expr {$low - $group_half_width}]
+        set east [expr {$high + $group_half_width}]
+        if {$west >= $core_left && ($east > $core_right || $x - $west <= $east - $x)} {
+            set placed $west
+        } elseif {$east <= $core_right} {
+            set placed $east
+        } else {
+            error "no room beside the SRAMs for column $column's tile clock drivers"
+        }
+    }
+    dict set group_x $column $placed
+    puts [format "== column %d: tile clk pins at x %.1f um, drivers centred at x %.1f um" $column $x $placed]
+}
 set driver_y [expr {$strip_top - 1.5}]
 set column_y [expr {$strip_top - 4.0}]
 set half_y [expr {$strip_top / 2}]
@@ -247,7 +293,7 @@ set tile_nets [list $trunk_net]
 # tiles were balanced at global route.
 set half_x {}
 foreach {first second} {0 1 2 3} {
-    lappend half_x [expr {([dict get $column_x $first] + [dict get $column_x $second]) / 2}]
+    lappend half_x [expr {([dict get $group_x $first] + [dict get $group_x $second]) / 2}]
 }
 set center [add_clock_cell tile_clock_center BUFx12_ASAP7_75t_L \
     [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2}] $half_y]
@@ -256,14 +302,14 @@ set center_net [add_clock_net tile_clock_center]
 [$center findITerm Y] connect $center_net
 lappend tile_nets $center_net
 foreach {side first second} {west 0 1 east 2 3} {
-    set x [expr {([dict get $column_x $first] + [dict get $column_x $second]) / 2}]
+    set x [expr {([dict get $group_x $first] + [dict get $group_x $second]) / 2}]
     set half [add_clock_cell tile_clock_$side BUFx12_ASAP7_75t_L $x $half_y]
     [$half findITerm A] connect $center_net
     set half_net [add_clock_net tile_clock_$side]
     [$half findITerm Y] connect $half_net
     lappend tile_nets $half_net
     foreach column [list $first $second] {
-        set x [dict get $column_x $column]
+        set x [dict get $group_x $column]
         set buffer [add_clock_cell tile_clock_column_$column BUFx12_ASAP7_75t_L $x $column_y]
         [$buffer findITerm A] connect $half_net
         set column_net [add_clock_net tile_clock_column_$column]
@@ -275,8 +321,17 @@ foreach {side first second} {west 0 1 east 2 3} {
             # straps: 2 um apart, with column 3's SRAM clock buffer beside
             # them, their row showed the top's worst static drop (3.28% on
             # VDD at sign-off).
+            # Row 0's net, the longest, starts nearest the pins. With
+            # column 3's group moved west and row 0 at its west end, that
+            # driver stood 4 um from the channel west of the column, and the
+            # global router took the net up the channel on M3 (269 um,
+            # 147 ps later at SS than the other row 0 tiles).
+            set offset [expr {-9.0 + 6.0 * $row}]
+            if {$x < [dict get $column_x $column]} {
+                set offset [expr {-$offset}]
+            }
             set driver [add_clock_cell tile_clock_driver_${row}_$column BUFx12_ASAP7_75t_L \
-                [expr {$x - 9.0 + 6.0 * $row}] $driver_y]
+                [expr {$x + $offset}] $driver_y]
             [$driver findITerm A] connect $column_net
             set net [add_clock_net tile_clk_${row}_$column]
             [$driver findITerm Y] connect $net
