@@ -13,14 +13,16 @@ file mkdir $report_dir
 # The router's ECO pass has stopped on pins it found without an access
 # point (DRT-1231: an SI pin of a tile weight flop, an SE pin of a compactor
 # flop), pins that the route stage had reached. eco_detailed_route drops
-# the wires of the net that the log names and routes again. When that does
-# not finish, the stage keeps the route stage's database unchanged, says
-# so, and ends.
+# the wires of the net that the log names, then of every signal net, and
+# routes again. When that does not finish, the stage keeps the route
+# stage's database unchanged, says so, and ends. The copy gets the time of
+# the copy, so that make does not take it for older than its source.
 source flow/eco_route.tcl
 proc eco_route {args} {
     if {![eco_detailed_route $::build_dir/logs/top_eco.log {*}$args]} {
         puts "== ECO NOT APPLIED: 9_eco.odb is the route stage's 8_route.odb"
         file copy -force $::build_dir/8_route.odb $::build_dir/9_eco.odb
+        file mtime $::build_dir/9_eco.odb [clock seconds]
         exit 0
     }
 }
