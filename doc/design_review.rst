@@ -582,13 +582,18 @@ the top-level testbench (``+test=NAME``) or model tests.
        views to zero capacitance. On the whole build of fbefbf1's SS view
        so edited, every one of the 1,598 arcs was within the tolerance,
        the largest difference +5.4 ps (``syn_ready``, +21.9 ps before).
-       Open: the tile's views for the top's own flow
-       (``flow/tile_view.tcl``) are written the same way, so the top's
-       stages and sign-off count each tile output's inside net twice, a
-       pessimism on the ``rmap_bits`` and neighbor nets. Changing them
-       changes the top's build and waits for a build that measures it.
+       The tile's own views, which the top's flow and sign-off read
+       (``flow/tile_view.tcl``), are written the same way since ee0da38.
+       In the build of ee0da38 the top's routed setup at SS came out
+       +36.4 ps against +10.2 ps in the release run. The flat hold
+       misses from row 3's ``rmap_bits`` into the strip did not go
+       (-1.2, -1.8 and -5.1 ps at SS, TT and FF, against -3.2, -1.4 and
+       -3.1 ps), so this pessimism was not their cause, which stays
+       open.
      - ``make check-top-liberty`` on the hand-off views of the whole
-       build of fbefbf1
+       build of fbefbf1; ``make flat-timing`` on the build of ee0da38
+       (run record "Closure: tile clock pin buffer, column drivers beside
+       the SRAMs and output pin loads")
 
    * - R42
      - The top's func constraints give the ``scan_in`` ports a quarter of
@@ -684,14 +689,21 @@ the top-level testbench (``+test=NAME``) or model tests.
        (``runs/trials/tile_clk_slew.tcl`` on the release run's tile). The fix
        this calls for is one clock buffer at the tile's pin that feeds
        every tree, so that the over-array net is common to every path
-       in the tile; it waits for a tile build. The release run's flat
-       setup miss at SS, -12.2 ps from ``u_claim/step_q[1]`` to
-       ``u_claim/preclaim_q[63]`` in ``u_tile_0_2`` (+0.4 ps in the tile
-       alone), has the same cause: its launch clock takes 166.9 ps
-       (late) from that driver to the output of ``delaybuf_11_clk``.
+       in the tile. The release run's flat setup miss at SS, -12.2 ps
+       from ``u_claim/step_q[1]`` to ``u_claim/preclaim_q[63]`` in
+       ``u_tile_0_2`` (+0.4 ps in the tile alone), has the same cause:
+       its launch clock takes 166.9 ps (late) from that driver to the
+       output of ``delaybuf_11_clk``. Since ee0da38 one BUFx12 at the
+       pin (``flow/cts.tcl``) drives both roots. In the build of ee0da38
+       the flat setup at SS is -1.7 ps on the same kind of path, against
+       -1.3 ps in the tile alone, whose ECO was not applied (R47), and no
+       tile register is among the ten worst hold endpoints at FF (the
+       tenth at -1.1 ps). The tile's insertion delay grew by 25.9 ps at
+       SS and 14.9 ps at FF.
      - ``make flat-timing`` (FF func and shift) on the whole build of
        fbefbf1 with the check of this change; the release run's flat
-       report and ``runs/trials/tile_clk_slew.tcl`` for the cause
+       report and ``runs/trials/tile_clk_slew.tcl`` for the cause;
+       ``make flat-timing`` on the build of ee0da38 for the fix
 
    * - R45
      - The func constraints of R42 check only hold from the
@@ -717,11 +729,44 @@ the top-level testbench (``+test=NAME``) or model tests.
        rows, between the two syndrome SRAMs, and every one of them
        switches at the clock rate.
      - serious
-     - Open. The balance's delay cells and the drivers of a column need
-       to spread along the strip, as R28 did for the drivers, or a
-       strap is needed over that gap between the SRAMs; both wait for a
-       top build.
-     - sign-off ``ir`` in the release run (listed in the pending list)
+     - A column whose tile clock drivers would stand over the SRAMs now
+       has them beside the SRAMs (``flow/top_cts.tcl``): column 0 at x
+       72.5 um, east of the syndrome SRAMs, and column 3 at 280.3 um,
+       west of the queue SRAMs. Row 0's driver stands nearest the pins.
+       With row 0 at the far end, column 3's row 0 driver stood 4 um
+       from the channel west of that column, and the global router took
+       its net up the channel on M3 (269 um, 147 ps later at SS than the
+       other row 0 tiles, in a trial on the release run's placement).
+       In the build of ee0da38 sign-off's drop on VDD is 0.98% (6.9 mV),
+       still at x 39.6 um, where the register port's and the
+       sequencer's cells remain, and 0.91% on VSS.
+     - sign-off ``ir`` in the release run and in the build of ee0da38
+
+   * - R47
+     - In the build of ee0da38 the tile's routed database missed setup
+       at SS by 1.3 ps, and its ECO resized or added 6 cells. The
+       router's ECO pass then stopped four times on DRT-1231 (a pin
+       without access point), each time in its second pass and on
+       another pin that the route stage had reached
+       (``u_hidden[5].u_unit/sum_q[8]`` ``D``, a weight register's
+       ``SI`` and ``u_hidden[4].u_unit/sum_q[7]`` ``SI`` among them),
+       after the wires of the net of the pin before had been dropped. The
+       stage then kept the route stage's database, and the tile's
+       sign-off failed on that 1.3 ps. The copy also took the route
+       stage's time, cut to the whole second, so that the next make call
+       found it older than its source and ran the ECO again.
+     - serious
+     - ``eco_detailed_route`` (``flow/eco_route.tcl``) drops the wires
+       of every signal net after the second stop and routes the whole
+       database again from the global route's guides; the stage's copy
+       gets the current time. Not yet measured: a trial of the change
+       on a copy of that route stage's database at 3 threads stopped on
+       the same two pins first, as expected, and was then killed by the
+       kernel's out-of-memory handler in the third pass of the full
+       route (1,768 violations), with flat timing and the top's sign-off
+       running beside it.
+     - the tile's ``eco.log`` in the build of ee0da38; the next whole
+       run
 
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at

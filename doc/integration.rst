@@ -501,10 +501,12 @@ the same database.
    * - Item
      - State
    * - static drop on VDD (review R46)
-     - 2.07% (14.5 mV) against 2% at column 0's tile clock drivers and
-       their delay cells, between the two syndrome SRAMs. VSS is 1.30%.
-       Budget the partition's share of the chip's 3% with the VDD figure
-       until a build fixes it.
+     - 2.07% (14.5 mV) against 2% in the release run, at column 0's
+       tile clock drivers and their delay cells, between the two syndrome
+       SRAMs. VSS is 1.30%. With the drivers beside the SRAMs, the build
+       of ee0da38 gives 0.98% on VDD and 0.91% on VSS. Budget the
+       partition's share of the chip's 3% with the release run's VDD
+       figure until a release run confirms the fix.
    * - slew on the over-array nets (review R7)
      - 146 pins over the 320 ps limit at SS, worst 577.5 ps, at the
        strip's capture flops of the north tiles' ``rmap_bits``. The nets run
@@ -522,9 +524,10 @@ the same database.
        timing of the same netlists and SPEF misses setup by 12.2 ps at SS
        and hold by 4.8 ps at FF inside ``u_tile_0_2``, where the tile's
        clock pin drives two tree roots, so that no reconvergence credit
-       covers the over-array clock net into the tile (review R44), and
-       hold by 3.2 ps at SS, 1.4 ps at TT and 3.1 ps at FF from row 3's
-       ``rmap_bits`` into the strip (review R41 gives the likely cause).
+       covers the over-array clock net into the tile (review R44, fixed
+       since by one buffer at the pin), and hold by 3.2 ps at SS, 1.4 ps
+       at TT and 3.1 ps at FF from row 3's ``rmap_bits`` into the strip,
+       whose cause is not yet found.
        Shift shows the same holds. The ``scan_in`` ports are not sampled
        in func, and their setup is no longer checked there (review R42).
    * - die area

@@ -228,7 +228,9 @@ project's own checks, and the design review gives its case and fix.
 Item                                   State
 =====================================  ======================================
 static drop on VDD (R46)               2.07% against 2% at column 0's tile
-                                       clock drivers; no attempt yet
+                                       clock drivers; drivers moved beside
+                                       the SRAMs since, 0.98% in the build
+                                       of ee0da38
 scan inputs' crossings (R45)           fixed in the sign-off configuration
                                        after the run; ``--only crossings``
                                        passes on this build
@@ -237,18 +239,22 @@ over-array slew (R7)                   146 pins over 320 ps at SS, worst
 inter-tile clock skew (R22)            37.8 ps at SS, 31.4 ps at FF against
                                        25 ps
 flat timing in the row 0 tiles (R44)   setup -12.2 ps at SS, hold -4.8 ps at
-                                       FF; the fix is one clock buffer at
-                                       the tile's pin, which waits for a
-                                       tile build
-flat timing from row 3 (R41)           hold -3.2 ps at SS, -1.4 ps at TT,
-                                       -3.1 ps at FF; the views' fix waits
-                                       for a build
+                                       FF; one clock buffer at the tile's
+                                       pin since, and the build of ee0da38
+                                       shows only the tile's own miss
+flat timing from row 3                 hold -3.2 ps at SS, -1.4 ps at TT,
+                                       -3.1 ps at FF; the views' fix of R41
+                                       did not remove it in the build of
+                                       ee0da38 (-5.1 ps at FF), cause open
 die area                               the locked bound misstates the
                                        frozen outline's height
 SRAM views                             typical only, so the SRAMs' timing
                                        and power are estimates
 =====================================  ======================================
 
-A second release run, from a clean clone of the commit that fixes R46,
-makes the release when its only misses are listed ones; the tag ``v1.0``
+The build of ee0da38 is recorded in ``runs/closure-clock-pin-build.rst``.
+Its tile missed setup by 1.3 ps at SS because the router's ECO pass
+stopped on pins without an access point (R47), for which the flow has a
+fallback since de93dcc. A second release run, from a clean clone of a
+commit that holds these fixes, makes the release when its only misses are listed ones; the tag ``v1.0``
 goes on that commit.

@@ -361,6 +361,26 @@ block's.
      - 0 (router); sign-off routing clean
      - 2,079 (sign-off)
      - ../doc/release-1.0.rst
+   * - build of ee0da38 (pin buffer, drivers beside the SRAMs, views)
+     - npd_tile
+     - sign-off, ECO not applied (R47)
+     - -1.3
+     - -1.3
+     - +2.7 (FF)
+     - 0
+     - 0 (router); sign-off routing clean
+     - 3,448 (sign-off)
+     - closure-clock-pin-build.rst
+   * - build of ee0da38
+     - npd_top
+     - sign-off, FAIL on ``levels`` and a pending row that no longer fails
+     - +23.8
+     - 0
+     - +7.1 (SS), +0.1 (FF)
+     - 0
+     - 0 (router); sign-off routing clean
+     - 2,084 (sign-off)
+     - closure-clock-pin-build.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's

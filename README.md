@@ -34,7 +34,7 @@ are of it unless a row names another.
   that the constraints of R42 made asynchronous to the check (R45; the
   configuration lists them since, and `--only crossings` on this build
   passes), and `ir`, VDD 2.07% against 2% at column 0's tile clock
-  drivers (R46, now in `signoff/pending`). Open as listed: `electrical`,
+  drivers (R46, fixed since, see below). Open as listed: `electrical`,
   the over-array slew (R7), and `goals`, the die area that the locked
   limit misstates.
 - Routing, DRC, LVS, levels, setup and hold at every corner in both
@@ -42,11 +42,33 @@ are of it unless a row names another.
 - The project's checks: `reset-x` and `scan-shift` pass; `checks` fails
   on the inter-tile skew (R22) and the over-array nets (R7);
   `flat-timing` fails inside the row 0 tiles (R44) and from row 3 into
-  the strip (R41 is the likely cause, not yet measured).
+  the strip (cause not yet found; the build of ee0da38 ruled out R41).
 
-There is no `v1.0` tag: a second release run is needed once R46 is
-fixed. The hand-off views of this run are in `handoff/`; the top's
-manifest says that it is not signed off.
+A later build of commit ee0da38 (`runs/closure-clock-pin-build.rst`),
+restarted from the release run's tile placement and top synthesis and run
+without `--record`, measured three fixes:
+
+- R46, the tile clock drivers of columns 0 and 3 placed beside the SRAMs:
+  the top's `ir` check passes, VDD 0.98% and VSS 0.91%. The row is gone
+  from `signoff/pending`.
+- R44, one clock buffer at the tile's pin: the flat setup miss inside the
+  row 0 tiles fell from -12.2 ps to -1.7 ps at SS, which is the tile's own
+  miss in that build, and no tile register is among the ten worst flat
+  holds at FF.
+- R41, tile views without the output nets counted twice: the top's
+  routed setup at SS rose from +10.2 ps to +36.4 ps, but the flat hold
+  misses from row 3 into the strip stayed (-5.1 ps at FF), so R41 was not
+  their cause.
+
+In that build the tile's ECO was not applied (R47): the router stopped
+four times on pins without an access point, and the tile missed setup at
+SS by 1.3 ps. The ECO route now drops every wire and routes again after
+a second such stop (de93dcc), which no build has measured yet.
+
+There is no `v1.0` tag: a second release run, from a clean clone of a
+commit that holds these fixes, is needed. The hand-off views in
+`handoff/` are of the release run of 5c08a43; the top's manifest says
+that it is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -65,13 +87,13 @@ manifest says that it is not signed off.
 | top port skew and clock-pin slew | 5% of the period (47.15 ps), 60 ps at TT | port skew 39.6 ps at SS, 29.0 ps at TT, 23.0 ps at FF; clock-pin slew 33.7 ps at TT | release run |
 | top slew | 320 ps | 146 pins over at SS (78 at TT, 68 at FF), worst 577.5 ps, over-array `rmap_bits` nets | release run |
 | routing | clean | clean | release run |
-| static IR drop | tile 1%, top 2% | tile 0.24%; top 2.07% on VDD (14.5 mV, fails), 1.30% on VSS | release run |
+| static IR drop | tile 1%, top 2% | tile 0.24%; top 2.07% on VDD (14.5 mV, fails), 1.30% on VSS; build of ee0da38: top 0.98% and 0.91% | release run; build of ee0da38 |
 | levels | the tile's PASS under the top | pass | release run |
 | LVS and DRC | clean | pass | release run |
 | scan chains | at most 900 (tile) and 1,000 flops | tile 609, top 841; every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift`, release run |
 | no unknown control output after reset | none | none at both levels | `make reset-x`, release run |
-| inter-tile clock skew | 25 ps at every corner | SS 37.8 ps, TT 14.4 ps, FF 31.4 ps | `make check-clock-skew`, release run |
-| flat timing | 0 | func: SS setup -12.2 ps inside `u_tile_0_2`, hold -3.2 ps from row 3 into the strip; TT hold -1.4 ps (row 3); FF hold -4.8 ps inside `u_tile_0_2`, -3.1 ps (row 3); shift the same holds; neighbor crossings met (worst hold +5.4 ps at FF) | `make flat-timing`, release run |
+| inter-tile clock skew | 25 ps at every corner | SS 37.8 ps, TT 14.4 ps, FF 31.4 ps; build of ee0da38: 30.0, 9.3 and 20.9 ps | `make check-clock-skew`, release run; build of ee0da38 |
+| flat timing | 0 | func: SS setup -12.2 ps inside `u_tile_0_2`, hold -3.2 ps from row 3 into the strip; TT hold -1.4 ps (row 3); FF hold -4.8 ps inside `u_tile_0_2`, -3.1 ps (row 3); shift the same holds; neighbor crossings met (worst hold +5.4 ps at FF); build of ee0da38: SS setup -1.7 ps (the tile's own miss), hold from row 3 -1.2, -1.8 and -5.1 ps at SS, TT and FF | `make flat-timing`, release run; build of ee0da38 |
 | over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (782 of 1,024 `rmap_bits` nets, worst 577.5 ps, longest 333.7 um) | `make check-over-array`, release run |
 | closure figures | reported | all five reports written: no signal net in the M6 bands, window select +142.2 ps at SS, neighbor crossings met (worst hold +5.4 ps at FF), marker latency 137 cycles (129.2 ns of the 170 ns window), one round per 64 cycles, IR drop by rail VDD 2.29% and VSS 1.54% of 3% (`doc/closure.rst` still gives the whole build of fbefbf1) | `make closure`, release run's build |
 | hand-off views | both levels | written for both; the top's are marked not signed off; top Liberty against flat: SS and FF pass (largest difference +1.2 ps) | `make handoff HANDOFF_ALLOW_UNSIGNED=1`, `make check-top-liberty`, release run's build |
@@ -112,24 +134,30 @@ Open:
 
 - Top IR drop on VDD (R46): 2.07% in the release run, at column 0's tile
   clock drivers and their 27 delay cells, packed between the two syndrome
-  SRAMs. No attempt yet.
+  SRAMs. The drivers now stand beside the SRAMs, and the build of ee0da38
+  passes at 0.98%; a whole run has yet to confirm it.
 - Top slew on the over-array `rmap_bits` nets (R7): 146 pins over at SS,
   worst 577.5 ps, after three attempts (see `doc/design_review.rst`).
 - Flat timing inside the row 0 tiles (R44): setup -12.2 ps at SS and hold
-  -4.8 ps at FF in `u_tile_0_2`. The tile's clock pin drives two tree
-  roots, so that flat timing credits no reconvergence on the over-array
-  net into the tile (10.8 ps at that register at FF); one buffer at the
-  pin that feeds every tree is the fix, and waits for a tile build.
+  -4.8 ps at FF in `u_tile_0_2` in the release run, since the tile's clock
+  pin drove two tree roots and flat timing credited no reconvergence on
+  the over-array net into the tile. One buffer at the pin now feeds both,
+  and the build of ee0da38 shows only the tile's own -1.3 ps (R47) there;
+  a whole run has yet to confirm it.
+- Tile ECO route (R47): the router's ECO pass stopped four times on pins
+  without an access point in the build of ee0da38, so the tile kept its
+  routed database and missed setup at SS by 1.3 ps. The fallback that
+  routes every net again from the guides is not yet measured.
 - Flat timing from row 3 into the strip: hold -3.2 ps at SS, -1.4 ps at
-  TT and -3.1 ps at FF, which the top's sign-off on the tiles' views meets.
-  The tile's timing views that the top's flow reads give each output pin
-  the capacitance of the net inside the tile, which the view's tables
-  already carry (R41), so the top counts that net twice on every tile
-  output. The hand-off views are written without it; the flow's views
-  wait for a build that measures the change.
+  TT and -3.1 ps at FF in the release run, and -1.2, -1.8 and -5.1 ps in
+  the build of ee0da38, which the top's sign-off on the tiles' views
+  meets. The double-counted output nets of the tile's views (R41) were
+  not the cause: the build of ee0da38 has views without them. The cause
+  is not yet found.
 - Tile clock distribution (R22): the tiles' clock pins are 37.8 ps apart
   at SS, 14.4 ps at TT and 31.4 ps at FF (`make check-clock-skew`, limit
-  25 ps). Two trials of equal wire by construction are recorded. Drivers
+  25 ps; 30.0, 9.3 and 20.9 ps in the build of ee0da38). Two trials of
+  equal wire by construction are recorded. Drivers
   on the strip's south edge (`runs/tile-clock-equal-wire-trial.rst`) put
   the 16 clock pins within 6.4 ps at the tree, but the router took the
   nets of rows 2 and 3 onto M2 to M4, since it keeps clock nets that drive
@@ -142,9 +170,11 @@ Open:
   in place of delay cells; the flow does not have it yet.
 - Release: the release run failed on R45 and R46 (`doc/release-1.0.rst`);
   a second one is needed, and the `v1.0` tag waits for it.
+- The project's own misses stand in `signoff/pending` under keys without
+  a colon: `check-clock-skew`, `check-over-array` and `flat-timing`.
 - The second round of the top's second ECO (R40) had nothing to repair in
-  the whole build of fbefbf1 or in the release run, so it has not yet
-  been seen to work on a build.
+  the whole build of fbefbf1, the release run or the build of ee0da38, so
+  it has not yet been seen to work on a build.
 - The surviving mutants that no port-level test can reach are listed, each
   with its reason, in `tb/README.rst`.
 
