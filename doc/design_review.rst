@@ -768,6 +768,26 @@ the top-level testbench (``+test=NAME``) or model tests.
      - the tile's ``eco.log`` in the build of ee0da38; the next whole
        run
 
+   * - R48
+     - Flat timing of the build of ee0da38 missed hold at FF by 5.1 ps
+       from ``u_tile_3_2`` ``rmap_bits[48]`` into the strip's capture
+       flop, a path that the top's sign-off passed at +0.1 ps. The top's
+       second ECO releases the held over-array nets below the hold margin
+       for the repair, but it passed the 10 ps margin in seconds to a
+       session whose time unit is the picosecond. Only the 14 nets below
+       0 were released, and the repair stopped at +0.1 ps (RSZ-0064). The
+       tile's view gives that path's clock-to-output arc 6 ps more than
+       the tile's own netlist does in flat timing, which the full margin
+       covers.
+     - serious
+     - ``release_held`` (``flow/top_fix.tcl``) passes the margin in ps.
+       On a copy of that build's first ECO, 72 nets were released, 87
+       BUFx2 went in at the capture flops, the routed ``10_fix.odb`` held
+       +8.8 ps at FF, and flat hold from row 3 came to +4.0 ps at FF and
+       +10.5 ps at SS.
+     - run record "Top: hold repair of the over-array nets below the
+       margin"; the next whole run
+
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at
 the worst rail in the third pass.

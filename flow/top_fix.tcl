@@ -243,12 +243,15 @@ proc masters {} {
     return $found
 }
 
-# Over-array nets that fail hold at the loaded corner, released for the
-# repair
+# Over-array nets below the hold margin at the loaded corner, released for
+# the repair
+# The margin is given in ps, the session's time unit. Given in seconds, it
+# released only the nets below 0, and the repair left the others as they
+# were (RSZ-0064).
 proc release_held {margin} {
     set released {}
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max [expr {$margin * 1e-12}]] {
+                      -slack_max $margin] {
         set pin [get_property $path endpoint]
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
         if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue

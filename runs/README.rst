@@ -381,6 +381,16 @@ block's.
      - 0 (router); sign-off routing clean
      - 2,084 (sign-off)
      - closure-clock-pin-build.rst
+   * - hold release trial on the build of ee0da38 (R48)
+     - npd_top
+     - second ECO route (``10_fix.odb``)
+     - +36.4
+     - 0
+     - +11.3 (SS), +8.8 (FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - top-hold-release-trial.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's
