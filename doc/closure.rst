@@ -120,15 +120,15 @@ from a DEF of the same database. A wire counts inside a band when its drawn
 width reaches into it, and so does any M6 via pad or patch.
 
 The tile's figures below come from the signed-off tile's final database
-and SPEF (``build/npd_tile/final.odb`` and ``final.spef``, written at 04:56
-UTC on 24 December by the flow of commit 02e9a2e), measured by ``make
-closure`` at commit 248c77b.
+and SPEF of the release run of d493912 (``build/npd_tile/final.odb`` and
+``final.spef``, written at 06:51 UTC on 26 December), measured by ``make
+closure`` in the same clone after the run.
 
 ===============  ======================  ================
 M6 use           Outside the bands       Inside the bands
 ===============  ======================  ================
-signal wire      6,174.9 um on 503 nets  0
-signal via pads  1,295                   0, and no patch
+signal wire      6,277.8 um on 502 nets  0
+signal via pads  1,342                   0, and no patch
 power straps     1,468.8 um              0
 power via pads   280                     0
 ===============  ======================  ================
@@ -160,29 +160,28 @@ own extracted parasitics.
 =============  =====  ===========  ============  =======================  ===========  ==========  =========
 Group          Nets   Length (um)  Longest (um)  Layers                   M6 in bands  Slack (ps)  Slew (ps)
 =============  =====  ===========  ============  =======================  ===========  ==========  =========
-``bus``        362    1,613.0      14.9          M2 19%, M3 32%, M4 30%,  0            +165.0      25.9
-                                                 M5 14%, M6 5%
-``broadcast``  203    7,984.0      196.2         M2 11%, M3 27%, M4 42%,  0            +396.0      206.0
-                                                 M5 17%, M6 3%
-``enables``    51     1,138.0      39.5          M2 7%, M3 38%, M4 20%,   0            +334.3      67.6
-                                                 M5 35%
-``clocks``     294    6,646.9      59.2          M2 29%, M3 58%, M4 11%,  0            clock       33.4
-                                                 M5 2%
-``outputs``    1,512  13,624.9     68.8          M2 19%, M3 38%, M4 28%,  0            +10.0       198.7
-                                                 M5 11%, M6 4%
+``bus``        362    1,500.0      14.6          M2 19%, M3 35%, M4 30%,  0            +175.3      27.2
+                                                 M5 12%, M6 4%
+``broadcast``  202    7,940.8      184.0         M2 12%, M3 26%, M4 42%,  0            +408.9      187.5
+                                                 M5 18%, M6 3%
+``enables``    51     1,131.2      39.3          M2 9%, M3 40%, M4 18%,   0            +333.9      65.3
+                                                 M5 32%
+``clocks``     294    6,640.1      50.7          M2 29%, M3 58%, M4 11%,  0            clock       28.7
+                                                 M5 1%
+``outputs``    1,512  13,666.4     70.5          M2 19%, M3 37%, M4 28%,  0            +0.4        194.8
+                                                 M5 12%, M6 4%
 =============  =====  ===========  ============  =======================  ===========  ==========  =========
 
 No weight net uses a band, and no other signal net does either. The weight
-nets do use M6 between the bands. With the rows between the bands taken as
-bands (``make closure-bad``), the same wires put all 503 nets inside them,
-87 of them weight nets. The broadcast is the widest fan-out of the tile. Its
-longest net (``weight_data[8]``) spans 196.2 um of wire across the six
-slices, with 173.0 ps of slew at SS, and its worst slew is 206.0 ps (net
-``net1232``, 113.9 um), well inside the 320 ps of the Liberty views. The
-broadcast has 396.0 ps of setup slack at SS. The tight figure is on the
-register outputs. The output layer's weight registers (``u_output``) drive
-up to 69 um of wire to their product rows, and the worst path through them
-has 10.0 ps of slack at SS (net ``u_output/_0149_``).
+nets do use M6 between the bands. The broadcast is the widest fan-out of
+the tile. Its longest net spans 184.0 um of wire across the six slices,
+and its worst slew is 187.5 ps, well inside the 320 ps of the Liberty
+views. The broadcast has 408.9 ps of setup slack at SS. The tight figure
+is on the register outputs. The output layer's weight registers
+(``u_output``) drive up to 71 um of wire to their product rows, and the
+worst path through them has 0.4 ps of slack at SS (net
+``u_output/_0193_``), the tile's worst setup path. The bad input of
+``make closure-bad`` was not run again on this build.
 
 Window select
 -------------
@@ -194,25 +193,25 @@ registered behind one clock gate. ``scripts/closure_window.tcl`` counts the
 unit's cells by their ``u_window/`` prefix and times four path groups at SS,
 on the same final database and SPEF as the weight nets.
 
-The unit holds 1,588 cells (164.6 um2): 62 flops, one clock gate, 1,369
-logic cells from synthesis and 156 buffers that repair added. Three clock
+The unit holds 1,585 cells (164.4 um2): 62 flops, one clock gate, 1,369
+logic cells from synthesis and 153 buffers that repair added. Three clock
 tree buffers of its gated clock are counted apart.
 
 =====================  ==========  ============  =====  =======  ==========================================
 Path group             Slack (ps)  Arrival (ps)  Cells  Buffers  Worst path
 =====================  ==========  ============  =====  =======  ==========================================
-into the taps          +130.8      979.8         12     6        ``site_q[4]`` to ``taps[23]``
-event store to taps    +498.0      624.5         7      0        ``u_events/plane_c[69]`` to ``taps[26]``
-site counter to taps   +130.8      979.8         12     6        ``site_q[4]`` to ``taps[23]``
-taps to adder trees    +19.2       1,133.7       21     4        ``taps[8]`` to
+into the taps          +149.8      975.7         12     6        ``site_q[4]`` to ``taps[23]``
+event store to taps    +501.0      631.8         7      0        ``u_events/plane_c[69]`` to ``taps[26]``
+site counter to taps   +149.8      975.7         12     6        ``site_q[4]`` to ``taps[23]``
+taps to adder trees    +28.1       1,138.5       21     4        ``taps[8]`` to
                                                                  ``u_hidden[3].u_unit/partial_q[20]``
 =====================  ==========  ============  =====  =======  ==========================================
 
 The worst path into the taps starts at the site counter, not at the stored
 events. The counter bits steer every row and column multiplexer of the
 select, so six of the path's twelve cells are fan-out buffers, while the
-event bits reach the taps with 498.0 ps to spare. Note that the path out of
-the taps into the adder trees of the hidden units has only 19.2 ps at SS,
+event bits reach the taps with 501.0 ps to spare. Note that the path out of
+the taps into the adder trees of the hidden units has only 28.1 ps at SS,
 which makes it the tighter stage of the two.
 
 Neighbor crossings
@@ -236,37 +235,36 @@ each direction's worst setup and hold at SS, TT and FF in both modes, with
 the sender and receiver pins of each path.
 
 The figures below come from ``make flat-timing`` on the final netlists and
-SPEF of the whole build of fbefbf1 (the run of record, with the signed-off
-tile), read by ``make closure`` at commit fbefbf1. Slack is in ps, and each
+SPEF of the release run of d493912 (with the signed-off tile), read by
+``make closure`` in the same clone after the run. Slack is in ps, and each
 path runs from the sender's output pin to the receiver's input pin.
 
 =======  =========  ==========  =========  =================================  =================================
 Run      Direction  Setup (ps)  Hold (ps)  Worst setup path                   Worst hold path
 =======  =========  ==========  =========  =================================  =================================
-SS func  southward  +546.5      +105.2     ``u_tile_2_1`` to ``u_tile_3_1``,  ``u_tile_0_2`` to ``u_tile_1_2``,
-                                           ``event[7]``                       ``claim[2]``
-SS func  northward  +564.8      +87.5      ``u_tile_1_2`` to ``u_tile_0_2``,  ``u_tile_3_1`` to ``u_tile_2_1``,
-                                           ``state[0]``                       ``event[6]``
-SS func  eastward   +561.3      +77.7      ``u_tile_1_2`` to ``u_tile_1_3``,  ``u_tile_2_0`` to ``u_tile_2_1``,
+SS func  southward  +549.0      +93.9      ``u_tile_1_0`` to ``u_tile_2_0``,  ``u_tile_0_2`` to ``u_tile_1_2``,
+                                           ``event[4]``                       ``claim[2]``
+SS func  northward  +583.2      +72.1      ``u_tile_1_2`` to ``u_tile_0_2``,  ``u_tile_2_0`` to ``u_tile_1_0``,
+                                           ``state[5]``                       ``event[2]``
+SS func  eastward   +568.4      +76.5      ``u_tile_1_0`` to ``u_tile_1_1``,  ``u_tile_2_0`` to ``u_tile_2_1``,
                                            ``event[6]``                       ``event[3]``
-SS func  westward   +558.4      +101.6     ``u_tile_2_1`` to ``u_tile_2_0``,  ``u_tile_1_3`` to ``u_tile_1_2``,
+SS func  westward   +557.7      +106.7     ``u_tile_2_1`` to ``u_tile_2_0``,  ``u_tile_1_1`` to ``u_tile_1_0``,
                                            ``state[0]``                       ``event[4]``
-TT func  southward  +656.1      +76.3
-TT func  northward  +682.4      +50.7
-TT func  eastward   +659.2      +51.2
-TT func  westward   +666.2      +56.1
-FF func  southward  +705.6      +52.1
-FF func  northward  +739.5      +18.5      ``u_tile_2_3`` to ``u_tile_1_3``,  ``u_tile_1_0`` to ``u_tile_0_0``,
-                                           ``state[0]``                       ``event[6]``
-FF func  eastward   +712.2      +31.9
-FF func  westward   +719.8      +29.1
+TT func  southward  +649.2      +68.0
+TT func  northward  +692.2      +37.2
+TT func  eastward   +671.4      +45.2
+TT func  westward   +661.2      +66.5
+FF func  southward  +700.2      +50.4
+FF func  northward  +749.7      +10.1      ``u_tile_1_0`` to ``u_tile_0_0``,  ``u_tile_1_1`` to ``u_tile_0_1``,
+                                           ``state[5]``                       ``event[2]``
+FF func  eastward   +721.7      +21.5
+FF func  westward   +711.6      +36.7
 =======  =========  ==========  =========  =================================  =================================
 
 Every crossing is met at every corner. The worst setup is southward at SS
-(+546.5 ps) and the worst hold northward at FF (+18.5 ps). In shift the
-setup slack is over 9.6 ns, and hold is the same as in func apart from a
-few paths (worst +20.8 ps at FF). ``neighbor.txt`` lists the pins of every
-row, the shift rows included.
+(+549.0 ps) and the worst hold northward at FF (+10.1 ps). In shift the
+setup slack is over 9.6 ns, and hold is the same as in func.
+``neighbor.txt`` lists the pins of every row, the shift rows included.
 
 Latency and throughput
 ----------------------
@@ -297,7 +295,7 @@ limit                              160               150.9         64           
 =================================  ================  ============  ==============  ==========
 
 The tile's sign-off run (verdict PASS) simulates the tile's final netlist
-inside the top's RTL, and the top's sign-off run of record (verdict OPEN,
+inside the top's RTL, and the top's sign-off run of record (verdict FAIL,
 from checks that do not touch these figures) simulates the top's final
 netlist with its tiles. Every start of both gave the same two figures.
 
@@ -309,7 +307,8 @@ exactly 64.000. At 943 ps the marker leaves 129.2 ns after the last beat,
 ends at 150.9 ns. A round every 60.4 ns is far ahead of the 1 us code cycle.
 
 The own run used the frozen RTL (commit 325a177) and ran with ``make
-closure`` at commit 248c77b.
+closure`` after the release run of d493912, whose sign-off runs gave the
+other rows.
 
 Limits by level and by rail
 ---------------------------
@@ -355,9 +354,10 @@ gate, and the top's 84 chains run 608 to 841 flops on ``clk`` and 90 on
 Open
 ----
 
-- Flat timing of the whole build of fbefbf1 fails in func (setup -74.9 ps
-  at SS from ``scan_in[5]`` into a scan input of ``u_tile_0_1``, hold
-  -5.3 ps at FF at scan inputs inside the row 0 tiles), but the neighbor
-  crossings do not touch those paths.
+- Flat timing of the release run of d493912 fails in func (setup -12.6 ps
+  at SS from the ``syn_data[115]`` port, timed against a tile register as
+  its reference, R50, and hold -5.0 ps at FF from row 3's ``rmap_bits``
+  into the strip, R48), but the neighbor crossings do not touch those
+  paths.
 - No figure here is measured by a top that sign-off passes. Each waits for
   the top's next run of record.

@@ -786,7 +786,49 @@ the top-level testbench (``+test=NAME``) or model tests.
        +8.8 ps at FF, and flat hold from row 3 came to +4.0 ps at FF and
        +10.5 ps at SS.
      - run record "Top: hold repair of the over-array nets below the
-       margin"; the next whole run
+       margin"; the release run of d493912, built before the fix, has
+       -5.0 ps at FF; the next whole run
+
+   * - R49
+     - In the release run of d493912 the top missed hold at FF by 1.4 ps
+       from ``u_tile_1_3/rmap_bits[61]`` into its capture flop. The
+       second ECO released that over-array net for its hold repair in
+       both rounds, and the repair then timed the net on an estimate from
+       its global route, 31.6 fF and 30.1 ps of wire against the
+       extraction's 18.9 fF and 18.3 ps, read +11.1 ps and added no cell.
+     - serious
+     - None yet. The repair must time a released net on its extraction,
+       or the estimate must match the extraction of the over-array M7.
+     - the second round's FF session on a copy of that run's
+       ``10_fix.odb``, with ``report_checks`` before and after the
+       repair
+
+   * - R50
+     - Flat timing reads the top's constraints on the flat netlist, so
+       ``at_mean_arrival`` picks each port budget's reference register
+       from every register, the tiles' included. In the release run of
+       d493912 it took ``u_tile_3_2/u_hidden[3].u_unit/sum_q[4]``
+       (705.2 ps at SS on its late-derated path), and the
+       ``syn_data[115]`` input missed setup by 12.6 ps in flat timing,
+       while the top's sign-off, whose reference is a strip register,
+       met it.
+     - minor
+     - None yet. The flat script must take the port references that the
+       top's own timing takes.
+     - ``make flat-timing`` in the release run of d493912
+
+   * - R51
+     - In the release run of d493912 the clock transition at TT reached
+       66.1 ps (limit 60 ps) at ``u_res_queue/res_marker``: the tree
+       builder gave this register, at x 287.3 um, the leaf of the output
+       gate's tree at x 350.0 um, which drives eight ``res_data`` port
+       registers at the east edge. The tile's worst clock pin has the
+       same form (57.3 ps at TT): one leaf of ``u_ingress/round_clk``
+       drives port registers at both ends of the north edge.
+     - serious
+     - None yet. The 33.7 ps of the first release run came from the
+       same settings with another placement.
+     - the top's ``clocks`` check in the release run of d493912
 
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at

@@ -284,18 +284,18 @@ The figure is measured on the routed top in three places:
 =======================================  =============================
 Figure                                   Value
 =======================================  =============================
-``clk`` insertion delay, SS, TT, FF      675 ps, 504 ps, 404 ps
-``cfg_clk`` insertion delay, SS, TT, FF  143 ps, 105 ps, 83 ps
-tile insertion delay, in its views       227.3 ps at SS, 170.6 ps at TT,
-                                         138.5 ps at FF (mean over the
+``clk`` insertion delay, SS, TT, FF      648 ps, 485 ps, 390 ps
+``cfg_clk`` insertion delay, SS, TT, FF  146 ps, 106 ps, 85 ps
+tile insertion delay, in its views       253.5 ps at SS, 189.7 ps at TT,
+                                         153.6 ps at FF (mean over the
                                          tile's registers)
-skew between the tiles' registers        37.8 ps at SS, 14.4 ps at TT,
-                                         31.4 ps at FF (``make
+skew between the tiles' registers        34.9 ps at SS, 19.9 ps at TT,
+                                         31.8 ps at FF (``make
                                          check-clock-skew``)
 =======================================  =============================
 
 The insertion delays are the ``clock_arrival`` figures of the top's
-sign-off in the release run, and include the outside driver. The skew is
+sign-off in the release run of d493912, and include the outside driver. The skew is
 of the same database.
 
 Resets and the register port
@@ -389,10 +389,10 @@ the SRAMs at the figures above and each tile at the power of its sign-off run.
 =============================  =================================
 Figure                         Value
 =============================  =================================
-static IR drop on VDD and VSS  2.07% (14.5 mV, over the 2% limit,
-                               review R46) and 1.30%, and 2.29%
-                               and 1.54% with the tile's own drop
-power of the partition         91.2 mW over the bench workload at
+static IR drop on VDD and VSS  0.96% (6.7 mV) and 0.92% in the
+                               release run of d493912, and 1.18%
+                               and 1.15% with the tile's own drop
+power of the partition         91.4 mW over the bench workload at
                                TT
 =============================  =================================
 
@@ -487,12 +487,12 @@ Limits and open items
 The list of open items in *Hachioji-NPD*, section "Status", is the current
 one, and each miss of the top's sign-off has an entry in the top's pending
 list of sign-off. The tile is signed off (SIGNOFF PASS). The top is not:
-its run of record, the release run of commit 5c08a43 (*Hachioji-NPD 1.0
-release notes*), is SIGNOFF FAIL with 24 checks passed, on two misses
-that its pending list did not hold when it ran: the ``scan_in``
-crossings, which the configuration lists since, and the static drop on
-VDD. The figures come from that run and from the project's own checks on
-the same database.
+its run of record, the second release run, of commit d493912
+(*Hachioji-NPD 1.0 release notes*), is SIGNOFF FAIL with 24 checks
+passed, on two misses that its pending list did not hold when it ran: hold
+at FF on one over-array net and the clock transition at one register. The
+figures come from that run and from the project's own checks on the same
+database.
 
 .. list-table::
    :header-rows: 1
@@ -500,36 +500,36 @@ the same database.
 
    * - Item
      - State
-   * - static drop on VDD (review R46)
-     - 2.07% (14.5 mV) against 2% in the release run, at column 0's
-       tile clock drivers and their delay cells, between the two syndrome
-       SRAMs. VSS is 1.30%. With the drivers beside the SRAMs, the build
-       of ee0da38 gives 0.98% on VDD and 0.91% on VSS. Budget the
-       partition's share of the chip's 3% with the release run's VDD
-       figure until a release run confirms the fix.
+   * - hold at FF on one over-array net (review R49)
+     - -1.4 ps from ``u_tile_1_3/rmap_bits[61]`` into the strip's capture
+       flop, the only endpoint below 0. No fix yet.
+   * - clock transition at TT (review R51)
+     - 66.1 ps against 60 ps at ``u_res_queue/res_marker``, whose leaf
+       buffer stands 63 um away among the ``res_data`` port registers.
+       Only that register is over. No fix yet.
    * - slew on the over-array nets (review R7)
-     - 146 pins over the 320 ps limit at SS, worst 577.5 ps, at the
+     - 125 pins over the 320 ps limit at SS, worst 553.8 ps, at the
        strip's capture flops of the north tiles' ``rmap_bits``. The nets run
-       up to 334 um over the array with no repeater, since no cell row
+       up to 308 um over the array with no repeater, since no cell row
        exists outside the strip, and the extraction takes a wide M7 wire
        at the default width's resistance. Time any chip-level use of these
        nets' timing with the partition's own SPEF.
    * - skew between the tiles' registers (review R22)
-     - 37.8 ps at SS, 14.4 ps at TT and 31.4 ps at FF against 25 ps
+     - 34.9 ps at SS, 19.9 ps at TT and 31.8 ps at FF against 25 ps
        (``make check-clock-skew``). The tile clock nets run from about
        10 um (row 3) to about 270 um (row 0), and the delay cells that
        match them at one corner leave them apart at the other.
    * - flat timing
-     - The top's sign-off meets setup and hold on the tiles' views. Flat
-       timing of the same netlists and SPEF misses setup by 12.2 ps at SS
-       and hold by 4.8 ps at FF inside ``u_tile_0_2``, where the tile's
-       clock pin drives two tree roots, so that no reconvergence credit
-       covers the over-array clock net into the tile (review R44, fixed
-       since by one buffer at the pin), and hold by 3.2 ps at SS, 1.4 ps
-       at TT and 3.1 ps at FF from row 3's ``rmap_bits`` into the strip,
-       whose cause is not yet found.
-       Shift shows the same holds. The ``scan_in`` ports are not sampled
-       in func, and their setup is no longer checked there (review R42).
+     - The top's sign-off meets setup on the tiles' views, and hold but
+       for the path above. Flat timing of the same netlists and SPEF
+       misses hold from row 3's ``rmap_bits`` into the strip by 0.4 ps at
+       TT and 5.0 ps at FF (review R48, fixed in the flow since and
+       measured on a trial only). It also misses setup at SS by 12.6 ps
+       from ``syn_data[115]``, because it times the port against a tile
+       register as its reference (review R50), where the specification
+       and sign-off count from the strip's registers. No path inside a
+       tile misses. The ``scan_in`` ports are not sampled in func, and
+       their setup is not checked there (review R42).
    * - die area
      - 156,964.95 um2 against the locked 156,961 um2, which takes the
        frozen outline's height as 444.9 um instead of 444.912 um.

@@ -5,15 +5,15 @@ Release 1.0 of the neural predecoder partition is ``npd_top`` with sixteen
 copies of the hardened tile ``npd_tile`` and six SRAMs, in ASAP7 at a
 943 ps clock.
 
-Release state: not released. The release run of commit 5c08a43 signed off
-the tile (SIGNOFF PASS), and the top's sign-off failed on two misses that
-were not on its pending list when the run started: the crossings of the
-``scan_in`` ports into the tiles (R45, since fixed in the sign-off
-configuration) and the static drop on VDD (R46, 2.07% against 2%, open).
-A release run fails on such misses, so there is no ``v1.0`` tag, and a
-second release run from a clean clone is needed after R46. The hand-off
-views in ``handoff/`` are those of this run, and the top's manifest says
-that it is not signed off.
+Release state: not released. The second release run, of commit d493912,
+signed off the tile (SIGNOFF PASS). The top's sign-off failed on two
+misses that were not on its pending list when the run started: hold at FF
+on one over-array endpoint (-1.4 ps) and the clock-pin transition at TT
+on one register (66.1 ps against 60 ps). A release run fails on such
+misses, so there is no ``v1.0`` tag. Both misses are now in the pending
+list with their cause, and a third release run is needed once they are
+fixed. The hand-off views in ``handoff/`` are those of this run, and the
+top's manifest says that it is not signed off.
 
 What the release contains
 -------------------------
@@ -46,7 +46,7 @@ give the checksums that the release run's build produced.
 The release run
 ---------------
 
-On this machine (15 cores, 48 GiB), in a fresh clone of commit 5c08a43
+On this machine (15 cores, 48 GiB), in a fresh clone of commit d493912
 with an empty ``build/`` on a local disk, every file of the clone given
 the same modification time first, so that ``make`` takes no committed
 file for newer than another::
@@ -54,25 +54,23 @@ file for newer than another::
     taskset -c 0-11 make NUM_CORES=12 SIGNOFF_TILE_JOBS=3 SIGNOFF_JOBS=12 \
         SIGNOFF_FLAGS=--record signoff
 
-It started at 18:02:33 UTC on 2026-12-25 and ended at 23:04:59 UTC, after
-18,146 s (5 h 2 min), with exit status 2: the top's sign-off and two of
-the project's checks (``checks`` and ``flat-timing``) failed. The top's
-stages ran from 19:29 (synthesis) to 22:28 (GDS), with the tile's
-sign-off beside them; the top's sign-off and the project's checks
-followed. ``SIGNOFF_FLAGS=--record`` made each level's sign-off write its
-figures to ``runs/signoff.csv``, which is committed from this run.
+It started at 06:01:28 UTC on 2026-12-26 and ended at 10:46:34 UTC, after
+17,106 s (4 h 45 min), with exit status 2: the top's sign-off and two of
+the project's checks (``checks`` and ``flat-timing``) failed. The tile's stages ran from
+synthesis to GDS by 06:51, and its sign-off ended at 07:19. The top's
+stages ran from 06:51 (synthesis) to 10:10 (GDS), with the tile's
+sign-off beside them, and the top's sign-off and the project's checks
+followed.
+``SIGNOFF_FLAGS=--record`` made each level's sign-off write its figures to
+``runs/signoff.csv``, which is committed from this run.
 
-Commit 5c08a43 holds the changes of 40116a2 (R42: the func constraints
-check no setup from the ``scan_in`` ports; R44: flat timing in shift
-leaves ``scan_en`` free and fails on unclocked registers) and the
-``SIGNOFF_FLAGS`` setting. The tile's flow has not changed since its
-record (run record *Closure: tile sign-off, and the top on the tile's
-routed views*), and yet this build of it differs: setup -15.1 ps at SS
-after the detailed route (-12.4 ps in the record), an ECO of 3 cells
-(4), and at the end +0.4 ps of setup at SS and +5.6 ps of hold at FF
-(+4.7 and +4.9 ps). The machine had been replaced since the record's
-build, and the cause of the difference was not looked for. The top
-differs from the whole build of fbefbf1 in the same way.
+Commit d493912 holds, beyond the first release run's commit 5c08a43, the
+fixes of R41 (tile views without the output nets counted twice), R44 (one
+clock buffer at the tile's pin), R45 (the ``scan_in`` crossings listed in
+the sign-off configuration), R46 (the tile clock drivers beside the SRAMs)
+and R47 (a full reroute when the tile's ECO route stops twice on a pin
+without an access point). The tile's routed database met setup and hold
+at SS and FF, so its ECO changed no cell, and R47 was not exercised.
 
 Verdicts
 --------
@@ -83,41 +81,47 @@ clone, which has no copy of the locked limits beside it.
 =============================  ==============================================
 Figure                         Value
 =============================  ==============================================
-setup slack, func              SS +0.4 ps, TT +173.2 ps, FF +199.0 ps
-hold slack, func and shift     SS +23.3 ps, TT +11.6 ps, FF +5.6 ps
-port skew                      25.8 ps at SS (at most 47.15 ps)
-clock-pin transition at TT     50.9 ps (at most 60 ps)
-static IR drop                 VDD 0.22%, VSS 0.24% (at most 1%)
-power at TT                    2.56 mW
+setup slack, func              SS +0.4 ps, TT +168.2 ps, FF +196.5 ps
+hold slack, func and shift     SS +24.2 ps, TT +8.2 ps, FF +1.1 ps
+port skew                      26.5 ps at SS, 19.1 ps at TT, 15.0 ps at FF
+                               (at most 47.15 ps)
+clock-pin transition at TT     57.3 ps (at most 60 ps)
+static IR drop                 VDD 0.21%, VSS 0.24% (at most 1%)
+power at TT                    2.58 mW
+utilization                    64.4%
 =============================  ==============================================
 
-Top: SIGNOFF FAIL, 24 checks passed. Failed: ``crossings`` and ``ir``;
-open: ``electrical`` and ``goals``.
+Top: SIGNOFF FAIL, 24 checks passed. Failed: ``slack`` and ``clocks``;
+open: ``electrical`` and ``goals``. The top's own ``ir`` check, which
+failed in the first release run, passes.
 
-- ``crossings``: 80 crossings from the ``scan_in`` ports into the tiles'
-  ``scan_in`` pins with no entry (R45). The func constraints of R42 time
-  only the hold from these ports, and the check takes an input with a
-  false path as asynchronous. The configuration now lists them as
-  ``static`` with the scan chain tracer's proof as the reason, and
-  ``signoff run --only crossings`` on this build passes.
-- ``ir``: VDD 2.07% (14.5 mV) at ``tile_clock_column_0`` (39.9, 88.3) um,
-  over the 2% limit (R46; 1.47% in the whole build of fbefbf1). VSS
-  1.30%. Listed in the pending list after the run.
-- ``electrical``: 146 pins over the 320 ps slew limit at SS (78 at TT, 68
-  at FF), worst 577.5 ps at ``u_compactor/g_capture[0].bits[13]`` D, on
+- ``slack``: hold -1.4 ps at FF in func and shift, from
+  ``u_tile_1_3/rmap_bits[61]`` into ``u_compactor/g_capture[7].bits[61]``,
+  the only endpoint below 0. The second ECO released this over-array net
+  for its hold repair in both rounds, but the repair then timed it on an
+  estimate from its global route (31.6 fF and 30.1 ps of wire against the
+  extraction's 18.9 fF and 18.3 ps), read +11.1 ps and added nothing.
+  Listed since.
+- ``clocks``: 66.1 ps of clock transition at TT on
+  ``u_res_queue/res_marker``. The tree builder gave this register, at x
+  287.3 um, the leaf of the output gate's tree at x 350.0 um, which drives
+  eight ``res_data`` port registers at the east edge, so 63 um of leaf
+  wire reach it. Listed since.
+- ``electrical``: 125 pins over the 320 ps slew limit at SS (64 at TT, 60
+  at FF), worst 553.8 ps at ``u_compactor/g_capture[3].bits[46]`` D, on
   the over-array ``rmap_bits`` nets (R7, listed).
 - ``goals``: the die area that the locked bound misstates (listed).
 
 =============================  ==============================================
 Figure                         Value
 =============================  ==============================================
-setup slack, func              SS +10.1 ps, TT +148.0 ps, FF +226.8 ps
-hold slack, func and shift     SS +1.9 ps, TT +3.6 ps, FF +0.4 ps
-port skew (``clk``)            39.6 ps at SS, 29.0 ps at TT, 23.0 ps at FF
+setup slack, func              SS +1.7 ps, TT +141.8 ps, FF +217.7 ps
+hold slack, func and shift     SS +1.5 ps, TT +0.6 ps, FF -1.4 ps (fails)
+port skew (``clk``)            40.7 ps at SS, 32.8 ps at TT, 27.8 ps at FF
                                (at most 47.15 ps)
-clock-pin transition at TT     33.7 ps (at most 60 ps)
-static IR drop                 VDD 2.07% (fails), VSS 1.30% (at most 2%)
-power at TT                    91.2 mW
+clock-pin transition at TT     66.1 ps (fails; at most 60 ps)
+static IR drop                 VDD 0.96% (6.7 mV), VSS 0.92% (at most 2%)
+power at TT                    91.4 mW
 routing, DRC, LVS, levels      pass
 =============================  ==============================================
 
@@ -130,24 +134,22 @@ From the same ``make signoff``, on the release run's build:
 Check                      Result
 =========================  ==================================================
 ``make checks``            FAIL on two of seven. Inter-tile clock skew
-                           37.8 ps at SS, 14.4 ps at TT and 31.4 ps at FF
+                           34.9 ps at SS, 19.9 ps at TT and 31.8 ps at FF
                            (at most 25 ps, R22). Over-array nets: 5 kinds
-                           of miss on 1,544 nets, among them 782 of 1,024
-                           ``rmap_bits`` nets, worst far-end slew 577.5 ps,
-                           longest 333.7 um (R7). SLVT share 17.8% (tile)
-                           and 5.4% (top), at most 28%; tile utilization
-                           64.4%; 1,422 of 1,422 slice registers in their
-                           bands: pass
-``make flat-timing``       FAIL at every corner and mode. Func: SS setup
-                           -12.2 ps inside ``u_tile_0_2`` (the path that
-                           the tile alone meets by 0.4 ps) and hold
-                           -3.2 ps from row 3's ``rmap_bits`` into the
-                           strip; TT hold -1.4 ps from row 3 into the
-                           strip; FF hold -4.8 ps at a scan input inside
-                           ``u_tile_0_2`` and -3.1 ps from row 3 into the
-                           strip. Shift: the same holds. Neighbor
-                           crossings met at every corner (worst hold
-                           +5.4 ps at FF); no register without a clock
+                           of miss on 1,544 nets, among them 801 of 1,024
+                           ``rmap_bits`` nets, worst far-end slew 553.8 ps
+                           on them, longest net 325.6 um (R7). SLVT share
+                           17.8% (tile) and 5.1% (top), at most 28%; tile
+                           utilization 64.4%; 1,422 of 1,422 slice
+                           registers in their bands: pass
+``make flat-timing``       FAIL in five of six runs. Func: SS setup -12.6 ps
+                           from the ``syn_data[115]`` port into its ingress
+                           register; hold from row 3's ``rmap_bits`` into
+                           the strip +1.1 ps at SS, -0.4 ps at TT and
+                           -5.0 ps at FF. Shift: the same holds, SS passes.
+                           Neighbor crossings met at every corner (worst
+                           hold +10.1 ps at FF); no register without a
+                           clock
 ``make reset-x``           PASS at both levels
 ``make scan-shift``        PASS at both levels: the tile's 5 chains
                            (longest 609 flops) and the top's 84 (longest
@@ -155,49 +157,53 @@ Check                      Result
                            inputs
 =========================  ==================================================
 
-The misses inside ``u_tile_0_2`` come from its clock pin, which drives two
-tree roots, so that flat timing credits no reconvergence on the
-over-array clock net into the tile (design review R44). The row 3 misses,
-which the top's sign-off on the tiles' views meets, are of the kind that
-R41 predicts: the tile's timing views that the top's flow reads count
-each output net twice, so the top's hold repair sees those paths slower
-than they are. No build has yet measured that fix.
+The flat setup miss at SS is on a port path that the top's sign-off meets.
+Flat timing reads the top's constraints on the whole netlist, so each
+port budget counts from the register nearest the mean clock arrival of
+every register, the tiles' included. Here that is
+``u_tile_3_2/u_hidden[3].u_unit/sum_q[4]``, whose clock arrives at
+705.2 ps at SS with the late derate on its whole path through the tile
+clock distribution, where sign-off takes one of the strip's own
+registers. The
+flat check then times the port against another reference than the
+specification's, which makes its port figures wrong. This was found after
+the run and is not yet fixed in the script.
+
+The row 3 hold misses are the two causes of R48: the second ECO released
+only the over-array nets below 0 for its hold repair, and the tile's view
+gives those paths a few ps more than the tile's own netlist does. The unit
+fix came after this run (8b03f17); on a copy of the build of ee0da38 it
+took the flat row 3 hold at FF from -5.1 ps to +4.0 ps.
 
 Closure figures
 ---------------
 
-``make closure`` on the release run's build passed, with all five
-reports written (``doc/closure.rst`` still gives the tables of the whole
-build of fbefbf1):
+``make closure`` in the release run's clone, after the run, passed with
+all five reports written; ``doc/closure.rst`` gives their tables:
 
 - Weight fan-out: no signal net, and no weight net, uses a reserved M6
-  band; 1,512 weight and bias registers.
-- Window select: worst setup slack into the taps +142.2 ps at SS, from the
-  site counter; 1,588 cells in ``u_window``.
-- Neighbor crossings: worst setup +553.0 ps (SS, westward), worst hold
-  +5.4 ps (FF, northward), from the release run's flat timing.
+  band; 1,512 weight and bias registers. The worst path through the
+  weight registers' outputs has +0.4 ps at SS, which is the tile's worst
+  setup path.
+- Window select: worst setup slack into the taps +149.8 ps at SS, from the
+  site counter; 1,585 cells in ``u_window``.
+- Neighbor crossings: worst setup +549.0 ps (SS, southward), worst hold
+  +10.1 ps (FF, northward), from the release run's flat timing.
 - Latency: 137 cycles (129.2 ns, 40.8 ns inside the matcher's 170 ns
   window) and one round per 64 cycles, on the RTL bench and on both
   levels' sign-off bench and gate-level runs.
-- Limits by rail: the tile's and the top's static drop add up to 2.29% on
-  VDD and 1.54% on VSS, within the 3% budget, while the top alone misses
-  its 2% on VDD (R46).
+- Limits by rail: the tile's and the top's static drop add up to 1.18% on
+  VDD and 1.15% on VSS, within the 3% budget.
 
 Hand-off views
 --------------
 
-``make handoff HANDOFF_ALLOW_UNSIGNED=1`` wrote the views of both levels
-from the release run's databases: HANDOFF PASS for both, the tile's on its
-PASS, the top's marked not signed off, since its run's verdict is FAIL.
-The release run's own hand-off, at 5c08a43, named the top's layout
-wrongly: its manifest said that the sign-off run had read another
-``final.gds``, because the top's run also lists the tile's file of that
-name, and the manifest took the first. With the manifest matching by
-path (commit 9cdf0b7), the views were written again from the same
-databases at commit 9588ef7; they differ from the first only in their
-generator lines, and the layout, netlists and SPEF have the same
-checksums. ``make handoff-commit-views`` copied the text views into
-``handoff/``:
+``make handoff-tile`` after the tile's verdict and ``make -o handoff-tile
+HANDOFF_ALLOW_UNSIGNED=1 handoff-top`` after the top's wrote the views of
+both levels from the release run's databases, in the same clone: HANDOFF
+PASS for both, the tile's on its PASS, the top's marked not signed off,
+since its run's verdict is FAIL. ``make handoff-commit-views`` copied the
+text views into ``handoff/``:
 
 =========================  ==================================================
 Level                      Views
@@ -210,13 +216,26 @@ Level                      Views
 =========================  ==================================================
 
 Each manifest gives every file's sha256 and size, the commit, the
-database and the sign-off run with its verdict. The top's GDS is
-``2fd45d7e...`` (68,734,732 bytes) and the tile's ``356ec7ff...``
-(35,328,548 bytes).
+database and the sign-off run with its verdict. The manifests name
+commit d493912 with one uncommitted change, ``runs/signoff.csv``, which
+the run's ``--record`` wrote. The top's GDS is ``363f5519...``
+(69,180,214 bytes) and the tile's ``e9a3b35d...`` (35,344,820 bytes).
 
 ``make check-top-liberty`` on these views: PASS at SS and at FF, 1,598
 arcs each within 5 ps or 3% of flat timing of the top's netlist and SPEF;
-the largest difference is +1.2 ps (``scan_out[51]`` from ``scan_en``).
+the largest difference is -6.6 ps at SS and -3.0 ps at FF, both on
+``syn_ready`` (within 3% of the flat value).
+
+First release run
+-----------------
+
+The first release run, of commit 5c08a43 on 2026-12-25 (5 h 2 min, exit
+status 2), also signed off the tile. The top failed there on the
+``scan_in`` crossings (R45) and on the static drop on VDD, 2.07% against
+2% at column 0's tile clock drivers (R46), and flat timing missed setup by
+12.2 ps at SS inside the row 0 tiles (R44). All three were fixed in commit
+d493912, and this run confirms each: ``crossings`` and ``ir`` pass, and
+no flat path inside a tile misses.
 
 Open items
 ----------
@@ -227,34 +246,23 @@ project's own checks, and the design review gives its case and fix.
 =====================================  ======================================
 Item                                   State
 =====================================  ======================================
-static drop on VDD (R46)               2.07% against 2% at column 0's tile
-                                       clock drivers; drivers moved beside
-                                       the SRAMs since, 0.98% in the build
-                                       of ee0da38
-scan inputs' crossings (R45)           fixed in the sign-off configuration
-                                       after the run; ``--only crossings``
-                                       passes on this build
-over-array slew (R7)                   146 pins over 320 ps at SS, worst
-                                       577.5 ps; three attempts recorded
-inter-tile clock skew (R22)            37.8 ps at SS, 31.4 ps at FF against
+hold at FF on one over-array net       -1.4 ps; the second ECO's repair
+                                       times a released net on its
+                                       global-route estimate, not on its
+                                       extraction; no fix yet
+clock-pin transition at TT             66.1 ps at ``u_res_queue/
+                                       res_marker``, on a leaf 63 um away;
+                                       no fix yet
+flat timing from row 3 (R48)           hold -5.0 ps at FF; the unit fix is
+                                       in 8b03f17, measured on a trial
+flat timing of the top's ports         -12.6 ps at SS, a wrong port
+                                       reference in the flat script
+over-array slew (R7)                   125 pins over 320 ps at SS, worst
+                                       553.8 ps; three attempts recorded
+inter-tile clock skew (R22)            34.9 ps at SS, 31.8 ps at FF against
                                        25 ps
-flat timing in the row 0 tiles (R44)   setup -12.2 ps at SS, hold -4.8 ps at
-                                       FF; one clock buffer at the tile's
-                                       pin since, and the build of ee0da38
-                                       shows only the tile's own miss
-flat timing from row 3                 hold -3.2 ps at SS, -1.4 ps at TT,
-                                       -3.1 ps at FF; the views' fix of R41
-                                       did not remove it in the build of
-                                       ee0da38 (-5.1 ps at FF), cause open
 die area                               the locked bound misstates the
                                        frozen outline's height
 SRAM views                             typical only, so the SRAMs' timing
                                        and power are estimates
 =====================================  ======================================
-
-The build of ee0da38 is recorded in ``runs/closure-clock-pin-build.rst``.
-Its tile missed setup by 1.3 ps at SS because the router's ECO pass
-stopped on pins without an access point (R47), for which the flow has a
-fallback since de93dcc. A second release run, from a clean clone of a
-commit that holds these fixes, makes the release when its only misses are listed ones; the tag ``v1.0``
-goes on that commit.

@@ -391,6 +391,26 @@ block's.
      - 0 (router)
      - not measured
      - top-hold-release-trial.rst
+   * - release run of d493912
+     - npd_tile
+     - sign-off, PASS (no ECO change)
+     - +0.4
+     - 0
+     - +24.2 (SS), +1.1 (FF)
+     - 0
+     - 0 (router); sign-off routing clean
+     - 3,448 (sign-off)
+     - ../doc/release-1.0.rst
+   * - release run of d493912
+     - npd_top
+     - sign-off, FAIL on ``slack`` (hold at FF) and ``clocks``
+     - +1.7
+     - 0
+     - +1.5 (SS), -1.4 (FF)
+     - 0
+     - 0 (router); sign-off routing clean
+     - 2,129 (sign-off)
+     - ../doc/release-1.0.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's

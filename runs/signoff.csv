@@ -1,30 +1,30 @@
 name,figure,value
 npd_tile,bench_marker_latency,137
 npd_tile,bench_round_cycles,64
-npd_tile,cell_area_um2,3447.65
+npd_tile,cell_area_um2,3447.94
 npd_tile,core_area_um2,5393.43
 npd_tile,die_area_um2,5715.36
 npd_tile,excepted_endpoints,0
 npd_tile,exceptions,4
-npd_tile,hold_slack_ns,0.005623
+npd_tile,hold_slack_ns,0.001112
 npd_tile,period_ns,0.943
-npd_tile,power_mw,2.56427
-npd_tile,setup_slack_ns,0.000387
+npd_tile,power_mw,2.57593
+npd_tile,setup_slack_ns,0.000445
 npd_tile,synth_cells,21159
 npd_tile,timed_endpoints,12583
-npd_tile,wire_length_um,135835
+npd_tile,wire_length_um,135705
 npd_top,bench_marker_latency,137
 npd_top,bench_round_cycles,64
-npd_top,cell_area_um2,2079.25
+npd_top,cell_area_um2,2128.88
 npd_top,core_area_um2,31903.1
 npd_top,die_area_um2,156965
 npd_top,excepted_endpoints,428
 npd_top,exceptions,29
-npd_top,hold_slack_ns,0.000351
-npd_top,max_delays_ns,12.5609
+npd_top,hold_slack_ns,-0.001433
+npd_top,max_delays_ns,12.5344
 npd_top,period_ns,0.943
-npd_top,power_mw,91.2009
-npd_top,setup_slack_ns,0.01006
+npd_top,power_mw,91.4132
+npd_top,setup_slack_ns,0.001742
 npd_top,synth_cells,8512
 npd_top,timed_endpoints,15966
-npd_top,wire_length_um,542503
+npd_top,wire_length_um,543541

@@ -21,54 +21,35 @@ in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 The RTL is frozen at commit 325a177. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
 
-Release 1.0 is not made yet. Its release run, `make signoff` from a fresh
-clone of commit 5c08a43 with `SIGNOFF_FLAGS=--record`, ran from 18:02 to
-23:05 UTC on 2026-12-25 (5 h 2 min, 12 threads) and exited with status 2
-(`doc/release-1.0.rst`). It is the run of record, and the figures below
-are of it unless a row names another.
+Release 1.0 is not made yet. Its second release run, `make signoff` from
+a fresh clone of commit d493912 with `SIGNOFF_FLAGS=--record`, ran from
+06:01 to 10:47 UTC on 2026-12-26 (4 h 45 min, 12 threads) and exited with
+status 2 (`doc/release-1.0.rst`). It is the run of record, and the
+figures below are of it unless a row names another.
 
 - The tile is signed off: SIGNOFF PASS with `--record`, 26 checks passed
-  (setup +0.4 ps at SS, hold +5.6 ps at FF).
-- The top is not signed off: SIGNOFF FAIL, 24 checks passed. Failed:
-  `crossings`, on the 80 crossings of the `scan_in` ports into the tiles
-  that the constraints of R42 made asynchronous to the check (R45; the
-  configuration lists them since, and `--only crossings` on this build
-  passes), and `ir`, VDD 2.07% against 2% at column 0's tile clock
-  drivers (R46, fixed since, see below). Open as listed: `electrical`,
-  the over-array slew (R7), and `goals`, the die area that the locked
-  limit misstates.
-- Routing, DRC, LVS, levels, setup and hold at every corner in both
-  modes, the port skew and the clock-pin slew pass at the top.
-- The project's checks: `reset-x` and `scan-shift` pass; `checks` fails
-  on the inter-tile skew (R22) and the over-array nets (R7);
-  `flat-timing` fails inside the row 0 tiles (R44) and from row 3 into
-  the strip (cause not yet found; the build of ee0da38 ruled out R41).
+  (setup +0.4 ps at SS, hold +1.1 ps at FF). Its routed database met
+  timing, so its ECO changed nothing.
+- The top is not signed off: SIGNOFF FAIL, 24 checks passed. Failed, and
+  listed in `signoff/pending` since: `slack`, hold -1.4 ps at FF on one
+  over-array net, which the second ECO's repair timed on a global-route
+  estimate instead of its extraction (R49); and `clocks`, 66.1 ps of
+  clock transition at TT at `u_res_queue/res_marker`, 63 um from its
+  leaf buffer (R51). Open as listed: `electrical`, the over-array slew
+  (R7), and `goals`, the die area that the locked limit misstates.
+- The first release run's misses are closed: the top's `crossings` (R45)
+  and `ir` (R46, VDD 0.96%) pass, and flat timing finds no miss inside a
+  tile (R44).
+- Routing, DRC, LVS, levels, setup at every corner and the port skew pass
+  at the top.
+- The project's checks: `reset-x` and `scan-shift` pass;
+  `checks` fails on the inter-tile skew (R22) and the over-array nets
+  (R7); `flat-timing` fails on the hold from row 3 into the strip (R48,
+  fixed after the run in 8b03f17 and measured on a trial) and on a port
+  path that it times against the wrong reference (R50).
 
-A later build of commit ee0da38 (`runs/closure-clock-pin-build.rst`),
-restarted from the release run's tile placement and top synthesis and run
-without `--record`, measured three fixes:
-
-- R46, the tile clock drivers of columns 0 and 3 placed beside the SRAMs:
-  the top's `ir` check passes, VDD 0.98% and VSS 0.91%. The row is gone
-  from `signoff/pending`.
-- R44, one clock buffer at the tile's pin: the flat setup miss inside the
-  row 0 tiles fell from -12.2 ps to -1.7 ps at SS, which is the tile's own
-  miss in that build, and no tile register is among the ten worst flat
-  holds at FF.
-- R41, tile views without the output nets counted twice: the top's
-  routed setup at SS rose from +10.2 ps to +36.4 ps, but the flat hold
-  misses from row 3 into the strip stayed (-5.1 ps at FF), so R41 was not
-  their cause.
-
-In that build the tile's ECO was not applied (R47): the router stopped
-four times on pins without an access point, and the tile missed setup at
-SS by 1.3 ps. The ECO route now drops every wire and routes again after
-a second such stop (de93dcc), which no build has measured yet.
-
-There is no `v1.0` tag: a second release run, from a clean clone of a
-commit that holds these fixes, is needed. The hand-off views in
-`handoff/` are of the release run of 5c08a43; the top's manifest says
-that it is not signed off.
+There is no `v1.0` tag. The hand-off views in `handoff/` are of this run;
+the top's manifest says that it is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -77,26 +58,26 @@ that it is not signed off.
 | bench on RTL and final netlists (gatesim) | all pass | pass at both levels | release run |
 | mutants, coverage | as locked | pass at both levels | release run |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks | release run |
-| tile setup and hold slack | 0 at every corner | SS setup +0.4 ps, FF hold +5.6 ps | release run |
-| SLVT share | at most 28% | tile 17.8%, top 5.4% | `make check-vt`, release run |
+| tile setup and hold slack | 0 at every corner | SS setup +0.4 ps, FF hold +1.1 ps | release run |
+| SLVT share | at most 28% | tile 17.8%, top 5.1% | `make check-vt`, release run |
 | tile utilization | 58% at the start | 64.4% routed | `make check-utilization`, release run |
 | tile slice bands | every scripted register in its band | 1,422 of 1,422 | `make check-slices`, release run |
-| top sign-off | SIGNOFF PASS | FAIL, 24 checks passed; `crossings` (R45, since listed) and `ir` (R46) | release run |
-| top setup slack, func | 0 at every corner | SS +10.1 ps, TT +148.0 ps, FF +226.8 ps | release run |
-| top hold slack | 0 at every corner | SS +1.9 ps, TT +3.6 ps, FF +0.4 ps, func and shift | release run |
-| top port skew and clock-pin slew | 5% of the period (47.15 ps), 60 ps at TT | port skew 39.6 ps at SS, 29.0 ps at TT, 23.0 ps at FF; clock-pin slew 33.7 ps at TT | release run |
-| top slew | 320 ps | 146 pins over at SS (78 at TT, 68 at FF), worst 577.5 ps, over-array `rmap_bits` nets | release run |
+| top sign-off | SIGNOFF PASS | FAIL, 24 checks passed; `slack` (R49) and `clocks` (R51), both listed since | release run |
+| top setup slack, func | 0 at every corner | SS +1.7 ps, TT +141.8 ps, FF +217.7 ps | release run |
+| top hold slack | 0 at every corner | SS +1.5 ps, TT +0.6 ps, FF -1.4 ps (one endpoint), func and shift | release run |
+| top port skew and clock-pin slew | 5% of the period (47.15 ps), 60 ps at TT | port skew 40.7 ps at SS, 32.8 ps at TT, 27.8 ps at FF; clock-pin slew 66.1 ps at TT (one pin, fails); tile 57.3 ps | release run |
+| top slew | 320 ps | 125 pins over at SS (64 at TT, 60 at FF), worst 553.8 ps, over-array `rmap_bits` nets | release run |
 | routing | clean | clean | release run |
-| static IR drop | tile 1%, top 2% | tile 0.24%; top 2.07% on VDD (14.5 mV, fails), 1.30% on VSS; build of ee0da38: top 0.98% and 0.91% | release run; build of ee0da38 |
+| static IR drop | tile 1%, top 2% | tile 0.21% on VDD, 0.24% on VSS; top 0.96% on VDD (6.7 mV), 0.92% on VSS | release run |
 | levels | the tile's PASS under the top | pass | release run |
 | LVS and DRC | clean | pass | release run |
 | scan chains | at most 900 (tile) and 1,000 flops | tile 609, top 841; every chain shifts as traced; gated outputs hold 0 in func | `make scan-shift`, release run |
 | no unknown control output after reset | none | none at both levels | `make reset-x`, release run |
-| inter-tile clock skew | 25 ps at every corner | SS 37.8 ps, TT 14.4 ps, FF 31.4 ps; build of ee0da38: 30.0, 9.3 and 20.9 ps | `make check-clock-skew`, release run; build of ee0da38 |
-| flat timing | 0 | func: SS setup -12.2 ps inside `u_tile_0_2`, hold -3.2 ps from row 3 into the strip; TT hold -1.4 ps (row 3); FF hold -4.8 ps inside `u_tile_0_2`, -3.1 ps (row 3); shift the same holds; neighbor crossings met (worst hold +5.4 ps at FF); build of ee0da38: SS setup -1.7 ps (the tile's own miss), hold from row 3 -1.2, -1.8 and -5.1 ps at SS, TT and FF | `make flat-timing`, release run; build of ee0da38 |
-| over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (782 of 1,024 `rmap_bits` nets, worst 577.5 ps, longest 333.7 um) | `make check-over-array`, release run |
-| closure figures | reported | all five reports written: no signal net in the M6 bands, window select +142.2 ps at SS, neighbor crossings met (worst hold +5.4 ps at FF), marker latency 137 cycles (129.2 ns of the 170 ns window), one round per 64 cycles, IR drop by rail VDD 2.29% and VSS 1.54% of 3% (`doc/closure.rst` still gives the whole build of fbefbf1) | `make closure`, release run's build |
-| hand-off views | both levels | written for both; the top's are marked not signed off; top Liberty against flat: SS and FF pass (largest difference +1.2 ps) | `make handoff HANDOFF_ALLOW_UNSIGNED=1`, `make check-top-liberty`, release run's build |
+| inter-tile clock skew | 25 ps at every corner | SS 34.9 ps, TT 19.9 ps, FF 31.8 ps | `make check-clock-skew`, release run |
+| flat timing | 0 | func: SS setup -12.6 ps from `syn_data[115]` against a tile register as port reference (R50); hold from row 3 into the strip +1.1, -0.4 and -5.0 ps at SS, TT and FF (R48); shift the same holds; no miss inside a tile; neighbor crossings met (worst hold +10.1 ps at FF); trial of the R48 fix on the build of ee0da38: row 3 hold -5.1 to +4.0 ps at FF | `make flat-timing`, release run; `runs/top-hold-release-trial.rst` |
+| over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (801 of 1,024 `rmap_bits` nets, worst 553.8 ps; longest net 325.6 um) | `make check-over-array`, release run |
+| closure figures | reported | all five reports written: no signal net in the M6 bands, window select +149.8 ps at SS, neighbor crossings met (worst hold +10.1 ps at FF), marker latency 137 cycles (129.2 ns of the 170 ns window), one round per 64 cycles, IR drop by rail VDD 1.18% and VSS 1.15% of 3% | `make closure`, release run's build |
+| hand-off views | both levels | written for both; the top's are marked not signed off; top Liberty against flat: SS and FF pass (largest difference -6.6 ps at SS, within 3%) | `make handoff HANDOFF_ALLOW_UNSIGNED=1`, `make check-top-liberty`, release run's build |
 
 Closed since the runs before, each measured by sign-off:
 
@@ -125,39 +106,40 @@ is not its own), the clock-pin transition at TT (R39), the port skew that
 R39 pushed over (R43), and the first ECO's router violations on the root
 nets' rule (R37).
 
-Closed by the release run: the flat setup miss at SS from the `scan_in`
-ports (R42, -73.9 ps in the whole build of fbefbf1), whose setup the func
-constraints no longer check, as the scan chain tracer proves that no
-register samples them in func.
+Closed by the first release run (5c08a43): the flat setup miss at SS from
+the `scan_in` ports (R42, -73.9 ps in the whole build of fbefbf1), whose
+setup the func constraints no longer check, as the scan chain tracer
+proves that no register samples them in func.
+
+Closed by the second release run (d493912): the `scan_in` crossings
+(R45), the top's static drop on VDD (R46, 2.07% to 0.96%) and the flat
+misses inside the row 0 tiles (R44, -12.2 ps of setup at SS to none).
 
 Open:
 
-- Top IR drop on VDD (R46): 2.07% in the release run, at column 0's tile
-  clock drivers and their 27 delay cells, packed between the two syndrome
-  SRAMs. The drivers now stand beside the SRAMs, and the build of ee0da38
-  passes at 0.98%; a whole run has yet to confirm it.
-- Top slew on the over-array `rmap_bits` nets (R7): 146 pins over at SS,
-  worst 577.5 ps, after three attempts (see `doc/design_review.rst`).
-- Flat timing inside the row 0 tiles (R44): setup -12.2 ps at SS and hold
-  -4.8 ps at FF in `u_tile_0_2` in the release run, since the tile's clock
-  pin drove two tree roots and flat timing credited no reconvergence on
-  the over-array net into the tile. One buffer at the pin now feeds both,
-  and the build of ee0da38 shows only the tile's own -1.3 ps (R47) there;
-  a whole run has yet to confirm it.
-- Tile ECO route (R47): the router's ECO pass stopped four times on pins
-  without an access point in the build of ee0da38, so the tile kept its
-  routed database and missed setup at SS by 1.3 ps. The fallback that
-  routes every net again from the guides is not yet measured.
-- Flat timing from row 3 into the strip: hold -3.2 ps at SS, -1.4 ps at
-  TT and -3.1 ps at FF in the release run, and -1.2, -1.8 and -5.1 ps in
-  the build of ee0da38, which the top's sign-off on the tiles' views
-  meets. The double-counted output nets of the tile's views (R41) were
-  not the cause: the build of ee0da38 has views without them. The cause
-  is not yet found.
-- Tile clock distribution (R22): the tiles' clock pins are 37.8 ps apart
-  at SS, 14.4 ps at TT and 31.4 ps at FF (`make check-clock-skew`, limit
-  25 ps; 30.0, 9.3 and 20.9 ps in the build of ee0da38). Two trials of
-  equal wire by construction are recorded. Drivers
+- Top hold at FF (R49): -1.4 ps from `u_tile_1_3/rmap_bits[61]` into its
+  capture flop. The second ECO releases such a net for its hold repair,
+  and the repair then times it on a global-route estimate (31.6 fF and
+  30.1 ps of wire) where the extraction has 18.9 fF and 18.3 ps, so it
+  reads the path as met. No fix yet.
+- Clock-pin transition at TT (R51): 66.1 ps at `u_res_queue/res_marker`,
+  which the tree builder hung on a leaf 63 um away among the `res_data`
+  port registers at the east edge. The tile's worst pin (57.3 ps) has a
+  leaf of the same form. No fix yet.
+- Flat timing from row 3 into the strip (R48): hold -5.0 ps at FF. The
+  second ECO passed its hold margin in seconds to a session in ps, so it
+  released only the over-array nets below 0. Fixed in 8b03f17; on a copy
+  of the build of ee0da38 the flat hold went from -5.1 ps to +4.0 ps at
+  FF. A whole run has yet to confirm it.
+- Flat timing of the top's ports (R50): the script picks each port
+  budget's reference register from every register of the flat netlist,
+  the tiles' included, and so missed setup by 12.6 ps at SS on a port
+  path that sign-off meets. No fix yet.
+- Top slew on the over-array `rmap_bits` nets (R7): 125 pins over at SS,
+  worst 553.8 ps, after three attempts (see `doc/design_review.rst`).
+- Tile clock distribution (R22): the tiles' clock pins are 34.9 ps apart
+  at SS, 19.9 ps at TT and 31.8 ps at FF (`make check-clock-skew`, limit
+  25 ps). Two trials of equal wire by construction are recorded. Drivers
   on the strip's south edge (`runs/tile-clock-equal-wire-trial.rst`) put
   the 16 clock pins within 6.4 ps at the tree, but the router took the
   nets of rows 2 and 3 onto M2 to M4, since it keeps clock nets that drive
@@ -168,13 +150,15 @@ Open:
   same tiles early and late at both corners, since nets of equal length
   carry 62 to 117 ps of wire. That spread calls for a balance with wire
   in place of delay cells; the flow does not have it yet.
-- Release: the release run failed on R45 and R46 (`doc/release-1.0.rst`);
-  a second one is needed, and the `v1.0` tag waits for it.
+- Tile ECO route (R47): the fallback that routes every net again after a
+  second stop on a pin without an access point has not run on a build;
+  the release run's tile needed no ECO.
+- The second round of the top's second ECO (R40) has not yet been seen to
+  repair anything on a build.
+- Release: the `v1.0` tag waits for a release run whose only misses are
+  listed ones.
 - The project's own misses stand in `signoff/pending` under keys without
   a colon: `check-clock-skew`, `check-over-array` and `flat-timing`.
-- The second round of the top's second ECO (R40) had nothing to repair in
-  the whole build of fbefbf1, the release run or the build of ee0da38, so
-  it has not yet been seen to work on a build.
 - The surviving mutants that no port-level test can reach are listed, each
   with its reason, in `tb/README.rst`.
 
@@ -184,7 +168,7 @@ and the top 352.8 x 444.912 um (156,964.95 um2), over the locked goal of
 
 ![routed top by net class](runs/npd_top_nets.png)
 
-The routed top of the release run, by net class (`flow/net_image.py`): tiles, SRAMs and the strip as boxes, the tile clock
+The routed top of the release run of d493912, by net class (`flow/net_image.py`): tiles, SRAMs and the strip as boxes, the tile clock
 nets in red and the M7 of every other net in blue.
 `runs/npd_top_routed.png` is the same build drawn from its GDS.
 
