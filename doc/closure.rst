@@ -326,11 +326,11 @@ from the ``ir`` check of each level's sign-off ``report.json``. The tile has
 ====================  ========  ====================  =====  ===================================
 Limit                 Level     Measured              Limit  Source
 ====================  ========  ====================  =====  ===================================
-SLVT share            npd_tile  17.8% (4,476 of       28%    ``check-vt`` on the final tile
-                                25,130 cells)
-SLVT share            npd_top   5.5% (757 of 13,871   28%    ``check-vt`` on the final top
+SLVT share            npd_tile  17.8% (4,469 of       28%    ``check-vt`` on the final tile
+                                25,068 cells)
+SLVT share            npd_top   5.1% (760 of 14,768   28%    ``check-vt`` on the final top
                                 cells)
-utilization           npd_tile  64.5%                 75%    ``check-utilization``, 52.8% at the
+utilization           npd_tile  64.4%                 75%    ``check-utilization``, 52.8% at the
                                                              floorplan stage
 slice bands           npd_tile  1,422 of 1,422        all    ``check-slices``, farthest 0.06 um
                                                              outside its box
@@ -340,13 +340,13 @@ longest chain         npd_top   841 flops (84         1,000  scan trace of the t
                                 chains)                      netlist
 IR drop, VDD          npd_tile  0.21%                 1%     tile sign-off, ``ir`` check
 IR drop, VSS          npd_tile  0.24%                 1%     tile sign-off, ``ir`` check
-IR drop, VDD          npd_top   1.47%                 2%     top sign-off, ``ir`` check
-IR drop, VSS          npd_top   1.03%                 2%     top sign-off, ``ir`` check
-IR drop, sum by rail  both      VDD 1.69%, VSS 1.26%  3%     tile plus top
+IR drop, VDD          npd_top   0.96%                 2%     top sign-off, ``ir`` check
+IR drop, VSS          npd_top   0.92%                 2%     top sign-off, ``ir`` check
+IR drop, sum by rail  both      VDD 1.18%, VSS 1.15%  3%     tile plus top
 ====================  ========  ====================  =====  ===================================
 
-The top's figures are those of the whole build of fbefbf1, the run of
-record, read by ``make closure`` at commit fbefbf1. Every chain shifted as
+The figures are those of the release run of d493912, read by ``make
+closure`` in the same clone after the run. Every chain shifted as
 traced at both levels. The tile's five chains end in their ``scan_en``
 gate, and the top's 84 chains run 608 to 841 flops on ``clk`` and 90 on
 ``cfg_clk``.

@@ -423,6 +423,6 @@ Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 and reduced the same way from ``build/npd_top/final.png``. Cell area at the top counts standard cells only, without
 the tiles and the SRAMs. ``npd_top_nets.png`` is ``make
 build/npd_top/final_nets.png`` (``flow/net_image.py``, drawn from the DEF)
-of the release run of 5c08a43, as are ``npd_top_routed.png`` and
+of the release run of d493912, as are ``npd_top_routed.png`` and
 ``npd_tile_routed.png``: tiles, SRAMs and strip as boxes, the tile clock nets in
 red and the M7 of every other net in blue.

@@ -10,7 +10,7 @@ control top (`npd_top`) with six SRAM macros.
 
 ![routed tile](runs/npd_tile_routed.png)
 
-The routed tile of the release run (75.6 um square), M2 to M6, drawn from
+The routed tile of the release run of d493912 (75.6 um square), M2 to M6, drawn from
 its GDS.
 
 The specification is `doc/plan.rst`, the ports, registers and protocols are
