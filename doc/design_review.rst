@@ -797,8 +797,13 @@ the top-level testbench (``+test=NAME``) or model tests.
        its global route, 31.6 fF and 30.1 ps of wire against the
        extraction's 18.9 fF and 18.3 ps, read +11.1 ps and added no cell.
      - serious
-     - None yet. The repair must time a released net on its extraction,
-       or the estimate must match the extraction of the over-array M7.
+     - None yet. In the same session a path that was not released
+       (``u_reg_port/held_address[7]``) kept its slack through the
+       repair, and the released net of the failing path changed its wire
+       delay with no cell added on it, so the repair re-estimates the
+       nets that the flow releases. Either the estimate of the over-array
+       M7 must match its extraction, or the flow must place the capture
+       flops' delay cells itself on the extracted timing.
      - the second round's FF session on a copy of that run's
        ``10_fix.odb``, with ``report_checks`` before and after the
        repair
