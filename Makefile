@@ -124,11 +124,21 @@ check-floorplan:
 	CHECK_LEVEL=npd_tile $(CHECK)
 	CHECK_LEVEL=npd_top $(CHECK)
 
-# The check must fail on the broken settings in tests/cases/floorplan_bad
-check-floorplan-bad:
+# The check must fail on the broken settings in tests/cases/floorplan_bad,
+# and on the placed top with its tiles spread to 10.08 um channels
+BAD_TOP := $(BUILD_ROOT)/floorplan_bad/npd_top/5_place.odb
+
+check-floorplan-bad: $(TOP)/5_place.odb
 	@if CHECK_LEVEL=npd_tile CHECK_FLOW=tests/cases/floorplan_bad $(CHECK); then \
 	    echo "check_floorplan passed a bad input"; exit 1; \
 	else echo "check_floorplan failed on the bad input, as it must"; fi
+	@BAD_SOURCE=$(TOP)/5_place.odb BAD_TARGET=$(BAD_TOP) $(OPENROAD) -no_init -exit tests/cases/floorplan_bad/wide_channels.tcl
+	@if CHECK_LEVEL=npd_top CHECK_BUILD=$(BUILD_ROOT)/floorplan_bad $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	        > $(BUILD_ROOT)/floorplan_bad/check.log 2>&1; then \
+	    echo "check_floorplan passed the top with wide channels"; exit 1; \
+	elif grep "^FAIL .*channels between tiles over 10 um" $(BUILD_ROOT)/floorplan_bad/check.log; then \
+	    echo "check_floorplan failed on the wide channels, as it must"; \
+	else cat $(BUILD_ROOT)/floorplan_bad/check.log; echo "check_floorplan failed, but not on the channels"; exit 1; fi
 
 clean-tile:
 	rm -rf $(TILE)

@@ -35,10 +35,10 @@ proc snap_up {value step} {
 
 # Outline
 # Tiles and SRAMs sit on multiples of 0.048 um, so that their M4 and M5
-# pins land on the top's tracks. The channels are 10.08 um, the nearest
-# such width to 10 um, and the same keep-out rings the array on its west,
-# east and north sides. The strip is the core and rows exist only there,
-# so no cell can enter a channel or a keep-out.
+# pins land on the top's tracks. The channels are 9.984 um (208 tracks),
+# the widest such width within the 10 um limit, and the same keep-out rings
+# the array on its west, east and north sides. The strip is the core and
+# rows exist only there, so no cell can enter a channel or a keep-out.
 set tile_master [$db findMaster npd_tile]
 set tile_side [expr {[$tile_master getWidth] / double($dbu)}]
 if {abs($tile_side - [$tile_master getHeight] / double($dbu)) > 0.001} {
@@ -46,7 +46,7 @@ if {abs($tile_side - [$tile_master getHeight] / double($dbu)) > 0.001} {
 }
 set track 0.048
 set row_height 0.27
-set channel 10.08
+set channel 9.984
 set margin 1.08
 set tile_pitch [expr {$tile_side + $channel}]
 set array_side [expr {4 * $tile_side + 3 * $channel}]

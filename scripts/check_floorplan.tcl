@@ -308,6 +308,38 @@ if {$level eq "npd_top"} {
     } else {
         pass "22 macros in their orientations (syndrome SRAMs MY, queue SRAMs and tiles R0)"
     }
+
+    # Channels between neighboring tiles
+    set tiles {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq "npd_tile"} {
+            set box [$inst getBBox]
+            lappend tiles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set gaps {}
+    foreach one $tiles {
+        lassign $one x0 y0 x1 y1
+        set east ""
+        set north ""
+        foreach other $tiles {
+            lassign $other u0 v0 u1 v1
+            if {$v0 == $y0 && $u0 >= $x1 && ($east eq "" || $u0 < $east)} { set east $u0 }
+            if {$u0 == $x0 && $v0 >= $y1 && ($north eq "" || $v0 < $north)} { set north $v0 }
+        }
+        if {$east ne ""} { lappend gaps [list [um [expr {$east - $x1}]] "east of [um $x0],[um $y0]"] }
+        if {$north ne ""} { lappend gaps [list [um [expr {$north - $y1}]] "north of [um $x0],[um $y0]"] }
+    }
+    set wide [lmap gap $gaps {expr {[lindex $gap 0] > 10.0 + 1e-6 ? $gap : [continue]}}]
+    set widest [lindex [lsort -real -decreasing -index 0 $gaps] 0 0]
+    if {[llength $tiles] != 16 || [llength $gaps] != 24} {
+        fail "found [llength $tiles] tiles and [llength $gaps] channels between them, not 16 and 24"
+    } elseif {[llength $wide]} {
+        fail [format "%d of 24 channels between tiles over 10 um, widest %.3f um (%s)" \
+            [llength $wide] $widest [lindex $wide 0 1]]
+    } else {
+        pass [format "24 channels between tiles, widest %.3f um, at most 10 um" $widest]
+    }
 }
 
 # Scan chains

@@ -81,8 +81,8 @@ max = 64
 figure = "bench_marker_latency"
 max = 160
 
-# outline at the RTL freeze: the 4x4 array of 75.6 um tiles with 10.08 um
-# channels and keep-out, above the south strip (352.8 x 444.9 um)
+# outline: the 4x4 array of 75.6 um tiles with channels and keep-out of at
+# most 10 um, above the south strip
 [[goal]]
 figure = "die_area_um2"
 max = 156961
