@@ -298,6 +298,22 @@ The insertion delays are the ``clock_arrival`` figures of the top's
 sign-off in the release run of d493912, and include the outside driver. The skew is
 of the same database.
 
+Latency to the matcher
+----------------------
+
+The end marker of round ``t`` leaves at most 160 cycles (150.9 ns) after
+the accepted last beat of round ``t+1``, for up to 32 residual events and
+with ``res_ready`` held high, when round ``t+1``'s last beat comes at least
+41 cycles after round ``t``'s and the rounds before it came at least 64
+cycles apart. At one round per code cycle it leaves after 137 cycles
+(129.2 ns), 40.8 ns inside a matcher window of 170 ns. Closer rounds delay
+the marker by about 64 cycles less their spacing, and in a burst the delay
+adds up from round to round: two rounds of 32 events back to back give 194
+cycles (182.9 ns), over the 170 ns window. Size the matcher's window for
+the closest spacing of rounds that the readout can deliver. The figures are
+from the bench's ``workload`` run in the release run of d493912 (137
+cycles) and from *Marker latency against round spacing* (the rest).
+
 Resets and the register port
 ----------------------------
 
@@ -325,17 +341,17 @@ Event                      Effect
 
 Hold ``rst_n`` low for at least 40 ns (four ``cfg_clk`` periods), so that
 the register port sees the core reset, and ``cfg_rst_n`` for at least 30 ns.
-A core reset drops all rounds in flight and returns ``CTRL``, ``STATUS``
-and the counters to 0, but leaves the weights as they were. While the core
-is in reset ``syn_ready`` and ``res_valid`` are 0, and afterwards the
-partition ignores beats until one with ``syn_first`` set. You must write
-the configuration again after every core reset. A register port reset alone
-leaves the core running and returns the front end to idle, with ``cfg_ack``
-low. An access cut by a register port reset may or may not have been
-carried out, so repeat it. A request
-made while either reset is low is carried out once both have ended. The
-full rules are in *Hachioji-NPD specification*, section "Clocks, resets and
-modes".
+A core reset drops all rounds in flight and returns ``CTRL``, ``STATUS`` and
+the counters to 0, but leaves the weights as they were. While the core is in
+reset ``syn_ready`` and ``res_valid`` are 0, and afterwards the partition
+ignores beats until one with ``syn_first`` set. You must write the
+configuration again after every core reset. The residual stream carries no
+sign of a core reset, so reset the matcher together with ``rst_n``. A
+register port reset alone leaves the core running and returns the front end
+to idle, with ``cfg_ack`` low. An access cut by a register port reset may or
+may not have been carried out, so repeat it. A request made while either
+reset is low is carried out once both have ended. The full rules are in
+*Hachioji-NPD specification*, section "Clocks, resets and modes".
 
 Register port
 ~~~~~~~~~~~~~
@@ -351,10 +367,11 @@ and each one is acknowledged once, including accesses to unused addresses.
 The registers live in the ``clk`` domain. A request that arrives during a
 core reset waits and is carried out after it. When a core reset cuts an
 access, the time of ``cfg_ack`` tells the host what happened. An acknowledge
-before ``rst_n`` rises means the access was made before the reset (a write
-is then lost to it), and an acknowledge after ``rst_n`` rises means it was
-made after the reset. The register map and the cases where a request meets a
-pass or a reset are in *Hachioji-NPD interface*, section "Register port".
+before ``rst_n`` rises means the access was made before the reset (a
+``CTRL`` write is then undone by the reset, and a weight write stands), and
+an acknowledge after ``rst_n`` rises means it was made after the reset. The
+register map and the cases where a request meets a pass or a reset are in
+*Hachioji-NPD interface*, section "Register port".
 
 Power
 -----

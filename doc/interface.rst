@@ -148,28 +148,36 @@ The register port is a four-phase handshake on ``cfg_clk``:
 An access takes about eight ``cfg_clk`` cycles. A request is carried out in
 the core exactly once, and ``cfg_ack`` rises exactly once for it.
 
-=======  =============  ====  ======================================  =======
+=======  =============  ====  ======================================  ====================
 Address  Name           Dir   Fields                                  Reset
-=======  =============  ====  ======================================  =======
+=======  =============  ====  ======================================  ====================
 0x0000   CTRL           rw    [0] ``enable``, [7:4] ``shift``         0
 0x0001   STATUS         rw1c  [0] ``framing_error`` (write 1 to       0
                               clear), [14:8] complete rounds waiting
                               in the syndrome buffer (0 to 64, read
-                              only)
+                              only). A round stops waiting, and
+                              frees its slots, when the dealer reads
+                              its last beat out of the buffer for
+                              the tiles.
 0x0002   ROUNDS_IN      ro    [31:0] complete rounds accepted since   0
                               the core reset
 0x0003   ROUNDS_OUT     ro    [31:0] end markers sent since the core  0
                               reset
-0x0004   PARAMS         ro    [3:0] ``HIDDEN_UNITS``                  8
+0x0004   PARAMS         ro    [3:0] ``HIDDEN_UNITS``                  ``HIDDEN_UNITS`` (6)
 0x1000   WEIGHTS        wo    weight words, below                     none
 to
 0x10FF
-=======  =============  ====  ======================================  =======
+=======  =============  ====  ======================================  ====================
 
 Unused bits read 0. A read of any other address, or of the weight window,
 returns 0. A write to any other address, or to a read-only field, has no
 effect. Every access is acknowledged. All registers are in the ``clk``
 domain and are reset by ``rst_n`` only.
+
+``ROUNDS_IN``, ``ROUNDS_OUT`` and ``STATUS.framing_error`` change at the
+first ``clk`` edge after the edge at which the beat that they count
+transfers: beat 7 of a round, the beat that carries an end marker, and the
+erroneous beat.
 
 Weight words (address ``0x1000 + a``):
 
@@ -243,8 +251,8 @@ Together with the rule above, an access has exactly one of two outcomes, and
 the time of its ``cfg_ack`` tells you which:
 
 - ``cfg_ack`` rises before ``rst_n`` rises: the access was carried out before
-  the core reset took effect. A write is then undone by the reset, and a read
-  returns data from before it.
+  the core reset took effect. A ``CTRL`` write is then undone by the reset
+  and a weight write stands, and a read returns data from before it.
 - ``cfg_ack`` rises after ``rst_n`` rises: the access was carried out after
   the core reset ended.
 

@@ -25,7 +25,8 @@ A round is 1,024 bits, a 32x32 grid of sites in raster order. Site index
 The grid holds the two bases in separate halves, so that every network edge
 joins two checks of one basis. A check at plaquette row ``i`` and plaquette
 column ``j`` (both 0 to 31) is an X check where ``i+j`` is even and a Z check
-otherwise.
+otherwise, except at the unused sites of the table below, where the
+plaquette holds no check.
 
 ===========  ======================  ==========================================
 Basis        Grid site               Used sites
@@ -188,10 +189,14 @@ backpressure from the matcher, passes space out and the syndrome buffer
 absorbs the difference. When the buffer is full, ``syn_ready`` falls.
 
 The end marker of round ``t`` must leave within 160 cycles of the accepted
-last beat of round ``t+1``, for at most 32 residual events and with
-``res_ready`` held high. The testbench prints the worst case on paced input
-(one round per 1,060 cycles) as ``FIGURE marker_latency N``. The planned
-budget is below.
+last beat of round ``t+1``, for at most 32 residual events, with
+``res_ready`` held high and with round ``t+1``'s last beat accepted at least
+41 cycles after round ``t``'s, the rounds before it having come at least 64
+cycles apart. Closer rounds make the marker later by about 64 cycles less
+their spacing, because a pass starts no earlier than 64 cycles after the
+one before it, and in a burst this adds up from round to round. The
+testbench prints the worst case on paced input (one round per 1,060 cycles)
+as ``FIGURE marker_latency N``. The planned budget for that case is below.
 
 ==========================================================  ======
 Step                                                        Cycles
@@ -244,7 +249,8 @@ Clock          Port        Period                        Domain
                                                          end only
 =============  ==========  ============================  ===================
 
-The clocks are asynchronous. Only ``npd_reg_port`` crosses between them,
+In func both clocks run continuously at these periods, at any phase to each
+other. The clocks are asynchronous. Only ``npd_reg_port`` crosses between them,
 through a four-phase request and acknowledge with two-flop synchronizers and
 held address and data. Uncertainty is 28 ps for setup and 8 ps for hold.
 

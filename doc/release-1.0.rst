@@ -190,8 +190,10 @@ all five reports written; ``doc/closure.rst`` gives their tables:
 - Neighbor crossings: worst setup +549.0 ps (SS, southward), worst hold
   +10.1 ps (FF, northward), from the release run's flat timing.
 - Latency: 137 cycles (129.2 ns, 40.8 ns inside the matcher's 170 ns
-  window) and one round per 64 cycles, on the RTL bench and on both
-  levels' sign-off bench and gate-level runs.
+  window) on paced input and one round per 64 cycles, on the RTL bench and
+  on both levels' sign-off bench and gate-level runs. Rounds closer than 64
+  cycles make the marker later (see *Hachioji-NPD integration*, section
+  "Latency to the matcher").
 - Limits by rail: the tile's and the top's static drop add up to 1.18% on
   VDD and 1.15% on VSS, within the 3% budget.
 
