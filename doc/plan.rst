@@ -202,7 +202,7 @@ as ``FIGURE marker_latency N``. The planned budget for that case is below.
 Step                                                        Cycles
 ==========================================================  ======
 last beat through the input register into the buffer             2
-eight buffer reads, read register, lane register, tile input    11
+eight buffer reads, read, lane and tile input registers         11
 events formed, halo exchange settled, pass start                 7
 64 sites through the tile pipeline, last cross-tile claim       78
 capture, then 32 records and the marker                         34
@@ -213,16 +213,16 @@ total, against 160                                             137
 Memories
 --------
 
-==============================  ==================  ==========================
-Instance                        Macro               Use
-==============================  ==================  ==========================
-``u_synbuf_ram0``, ``ram1``     ``fakeram_256x128`` syndrome buffer, 64 rounds
-                                                    of 8 beats, even beats in
-                                                    ram0 and odd beats in ram1
-``u_resq_ram0`` to ``ram3``     ``fakeram_256x64``  residual queue, one beat
-                                                    per word, word ``w`` in
-                                                    bank ``w % 4``
-==============================  ==================  ==========================
+==============================  ===================  ==========================
+Instance                        Macro                Use
+==============================  ===================  ==========================
+``u_synbuf_ram0``, ``ram1``     ``fakeram_256x128``  syndrome buffer, 64 rounds
+                                                     of 8 beats, even beats in
+                                                     ram0 and odd beats in ram1
+``u_resq_ram0`` to ``ram3``     ``fakeram_256x64``   residual queue, one beat
+                                                     per word, word ``w`` in
+                                                     bank ``w % 4``
+==============================  ===================  ==========================
 
 Beat ``b`` of the round in buffer slot ``n`` (0 to 63) is at address
 ``n*4 + b/2`` of ram ``b % 2``. The queue holds 1,024 beats (4,096 records),
@@ -240,19 +240,19 @@ SRAM timing views are typical-only, so SRAM timing and power are estimates.
 Clocks, resets and modes
 ------------------------
 
-=============  ==========  ============================  ===================
-Clock          Port        Period                        Domain
-=============  ==========  ============================  ===================
-``clk``        ``clk``     0.943 ns in func, 10 ns in    tiles, the top's
-                           shift                         core logic, SRAMs
-``cfg_clk``    ``cfg_clk`` 10 ns in both modes           register port front
-                                                         end only
-=============  ==========  ============================  ===================
+=============  ===========  ============================  ===================
+Clock          Port         Period                        Domain
+=============  ===========  ============================  ===================
+``clk``        ``clk``      0.943 ns in func, 10 ns in    tiles, the top's
+                            shift                         core logic, SRAMs
+``cfg_clk``    ``cfg_clk``  10 ns in both modes           register port front
+                                                          end only
+=============  ===========  ============================  ===================
 
 In func both clocks run continuously at these periods, at any phase to each
-other. The clocks are asynchronous. Only ``npd_reg_port`` crosses between them,
-through a four-phase request and acknowledge with two-flop synchronizers and
-held address and data. Uncertainty is 28 ps for setup and 8 ps for hold.
+other. The clocks are asynchronous. Only ``npd_reg_port`` crosses between
+them, through a four-phase request and acknowledge with two-flop
+synchronizers and held address and data. Uncertainty is 28 ps for setup and 8 ps for hold.
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
 Both are active low and asynchronous at the pins. Each passes a two-flop
@@ -347,9 +347,9 @@ The port timing of the tile is in the interface description.
 Top
 ---
 
-=============  ==============================================================
-Unit           Job
-=============  ==============================================================
+================  ===========================================================
+Unit              Job
+================  ===========================================================
 npd_syn_ingress   syndrome input register, framing, write side of the
                   syndrome buffer, occupancy, ``syn_ready``
 npd_dealer        reads complete rounds, masks unused sites, drives the four
@@ -364,7 +364,7 @@ npd_reg_port      ``cfg_clk`` front end, synchronizers, control and status
                   registers, weight broadcast
 wrappers          ``npd_sram_256x128``, ``npd_sram_256x64``,
                   ``npd_clock_gate``, ``npd_sync``, ``npd_reset_sync``
-=============  ==============================================================
+================  ===========================================================
 
 Floorplan
 ---------
