@@ -1,7 +1,7 @@
 Hachioji-NPD integration
 ========================
 
-``npd_top`` is a hard partition of 352.8 by 444.912 um in ASAP7. Sixteen
+``npd_top`` is a hard partition of 352.32 by 444.432 um in ASAP7. Sixteen
 copies of the tile ``npd_tile`` (75.6 um square) form a 4 x 4 array in the
 north of the outline, and a strip of standard cells with the six SRAMs runs
 along the south edge. The syndrome stream enters on the west edge, the
@@ -22,32 +22,33 @@ Coordinates are in um from the lower-left corner of the die.
 ==============================  ============================================
 Item                            Extent
 ==============================  ============================================
-die                             x 0 to 352.8, y 0 to 444.912
-strip, the core                 x 1.08 to 351.72, y 1.08 to 92.07, in
+die                             x 0 to 352.32, y 0 to 444.432
+strip, the core                 x 1.08 to 351.216, y 1.08 to 92.07, in
                                 337 rows of 0.27 um
-channel above the strip         y 92.07 to 102.192
-tile array                      x 10.08 to 342.72, y 102.192 to 434.832
-tile columns 0 to 3             x from 10.08, 95.76, 181.44 and 267.12,
+channel above the strip         y 92.07 to 102.096
+tile array                      x 9.984 to 342.336, y 102.096 to 434.448
+tile columns 0 to 3             x from 9.984, 95.568, 181.152 and 266.736,
                                 each 75.6 wide
-tile rows 3 to 0                y from 102.192, 187.872, 273.552 and
-                                359.232, each 75.6 tall
-channels between tiles          10.08 wide
-keep-out ring                   10.08 wide on the west, east and north
+tile rows 3 to 0                y from 102.096, 187.68, 273.264 and
+                                358.848, each 75.6 tall
+channels between tiles          9.984 wide
+keep-out ring                   9.984 wide on the west, east and north
                                 sides of the array
 syndrome SRAMs, MY              x from 12.96 and 42.624, y 4.08 to 88.08,
                                 each 16.72 wide, pins facing east
-queue SRAMs, R0                 x from 293.472 and 323.136, y 4.08 to 46.08
+queue SRAMs, R0                 x from 292.992 and 322.656, y 4.08 to 46.08
                                 and 47.04 to 89.04, each 16.72 wide, pins
                                 facing west
 ==============================  ============================================
 
-The channel of 10.08 um is the width nearest 10 um that keeps the tiles and
-SRAMs on multiples of 0.048 um, so that their M4 and M5 pins land on the
-top's tracks. The tile pitch is therefore 85.68 um and the array 332.64 um
-square. The die is 352.8 um wide (the array with a 10.08 um ring on each
-side) and 444.912 um tall (the strip, its channel, the array and the north
-ring). The channel above the strip is 10.122 um, because the array's lower
-edge is rounded up to the 0.048 um grid.
+The channels are 9.984 um (208 tracks of 0.048 um), the widest width
+within 10 um that keeps the tiles and SRAMs on multiples of 0.048 um, so
+that their M4 and M5 pins land on the top's tracks. The tile pitch is
+therefore 85.584 um and the array 332.352 um square. The die is 352.32 um
+wide (the array with a 9.984 um ring on each side) and 444.432 um tall (the
+strip, its channel, the array and the north ring). The channel above the
+strip is 10.026 um, because the array's lower edge is rounded up to the
+0.048 um grid.
 
 Tile ``u_tile_<row>_<column>`` has row 0 at the north and column 0 at the
 west, and all tiles are placed R0. Its index ``t = 4*row + column`` is the
@@ -70,16 +71,16 @@ west   M4     ``syn_valid``, ``syn_first``,                6.012 to 87.132  0.62
               ``syn_data[0]`` to ``[127]``, ``syn_ready``
 east   M4     ``res_valid``, ``res_data[0]`` to ``[63]``,  15.372 to        0.96
               ``res_ready``                                77.772
-south  M5     scan ports of tile column 0                  34.764 to        0.672
-                                                           60.972
-south  M5     scan ports of tile column 1                  101.292 to       0.672
-                                                           127.500
-south  M5     middle group, below                          130.332 to       0.96
-                                                           222.492
-south  M5     scan ports of tile column 2                  225.276 to       0.672
-                                                           251.484
-south  M5     scan ports of tile column 3                  291.804 to       0.672
-                                                           318.012
+south  M5     scan ports of tile column 0                  34.668 to        0.672
+                                                           60.876
+south  M5     scan ports of tile column 1                  101.052 to       0.672
+                                                           127.260
+south  M5     middle group, below                          130.092 to       0.96
+                                                           222.252
+south  M5     scan ports of tile column 2                  225.036 to       0.672
+                                                           251.244
+south  M5     scan ports of tile column 3                  291.420 to       0.672
+                                                           317.628
 =====  =====  ===========================================  ===============  =======
 
 The scan group of column ``c`` holds the tiles of that column from row 0 to
@@ -92,20 +93,20 @@ The middle group, from west to east:
 ==================================  ==================
 Pins                                Centres
 ==================================  ==================
-``scan_in[80]`` to ``[83]``         130.332 to 133.212
-``scan_out[80]`` to ``[83]``        134.172 to 137.052
-``scan_en``                         138.012
-``test_mode``                       138.972
-``rst_n``                           139.932
-``clk``                             140.892
-``cfg_clk``                         141.852
-``cfg_rst_n``                       142.812
-``cfg_req``                         143.772
-``cfg_we``                          144.732
-``cfg_addr[0]`` to ``[15]``         145.692 to 160.092
-``cfg_wdata[0]`` to ``[31]``        161.052 to 190.812
-``cfg_ack``                         191.772
-``cfg_rdata[0]`` to ``[31]``        192.732 to 222.492
+``scan_in[80]`` to ``[83]``         130.092 to 132.972
+``scan_out[80]`` to ``[83]``        133.932 to 136.812
+``scan_en``                         137.772
+``test_mode``                       138.732
+``rst_n``                           139.692
+``clk``                             140.652
+``cfg_clk``                         141.612
+``cfg_rst_n``                       142.572
+``cfg_req``                         143.532
+``cfg_we``                          144.492
+``cfg_addr[0]`` to ``[15]``         145.452 to 159.852
+``cfg_wdata[0]`` to ``[31]``        160.812 to 190.572
+``cfg_ack``                         191.532
+``cfg_rdata[0]`` to ``[31]``        192.492 to 222.252
 ==================================  ==================
 
 The supply pins are the straps of the top's mesh. Each strap is 1.6 um
@@ -237,9 +238,9 @@ Clocks
 Clock          Pin               Func         Shift        Uncertainty
 =============  ================  ===========  ===========  ==================
 ``clk``        south, M5, x      943 ps       10 ns        setup 28 ps, hold
-               140.892                                     8 ps
+               140.652                                     8 ps
 ``cfg_clk``    south, M5, x      10 ns        10 ns        setup 28 ps, hold
-               141.852                                     8 ps
+               141.612                                     8 ps
 =============  ================  ===========  ===========  ==================
 
 The two clocks are asynchronous in both modes. The only paths between them

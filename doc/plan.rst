@@ -385,11 +385,13 @@ die                    about 332 x 434 um
 The first placement (``make place``) sets these sizes. The tile is 75.6 um
 square with a 73.44 um core, which the tile's 3,035 um2 of cells fill to
 56.5% at the start. The side is a multiple of 2.16 um, so that the pins stay
-on their tracks, which is why the start is a little under 58%. The array is
-332.64 um square with channels of 10.08 um (a whole number of M4 and M5
-tracks), the strip's core is 91 um tall, and the die is 352.8 by 444.9 um.
+on their tracks, which is why the start is a little under 58%. The channels
+are 9.984 um wide, the widest whole number of M4 and M5 tracks (208 of
+0.048 um) within 10 um, and the same width rings the array on its west,
+east and north sides. The array is then 332.352 um square, the strip's core
+is 91 um tall, and the die is 352.32 by 444.432 um.
 
-Channels are 10 um wide and hold no cells. The top places cells only in the
+Channels hold no cells. The top places cells only in the
 strip, which runs west to east in data-flow order: the syndrome pins and the
 two syndrome SRAMs at the west end (pins facing east, ``MY``), ingress and
 dealer, sequencer and compactor in the middle, and the four queue SRAMs at the
@@ -473,4 +475,4 @@ tree and the routing. After the freeze, an RTL change needs a reason from a
 report, a review or a failing test, and the reason is given with the change.
 
 The routed tile is 75.6 x 75.6 um (5,715.36 um2). The top's outline is
-352.8 x 444.9 um (156,965 um2).
+352.32 x 444.432 um (156,582 um2).

@@ -163,8 +163,8 @@ Open:
   with its reason, in `tb/README.rst`.
 
 Routed outline for the limits: the tile is 75.6 x 75.6 um (5,715.36 um2),
-and the top 352.8 x 444.912 um (156,964.95 um2), over the locked goal of
-156,961 um2, which takes the height as 444.9 um (listed in `signoff/pending`).
+and the top 352.32 x 444.432 um (156,582 um2, goal at most 156,961 um2),
+with channels of 9.984 um between the tiles.
 
 ![routed top by net class](runs/npd_top_nets.png)
 
