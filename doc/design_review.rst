@@ -835,6 +835,35 @@ the top-level testbench (``+test=NAME``) or model tests.
        same settings with another placement.
      - the top's ``clocks`` check in the release run of d493912
 
+   * - R52
+     - The requirements allow channels between tiles of 10 um at most. The
+       top's floorplan set them, and the keep-out ring, to 10.08 um (210
+       tracks), and the floorplan check measured no channel: on a placed
+       top of c258db7 all 24 channels are 10.08 um.
+     - serious
+     - Channels and ring of 9.984 um (208 tracks), the widest width on the
+       0.048 um grid within 10 um. The die becomes 352.32 x 444.432 um
+       (156,582 um2). The floorplan check measures the 24 gaps between
+       neighboring placed tiles.
+     - ``make check-floorplan`` and ``check-floorplan-bad`` in CI;
+       *Top: channels of 9.984 um*
+
+   * - R53
+     - With the 9.984 um channels the detailed route left 52 shorts, and
+       the second ECO 16, all on the tie nets of the inputs on the edges
+       between tile columns 1 and 2 (the X and Z halves). The router
+       reached those M4 pins through a via up to M5 on the last M5 track
+       inside the tile, against the tile's M5 and the top's M6
+       obstructions, as it had on the east column's edge before that edge
+       got an M5 obstruction.
+     - serious
+     - None yet. The east column's 0.3 um M5 obstruction, put inside all
+       16 tile edges with tied inputs in a trial on the routed top, left
+       72 violations after 31 passes of the ECO route, against the route
+       stage's 52 without it.
+     - the router's report of the route stage and the trial of the second
+       ECO's route step in *Top: channels of 9.984 um*
+
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at
 the worst rail in the third pass.

@@ -11,8 +11,11 @@ described in *Hachioji-NPD interface*.
 
 The figures below are read from the constraints, the flow scripts, the
 specification and the top's run of record, which *Hachioji-NPD* names in
-its section "Status" together with the commit that built it. Neither the
-tile nor the top figures here come from earlier builds.
+its section "Status" together with the commit that built it. The outline
+and the pins are of the current floorplan, with 9.984 um channels, read
+from its placed top. The run of record was built with 10.08 um channels,
+so its timing, clock and drop figures are of that outline (see "Limits
+and open items").
 
 Outline
 -------
@@ -548,9 +551,14 @@ database.
        and sign-off count from the strip's registers. No path inside a
        tile misses. The ``scan_in`` ports are not sampled in func, and
        their setup is not checked there (review R42).
-   * - die area
-     - 156,964.95 um2 against the locked 156,961 um2, which takes the
-       frozen outline's height as 444.9 um instead of 444.912 um.
+   * - outline
+     - The run of record was built with 10.08 um channels (156,964.95 um2,
+       over the 156,961 um2 bound). The outline above, with 9.984 um
+       channels and 156,582 um2, has been built through the second ECO
+       (review R52, R53) but not yet signed off. The outline and pins
+       here are of the new floorplan, while the timing, clock and drop
+       figures and the hand-off views in the repository are of the
+       10.08 um build.
    * - SRAM views
      - Typical only, so the SRAMs' timing and power are estimates. Their
        delays are derated by 10% each way.

@@ -13,7 +13,9 @@ on one register (66.1 ps against 60 ps). A release run fails on such
 misses, so there is no ``v1.0`` tag. Both misses are now in the pending
 list with their cause, and a third release run is needed once they are
 fixed. The hand-off views in ``handoff/`` are those of this run, and the
-top's manifest says that it is not signed off.
+top's manifest says that it is not signed off. The top's outline has
+changed since (see "Third release run"), so its views are of the old
+outline.
 
 What the release contains
 -------------------------
@@ -238,6 +240,19 @@ status 2), also signed off the tile. The top failed there on the
 12.2 ps at SS inside the row 0 tiles (R44). All three were fixed in commit
 d493912, and this run confirms each: ``crossings`` and ``ir`` pass, and
 no flat path inside a tile misses.
+
+Third release run
+-----------------
+
+The second release run's top had channels of 10.08 um between the tiles,
+over the 10 um of the specification. The outline now has 9.984 um channels
+(R52, 352.32 x 444.432 um). The third release run, of commit f34e07c on
+2026-12-26, signed off the tile again with the same figures, and built the
+top through the second ECO: setup +12.1 ps at SS, hold +12.2 ps at SS and
++7.6 ps at FF, and 16 router violations, all on the tie nets of the edges
+between tile columns 1 and 2 (R53). It was stopped there, so the new
+outline has no top sign-off yet (*Top: channels of 9.984 um*). The
+figures above remain those of the second release run.
 
 Open items
 ----------

@@ -411,6 +411,26 @@ block's.
      - 0 (router); sign-off routing clean
      - 2,129 (sign-off)
      - ../doc/release-1.0.rst
+   * - release run of f34e07c (9.984 um channels)
+     - npd_tile
+     - sign-off, PASS (no ECO change)
+     - +0.4
+     - 0
+     - +24.2 (SS), +1.1 (FF)
+     - 0
+     - 0 (router); sign-off routing clean
+     - 3,448 (sign-off)
+     - top-channel-width.rst
+   * - release run of f34e07c (9.984 um channels), stopped
+     - npd_top
+     - second ECO (``10_fix.odb``)
+     - +12.1
+     - 0
+     - +12.2 (SS), +7.6 (FF)
+     - 0
+     - 16 (router), all on tie nets (R53)
+     - not measured
+     - top-channel-width.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's

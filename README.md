@@ -21,35 +21,40 @@ in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 The RTL is frozen at commit 325a177. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
 
-Release 1.0 is not made yet. Its second release run, `make signoff` from
-a fresh clone of commit d493912 with `SIGNOFF_FLAGS=--record`, ran from
-06:01 to 10:47 UTC on 2026-12-26 (4 h 45 min, 12 threads) and exited with
-status 2 (`doc/release-1.0.rst`). It is the run of record, and the
-figures below are of it unless a row names another.
+Release 1.0 is not made yet. The sign-off figures below are of the
+second release run, `make signoff` from a fresh clone of commit d493912
+with `SIGNOFF_FLAGS=--record` (4 h 45 min on 12 threads, exit status 2,
+`doc/release-1.0.rst`), unless a row names another run. That run built
+the top with channels of 10.08 um between the tiles, over the 10 um that
+the specification allows. The outline now has 9.984 um channels (R52).
 
 - The tile is signed off: SIGNOFF PASS with `--record`, 26 checks passed
-  (setup +0.4 ps at SS, hold +1.1 ps at FF). Its routed database met
-  timing, so its ECO changed nothing.
-- The top is not signed off: SIGNOFF FAIL, 24 checks passed. Failed, and
-  listed in `signoff/pending` since: `slack`, hold -1.4 ps at FF on one
-  over-array net, which the second ECO's repair timed on a global-route
-  estimate instead of its extraction (R49); and `clocks`, 66.1 ps of
-  clock transition at TT at `u_res_queue/res_marker`, 63 um from its
-  leaf buffer (R51). Open as listed: `electrical`, the over-array slew
-  (R7), and `goals`, the die area that the locked limit misstates.
-- The first release run's misses are closed: the top's `crossings` (R45)
-  and `ir` (R46, VDD 0.96%) pass, and flat timing finds no miss inside a
-  tile (R44).
-- Routing, DRC, LVS, levels, setup at every corner and the port skew pass
-  at the top.
-- The project's checks: `reset-x` and `scan-shift` pass;
+  (setup +0.4 ps at SS, hold +1.1 ps at FF), in the run of d493912 and
+  again in the release run of f34e07c. The tile does not change with the
+  top's outline.
+- The top is not signed off on either outline. On the 10.08 um channels
+  (d493912): SIGNOFF FAIL, 24 checks passed. Failed, and listed in
+  `signoff/pending` since: `slack`, hold -1.4 ps at FF on one over-array
+  net (R49); and `clocks`, 66.1 ps of clock transition at TT at
+  `u_res_queue/res_marker` (R51). Open as listed: `electrical`, the
+  over-array slew (R7), and `goals`, the die area of that outline.
+- On the 9.984 um channels, the release run of f34e07c
+  (`runs/top-channel-width.rst`) built the top through the second ECO
+  (setup +12.1 ps at SS, hold +7.6 ps at FF) with 16 router violations
+  left, all on the tie nets of the edges between tile columns 1 and 2
+  (R53). The run was stopped there, so the new outline has no top
+  sign-off and no project checks yet. R53 has no fix yet.
+- Routing, DRC, LVS, levels, setup at every corner and the port skew
+  pass at the top of d493912.
+- The project's checks on d493912: `reset-x` and `scan-shift` pass;
   `checks` fails on the inter-tile skew (R22) and the over-array nets
   (R7); `flat-timing` fails on the hold from row 3 into the strip (R48,
   fixed after the run in 8b03f17 and measured on a trial) and on a port
   path that it times against the wrong reference (R50).
 
-There is no `v1.0` tag. The hand-off views in `handoff/` are of this run;
-the top's manifest says that it is not signed off.
+There is no `v1.0` tag. The hand-off views in `handoff/` are of the run
+of d493912, with the 10.08 um channels; the top's manifest says that it is
+not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,6 +67,8 @@ the top's manifest says that it is not signed off.
 | SLVT share | at most 28% | tile 17.8%, top 5.1% | `make check-vt`, release run |
 | tile utilization | 58% at the start | 64.4% routed | `make check-utilization`, release run |
 | tile slice bands | every scripted register in its band | 1,422 of 1,422 | `make check-slices`, release run |
+| channels between tiles | at most 10 um | 9.984 um (24 of 24) | `make check-floorplan`, CI of e0f7819 |
+| top die area | at most 156,961 um2 | 156,582 um2 on the new outline, not yet measured by sign-off (156,964.95 um2 in the release run) | floorplan of f34e07c |
 | top sign-off | SIGNOFF PASS | FAIL, 24 checks passed; `slack` (R49) and `clocks` (R51), both listed since | release run |
 | top setup slack, func | 0 at every corner | SS +1.7 ps, TT +141.8 ps, FF +217.7 ps | release run |
 | top hold slack | 0 at every corner | SS +1.5 ps, TT +0.6 ps, FF -1.4 ps (one endpoint), func and shift | release run |
@@ -117,6 +124,14 @@ misses inside the row 0 tiles (R44, -12.2 ps of setup at SS to none).
 
 Open:
 
+- Top on the 9.984 um channels (R52, R53): the floorplan check passes on
+  the new placement, and the release run of f34e07c reached the second
+  ECO with 16 shorts on the tie nets between tile columns 1 and 2, at
+  M4 pins that the router reaches through M5 inside the tile. The east
+  column's M5 obstruction, put on all 16 tied edges in a trial on the
+  routed database, left 72 violations (`runs/top-channel-width.rst`), so
+  the flow does not have it. The top's sign-off, the project checks and
+  the hand-off views on the new outline wait for a fix and a whole run.
 - Top hold at FF (R49): -1.4 ps from `u_tile_1_3/rmap_bits[61]` into its
   capture flop. The second ECO releases such a net for its hold repair,
   and the repair then times it on a global-route estimate (31.6 fF and
@@ -162,13 +177,14 @@ Open:
 - The surviving mutants that no port-level test can reach are listed, each
   with its reason, in `tb/README.rst`.
 
-Routed outline for the limits: the tile is 75.6 x 75.6 um (5,715.36 um2),
-and the top 352.32 x 444.432 um (156,582 um2, goal at most 156,961 um2),
-with channels of 9.984 um between the tiles.
+Outline for the limits: the tile is 75.6 x 75.6 um (5,715.36 um2), and
+the top 352.32 x 444.432 um (156,582 um2, goal at most 156,961 um2), with
+channels of 9.984 um between the tiles. Sign-off has not yet measured the
+top's new outline.
 
 ![routed top by net class](runs/npd_top_nets.png)
 
-The routed top of the release run of d493912, by net class (`flow/net_image.py`): tiles, SRAMs and the strip as boxes, the tile clock
+The routed top of the release run of d493912 (10.08 um channels), by net class (`flow/net_image.py`): tiles, SRAMs and the strip as boxes, the tile clock
 nets in red and the M7 of every other net in blue.
 `runs/npd_top_routed.png` is the same build drawn from its GDS.
 
