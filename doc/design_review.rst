@@ -859,7 +859,7 @@ the top-level testbench (``+test=NAME``) or model tests.
      - serious
      - None yet. The east column's 0.3 um M5 obstruction, put inside all
        16 tile edges with tied inputs in a trial on the routed top, left
-       72 violations after 31 passes of the ECO route, against the route
+       55 violations after 52 passes of the ECO route, against the route
        stage's 52 without it.
      - the router's report of the route stage and the trial of the second
        ECO's route step in *Top: channels of 9.984 um*

@@ -112,10 +112,10 @@ the second ECO's route step (``flow/top_fix.tcl`` with
 violations, the eight tie nets. Its first attempt stopped on DRT-1231 at
 ``u_dealer/g_lane[2].lane[25]$_DFF_P_/SE``, as the first ECO of the run
 had, and the second attempt went from 188 violations after the first pass
-to 120, 99 and 80, and to 72 after 31 passes, more than the 52 that the
-route stage had left without the extra obstructions. The trial ended
-there with the session, before its report of violations was written, so
-where the 72 lie was not read. The change is not in the flow.
+to 120, 99 and 80, to 72 after 31 passes and to 55 after 52, more than
+the 52 that the route stage had left without the extra obstructions. The
+trial was stopped there, before its report of violations was written, so
+where the 55 lie was not read. The change is not in the flow.
 
 What was not run
 ----------------

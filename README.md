@@ -129,7 +129,7 @@ Open:
   ECO with 16 shorts on the tie nets between tile columns 1 and 2, at
   M4 pins that the router reaches through M5 inside the tile. The east
   column's M5 obstruction, put on all 16 tied edges in a trial on the
-  routed database, left 72 violations (`runs/top-channel-width.rst`), so
+  routed database, left 55 violations (`runs/top-channel-width.rst`), so
   the flow does not have it. The top's sign-off, the project checks and
   the hand-off views on the new outline wait for a fix and a whole run.
 - Top hold at FF (R49): -1.4 ps from `u_tile_1_3/rmap_bits[61]` into its
