@@ -18,12 +18,10 @@
 # - Router shorts against fixed shapes, which the global route led into:
 #   the M7 pads of the power via stacks over the tiles are smaller than a
 #   global-route cell and cross none of its edges, so the global route saw
-#   no blockage there and sent three over-array nets through them; and the
-#   east tiles' tie nets were routed on M7 over the tiles and dropped into
-#   their pins through the tiles' M5. Obstructions now cover each tile's
-#   M7 pad columns between the pads and the inside of the east tiles' east
-#   edge on M5 to M7, and every net in the router's remaining violations
-#   is routed again from a new global route.
+#   no blockage there and sent three over-array nets through them.
+#   Obstructions now cover each tile's M7 pad columns between the pads,
+#   and every net in the router's remaining violations is routed again
+#   from a new global route.
 #
 # The script runs as several sessions, chosen by NPD_FIX_STEP:
 #   hold   one corner (NPD_CORNERS), NPD_FIX_FROM to NPD_FIX_TO: hold repair
@@ -62,17 +60,13 @@ set out [fix_setting NPD_FIX_OUT 10_fix]
 
 # Obstructions
 # Made once, in the first session, before any global route reads the
-# grid; they are saved with the database.
+# grid; they are saved with the database, marked by a block property.
 proc make_obstructions {} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
-    set dbu [$block getDefUnits]
-    foreach obstruction [$block getObstructions] {
-        if {[[$obstruction getBBox] getTechLayer] ne "NULL" &&
-            [[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
-            puts "== obstructions on M7 are in place already, none added"
-            return
-        }
+    if {[odb::dbBoolProperty_find $block npd_pad_obstructions] ne "NULL"} {
+        puts "== obstructions between the power via pads are in place already, none added"
+        return
     }
     set m7 [$tech findLayer M7]
     set tiles {}
@@ -145,25 +139,7 @@ proc make_obstructions {} {
     }
     puts "== $made M7 obstructions between the power via pads over the tiles ([llength $pads] pads in all)"
 
-    # East edge of the array, 1 um inside the east tiles, M5 to M7
-    set east 0
-    foreach tile $tiles {
-        set east [expr {max($east, [[$tile getBBox] xMax])}]
-    }
-    set strip [expr {round(1.0 * $dbu)}]
-    set edges 0
-    foreach tile $tiles {
-        set box [$tile getBBox]
-        if {[$box xMax] != $east} continue
-        foreach name {M5 M6 M7} {
-            odb::dbObstruction_create $block [$tech findLayer $name] [expr {$east - $strip}] [$box yMin] $east [$box yMax]
-        }
-        incr edges
-    }
-    if {$edges != 4} {
-        error "found $edges east column tiles, not 4"
-    }
-    puts "== M5 to M7 obstructions 1 um inside the east edge of $edges tiles"
+    odb::dbBoolProperty_create $block npd_pad_obstructions 1
 }
 
 # Legalize new and resized cells only, as in the first ECO

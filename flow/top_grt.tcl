@@ -7,6 +7,45 @@ load_stage 6_cts.odb
 set block [ord::get_db_block]
 set insertion [tile_insertion]
 
+# Tile edges with tied inputs
+# The unused neighbor inputs on the array's outer west and east edges and
+# on the edges between columns 1 and 2 are M4 pins at the tile's edge, on
+# tie nets that run up the channel from the strip. Pin access gave those
+# pins a via up to M5 on the last M5 track inside the pin, which the tile's
+# own obstructions do not stop, and the router took the nets up that via
+# to an M7 trunk just inside the tile: 52 shorts with the tile's M4 and M5
+# and the top's M6 obstructions on the edges between columns 1 and 2 after
+# the route, none removed by later passes. Obstructions on M5 and M7 along
+# 1 um inside each such edge, set before pin access, leave the pins their
+# planar M4 access from the channel and keep the trunks in the channel. M6
+# stays open for the over-array wires that cross the edge.
+set tech [ord::get_db_tech]
+set strip [expr {round(1.0 * [$block getDefUnits])}]
+set edges [dict create]
+foreach net [$block getNets] {
+    if {![string match tile_tie_*_net [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne "npd_tile"} continue
+        set pin [$iterm getBBox]
+        set box [$inst getBBox]
+        if {[$pin xMin] == [$box xMin]} {
+            dict set edges "[$inst getName] west" [list [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]]
+        } elseif {[$pin xMax] == [$box xMax]} {
+            dict set edges "[$inst getName] east" [list [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+if {[dict size $edges] != 16} {
+    error "found [dict size $edges] tile edges with tied inputs, not 16"
+}
+dict for {edge box} $edges {
+    foreach name {M5 M7} {
+        odb::dbObstruction_create $block [$tech findLayer $name] {*}$box
+    }
+}
+puts "== M5 and M7 obstructions 1 um inside [dict size $edges] tile edges with tied inputs"
+
 # M7 wire
 # Every net is estimated at its layer's minimum width, the width that the
 # over-array nets and the tile clock nets are routed with.

@@ -7,36 +7,6 @@ load_stage 7_grt.odb
 set block [ord::get_db_block]
 set insertion [tile_insertion]
 
-# East edge of the array
-# The east column tiles' tied inputs on that edge are M4 pins at the
-# tile's edge. The router reached them through a via up to M5 inside the
-# pin, on the last M5 track within the tile, against the tile's M5 and the
-# top's M6 obstructions: 28 shorts on those four tie nets, unchanged from
-# the route's seventh pass to its thirtieth. The west edge's pins, off
-# the M5 track grid by the tile's position, routed clean. A 0.3 um M5
-# obstruction along the inside of each east tile's east edge leaves the
-# router the pin's planar access on M4, out of the tile, as on the west
-# edge (pin access then still found every block pin an access point).
-set m5 [[ord::get_db_tech] findLayer M5]
-set east 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "npd_tile"} {
-        set east [expr {max($east, [[$inst getBBox] xMax])}]
-    }
-}
-set strip [expr {round(0.3 * [$block getDefUnits])}]
-set strips 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "npd_tile" || [[$inst getBBox] xMax] != $east} continue
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $m5 [expr {$east - $strip}] [$box yMin] $east [$box yMax]
-    incr strips
-}
-if {$strips != 4} {
-    error "found $strips east column tiles, not 4"
-}
-puts "== M5 obstruction along the east edge of $strips tiles"
-
 # Route
 set report_dir $build_dir/reports
 file mkdir $report_dir
