@@ -281,11 +281,13 @@ the top-level testbench (``+test=NAME``) or model tests.
        east edge, and dropped into the M4 pins through vias inside the
        tile, since the global route had put the net's guide there. A 0.3
        um M5 obstruction inside the edge did not change that (42 markers
-       after 25 passes). The second ECO stage (``flow/top_fix.tcl``)
-       obstructs M5 to M7 over the inner 1 um of each east tile's edge and
-       routes the four tie nets again from a new global route: they then
-       run in the channel east of the array and reach each pin on M4 from
-       outside, with no marker left on them.
+       after 25 passes). The second ECO stage obstructed M5 to M7 over
+       the inner 1 um of each east tile's edge and routed the four tie
+       nets again from a new global route: they then ran in the channel
+       east of the array and reached each pin on M4 from outside, with no
+       marker left on them. The global-route stage now obstructs M5 and M7
+       there, and on every other edge with tied inputs, before pin access
+       (R53).
      - the top's sign-off routing check (run record "Closure: third
        pass, the second ECO of the top")
    * - R24
@@ -857,12 +859,32 @@ the top-level testbench (``+test=NAME``) or model tests.
        obstructions, as it had on the east column's edge before that edge
        got an M5 obstruction.
      - serious
-     - None yet. The east column's 0.3 um M5 obstruction, put inside all
-       16 tile edges with tied inputs in a trial on the routed top, left
-       55 violations after 52 passes of the ECO route, against the route
-       stage's 52 without it.
-     - the router's report of the route stage and the trial of the second
-       ECO's route step in *Top: channels of 9.984 um*
+     - Obstructions on M5 and M7 along 1 um inside each of the 16 tile
+       edges with tied inputs, made in the global-route stage before pin
+       access, so that the pins keep only their planar M4 access from the
+       channel and the tie nets' trunks stay in the channel. They replace
+       the route stage's 0.3 um M5 strip on the east edge, which was made
+       after pin access. An obstruction added to the routed top instead
+       left 55 violations after 52 passes of the ECO route.
+     - the detailed route and the first ECO of the run of 5ce9cfd, with
+       no router violation, in *Top: channels of 9.984 um*
+
+   * - R54
+     - In the run of 5ce9cfd the second ECO's route, of 160 repaired
+       cells on a first ECO with no violation, stopped on DRT-1231 at
+       ``u_compactor/g_capture[2].bits[38]$_DFF_P_/SE`` after its second
+       pass (197 violations), and its second attempt went from 887 to 208
+       after ten passes, then stayed near 186 or 187 from its 20th pass to its 61st, where the run was
+       stopped.
+     - serious
+     - None yet. The first ECO left no violation, so this route, unlike the
+       one of f34e07c, routed no net again from a new global route, and
+       10 M7 segments of eight over-array nets cross the obstructions
+       that this ECO puts between the power via pads. Where the
+       violations lie was not read, since the router writes its report
+       only at its end.
+     - the second ECO's router report (``10_fix_drc.rpt``) in *Top:
+       channels of 9.984 um*
 
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at

@@ -250,9 +250,12 @@ over the 10 um of the specification. The outline now has 9.984 um channels
 2026-12-26, signed off the tile again with the same figures, and built the
 top through the second ECO: setup +12.1 ps at SS, hold +12.2 ps at SS and
 +7.6 ps at FF, and 16 router violations, all on the tie nets of the edges
-between tile columns 1 and 2 (R53). It was stopped there, so the new
-outline has no top sign-off yet (*Top: channels of 9.984 um*). The
-figures above remain those of the second release run.
+between tile columns 1 and 2 (R53). It was stopped there. With the fix
+of R53 in 5ce9cfd, the same build run again from global route had no
+router violation after the detailed route or the first ECO, but the
+second ECO's route did not converge (R54). The new outline has no top
+sign-off yet (*Top: channels of 9.984 um*). The figures above remain
+those of the second release run.
 
 Open items
 ----------

@@ -431,6 +431,26 @@ block's.
      - 16 (router), all on tie nets (R53)
      - not measured
      - top-channel-width.rst
+   * - run of 5ce9cfd from global route (tie-edge obstructions)
+     - npd_top
+     - first ECO (``9_eco.odb``)
+     - +38.5
+     - 0
+     - -3.5 (SS), -8.9 (FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - top-channel-width.rst
+   * - run of 5ce9cfd from global route, stopped
+     - npd_top
+     - second ECO's route, not converged
+     - not read
+     - not read
+     - not read
+     - 0
+     - 187 (router)
+     - not measured
+     - top-channel-width.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's

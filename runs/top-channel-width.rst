@@ -6,8 +6,9 @@ floorplan had 10.08 um (210 tracks of 0.048 um), and the floorplan check
 measured no channel, so nothing caught it. The channels and the keep-out
 ring, which share one setting in ``flow/floorplan_top.tcl``, are now
 9.984 um (208 tracks), the widest width on the 0.048 um grid within the
-limit. This record covers the check, the placed top and the release run
-of f34e07c, which rebuilt both levels with the new outline.
+limit. This record covers the check, the placed top, the release run of
+f34e07c, which rebuilt both levels with the new outline, the fix of the
+router shorts that it met (R53), and the run of the fix from global route.
 
 Outline
 -------
@@ -117,12 +118,104 @@ the 52 that the route stage had left without the extra obstructions. The
 trial was stopped there, before its report of violations was written, so
 where the 55 lie was not read. The change is not in the flow.
 
+Fix: obstructions before pin access
+-----------------------------------
+
+The trial's obstructions were added after the global route stage had run
+``pin_access``, whose access points are kept in the database and read
+again by every later route, so the via up from each pin stayed a valid
+access point for the router. The global route stage
+(``flow/top_grt.tcl``) now finds every tile edge that holds a pin of a
+``tile_tie_*`` net and, before ``pin_access``, obstructs M5 and M7 over
+the inner 1 um of that edge::
+
+    == M5 and M7 obstructions 1 um inside 16 tile edges with tied inputs
+
+The M5 obstruction covers each tied pin (0.288 um long), so that its only
+access point is the planar one on M4 from the channel, and the M7
+obstruction keeps the tie nets' trunks out of the tiles' edges. M6 stays
+open, since the over-array wires in the reserved bands cross these edges.
+The route stage's 0.3 um M5 strip on the east edge and the second ECO's
+M5 to M7 strip there are taken out, as the new obstructions include both
+edges. The second ECO's obstructions between the power via pads are now
+marked by a block property, since an M7 obstruction in the database no
+longer means that they are made.
+
+Run of 5ce9cfd from global route
+--------------------------------
+
+The fix changes the top's stages from global route on, so the clone of
+the release run of f34e07c was brought to 5ce9cfd and ``make signoff``
+run again in it (12 threads, from 01:10 UTC on 2026-12-27). Synthesis,
+the floorplan, placement and the tree of that run stand, since their
+inputs did not change. The tile's sign-off ran again beside the top and
+gave SIGNOFF PASS with the same figures.
+
+==========================  ================================  ================================
+Stage                       f34e07c                           5ce9cfd
+==========================  ================================  ================================
+global route, after repair  setup -0.1 ps at SS, no overflow  setup +19.3 ps at SS, no
+                                                              overflow (M7 at 11.9%)
+detailed route              52 router violations; setup       0 router violations after 7
+                            -1.4 ps at SS, hold -16.4 ps at   passes; setup +38.4 ps at SS,
+                            SS and -15.1 ps at FF             hold -12.4 ps at SS and
+                                                              -14.3 ps at FF
+first ECO                   241 cells, 79 router violations;  233 cells, 0 router violations;
+                            setup +13.2 ps at SS              setup +38.5 ps at SS, hold
+                                                              -3.5 ps at SS and -8.9 ps at FF
+second ECO, hold sessions   not read                          160 cells; hold +3.8 ps at FF,
+                                                              +10.0 ps at TT, +11.2 ps at SS
+                                                              (estimates on the new cells)
+second ECO, route           16 router violations              stopped in its second attempt,
+                                                              187 router violations after 61
+                                                              passes
+==========================  ================================  ================================
+
+The tie nets now route clean: no violation of the detailed route or of
+the first ECO lies on them.
+
+The second ECO's route (``top_fix_route.log``) did not converge. Its
+first attempt stopped after two passes (695 and 197 violations)::
+
+    [ERROR DRT-1231] Pin u_compactor/g_capture\[2\].bits\[38\]$_DFF_P_/SE does not have access point
+    == ECO route attempt 1 stopped: DRT-1231
+    == wires of u_compactor/net7102 dropped for pin u_compactor/g_capture\[2\].bits\[38\]$_DFF_P_/SE, routing again
+
+The second attempt went from 887 violations to 387, 364 and 246, reached
+208 after ten passes, and stayed at 186 or 187 from the 20th pass to the
+61st. The run was stopped in the 62nd, three passes short of the router's
+limit. By layer, at 187::
+
+    Viol/Layer          M2     M3     M4     V4     M5     M6     V6     M7
+    CutSpcTbl            0      0      0      7      0      0      9      0
+    EOL                  5      4      3      0      0      1      0      1
+    Metal Spacing        5      9      1      0      0      0      0      5
+    Short               48      9      3      0      1      5      0     15
+    eolKeepOut          24     12     14      0      0      3      0      3
+
+The router writes its report of violations only at its end, so where they
+lie was not read. Two differences from the run of f34e07c were found by
+reading the route's input, not by measuring their effect. The first ECO
+left no violation, so this route routed no net again from a new global
+route (``== 0 nets routed again``), where that of f34e07c routed again
+the nets of the first ECO's 79 violations. And 10 M7 segments of eight
+nets that the detailed route laid between the power via pads over the
+tiles, where the second ECO then puts its obstructions, cross those
+obstructions in the route's input (a DEF of ``10_fix_ss.odb``):
+``dist_data[0]``, ``rmap_bits[267]``, ``rmap_bits[590]``,
+``rmap_bits[779]``, ``rmap_sel[5]``, ``rmap_sel[9]``,
+``scan_en_column_0_net`` and ``test_mode_column_0_net``. The M2 shorts
+and end-of-line markers may instead lie among the compactor's capture
+flops, where the pin without an access point is and where the hold
+sessions put most of their 160 cells. Which of these holds is open
+(R54).
+
 What was not run
 ----------------
 
-The release run was stopped in the second ECO's second round, after
-5 h 2 min, because its routing could no longer come out clean and the
-top's sign-off would not have finished inside the session. The top's
-sign-off, the project checks and the hand-off views on the new outline
-were not run. A fix of the tie-net shorts and a whole build with it are
-the next work.
+The run was stopped at 06:11 UTC in the second ECO's route, 5 h 1 min
+after it started, since the router's last passes would have ended after
+the session. The second round of the second ECO, the port skew ECO,
+the GDS, the top's sign-off, the project checks and the hand-off views on
+the new outline were not run. The router's report of R54, its fix and a
+whole run with it are the next work.

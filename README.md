@@ -40,10 +40,14 @@ the specification allows. The outline now has 9.984 um channels (R52).
   over-array slew (R7), and `goals`, the die area of that outline.
 - On the 9.984 um channels, the release run of f34e07c
   (`runs/top-channel-width.rst`) built the top through the second ECO
-  (setup +12.1 ps at SS, hold +7.6 ps at FF) with 16 router violations
-  left, all on the tie nets of the edges between tile columns 1 and 2
-  (R53). The run was stopped there, so the new outline has no top
-  sign-off and no project checks yet. R53 has no fix yet.
+  with 16 router violations left, all on the tie nets of the edges
+  between tile columns 1 and 2 (R53). With the fix of 5ce9cfd, M5 and M7
+  obstructions inside every tied tile edge before pin access, the run of
+  5ce9cfd from global route had no router violation after the detailed
+  route or the first ECO (setup +38.5 ps at SS). The second ECO's route
+  did not converge (187 violations after 61
+  passes of its second attempt, R54), and the run was stopped there, so
+  the new outline has no top sign-off and no project checks yet.
 - Routing, DRC, LVS, levels, setup at every corner and the port skew
   pass at the top of d493912.
 - The project's checks on d493912: `reset-x` and `scan-shift` pass;
@@ -124,14 +128,16 @@ misses inside the row 0 tiles (R44, -12.2 ps of setup at SS to none).
 
 Open:
 
-- Top on the 9.984 um channels (R52, R53): the floorplan check passes on
-  the new placement, and the release run of f34e07c reached the second
-  ECO with 16 shorts on the tie nets between tile columns 1 and 2, at
-  M4 pins that the router reaches through M5 inside the tile. The east
-  column's M5 obstruction, put on all 16 tied edges in a trial on the
-  routed database, left 55 violations (`runs/top-channel-width.rst`), so
-  the flow does not have it. The top's sign-off, the project checks and
-  the hand-off views on the new outline wait for a fix and a whole run.
+- Top on the 9.984 um channels (R52, R54): the floorplan check passes on
+  the new placement, and the tie-net shorts of the release run of
+  f34e07c (R53) are gone from the detailed route and the first ECO of
+  the run of 5ce9cfd. That run's second ECO route stopped on a pin without an access point
+  and then stayed at 186 or 187 violations for 41 passes (R54); where they lie
+  was not read, since the run was stopped before the router wrote its
+  report
+  (`runs/top-channel-width.rst`). The top's sign-off, the project checks
+  and the hand-off views on the new outline wait for a fix of R54 and a
+  whole run.
 - Top hold at FF (R49): -1.4 ps from `u_tile_1_3/rmap_bits[61]` into its
   capture flop. The second ECO releases such a net for its hold repair,
   and the repair then times it on a global-route estimate (31.6 fF and
