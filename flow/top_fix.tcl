@@ -20,8 +20,8 @@
 #   global-route cell and cross none of its edges, so the global route saw
 #   no blockage there and sent three over-array nets through them.
 #   Obstructions now cover each tile's M7 pad columns between the pads,
-#   and every net in the router's remaining violations is routed again
-#   from a new global route.
+#   and every net in the router's remaining violations, or with an M7
+#   guide over a pad column, is routed again from a new global route.
 #
 # The script runs as several sessions, chosen by NPD_FIX_STEP:
 #   hold   one corner (NPD_CORNERS), NPD_FIX_FROM to NPD_FIX_TO: hold repair
@@ -38,7 +38,8 @@
 #   NPD_FIX_SPEF    the parasitics that the hold sessions read (9_eco.spef)
 #   NPD_FIX_MARGIN  the hold margin in ps (10)
 #   NPD_FIX_OUT     the route step's database and parasitics (10_fix)
-#   NPD_FIX_REROUTE 1 to route again the nets of 9_eco_drc.rpt (1)
+#   NPD_FIX_REROUTE 1 to route again the nets of 9_eco_drc.rpt and those
+#                   whose guides cross the pad columns (1)
 #   NPD_FIX_LOG     the route session's log, read for unreachable pins
 #                   (top_fix_route)
 
@@ -61,21 +62,19 @@ set out [fix_setting NPD_FIX_OUT 10_fix]
 # Obstructions
 # Made once, in the first session, before any global route reads the
 # grid; they are saved with the database, marked by a block property.
-proc make_obstructions {} {
+# Per tile, the M7 pads of the power vias form columns of overlapping x,
+# and the column between the pads is obstructed from the tile's bottom to
+# its top.
+proc pad_column_boxes {} {
     set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    if {[odb::dbBoolProperty_find $block npd_pad_obstructions] ne "NULL"} {
-        puts "== obstructions between the power via pads are in place already, none added"
-        return
-    }
-    set m7 [$tech findLayer M7]
     set tiles {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "npd_tile"} {
             lappend tiles $inst
         }
     }
-    # Every M7 box of a power via, in absolute coordinates
+
+    # Collect every M7 box of a power via, in absolute coordinates
     set pads {}
     foreach name {VDD VSS} {
         foreach swire [[$block findNet $name] getSWires] {
@@ -95,9 +94,9 @@ proc make_obstructions {} {
             }
         }
     }
-    # Per tile, the pads in columns of overlapping x, and the column
-    # between the pads obstructed from the tile's bottom to its top
-    set made 0
+
+    # Group each tile's pads into columns and take the gaps between pads
+    set boxes {}
     foreach tile $tiles {
         set box [$tile getBBox]
         set inside {}
@@ -123,23 +122,61 @@ proc make_obstructions {} {
             foreach span [lsort -integer -index 0 $spans] {
                 lassign $span y0 y1
                 if {$y0 > $y} {
-                    odb::dbObstruction_create $block $m7 $x0 $y $x1 $y0
-                    incr made
+                    lappend boxes [list $x0 $y $x1 $y0]
                 }
                 set y [expr {max($y, $y1)}]
             }
             if {$y < [$box yMax]} {
-                odb::dbObstruction_create $block $m7 $x0 $y $x1 [$box yMax]
-                incr made
+                lappend boxes [list $x0 $y $x1 [$box yMax]]
             }
         }
     }
-    if {!$made} {
+    if {![llength $boxes]} {
         error "no M7 pad column found over the tiles"
     }
-    puts "== $made M7 obstructions between the power via pads over the tiles ([llength $pads] pads in all)"
+    puts "== [llength $boxes] M7 boxes between the power via pads over the tiles ([llength $pads] pads in all)"
+    return $boxes
+}
 
+proc make_obstructions {} {
+    set block [ord::get_db_block]
+    if {[odb::dbBoolProperty_find $block npd_pad_obstructions] ne "NULL"} {
+        puts "== obstructions between the power via pads are in place already, none added"
+        return
+    }
+    set m7 [[ord::get_db_tech] findLayer M7]
+    foreach box [pad_column_boxes] {
+        odb::dbObstruction_create $block $m7 {*}$box
+    }
     odb::dbBoolProperty_create $block npd_pad_obstructions 1
+}
+
+# Nets whose M7 route guides overlap a pad column
+# The guides of the detailed route stage were laid before the obstructions
+# existed, and the detailed router keeps to them.
+proc pad_column_nets {} {
+    set boxes [pad_column_boxes]
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] ne "M7"} continue
+            set box [$guide getBox]
+            set hit 0
+            foreach column $boxes {
+                lassign $column x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
 }
 
 # Legalize new and resized cells only, as in the first ECO
@@ -312,11 +349,12 @@ if {$step eq "hold"} {
     set_routing_layers -signal M2-$max_layer -clock $min_clock_layer-$max_layer
     set block [ord::get_db_block]
 
-    # Nets in the first ECO's remaining router violations routed again:
-    # the global route takes them afresh (a pin disconnected and connected
-    # again marks the net), and their old wires are dropped. Any other wire
-    # that the new obstructions cover is a violation that the detailed
-    # route repairs.
+    # Nets in the first ECO's remaining router violations, and nets whose
+    # M7 guides cross a pad column, routed again: the global route takes
+    # them afresh (a pin disconnected and connected again marks the net),
+    # and their old wires are dropped. Left on their old guides, the nets
+    # over the pad columns kept 15 M7 shorts against the new obstructions,
+    # and the detailed route stayed at 186 violations for 40 passes.
     set names {}
     if {[fix_setting NPD_FIX_REROUTE 1]} {
         set report [open $report_dir/9_eco_drc.rpt]
@@ -344,6 +382,15 @@ if {$step eq "hold"} {
         }
         if {[$net getSigType] in {POWER GROUND CLOCK}} continue
         lappend nets $net
+    }
+    if {[fix_setting NPD_FIX_REROUTE 1]} {
+        set crossing 0
+        foreach net [pad_column_nets] {
+            if {[$net getSigType] eq "CLOCK" || $net in $nets} continue
+            lappend nets $net
+            incr crossing
+        }
+        puts "== $crossing nets with M7 guides over the pad columns"
     }
     global_route -start_incremental
     foreach net $nets {
