@@ -272,9 +272,9 @@ Latency and throughput
 The end marker of round ``t`` must leave within 160 cycles of the accepted
 last beat of round ``t+1``, for at most 32 residual events, with
 ``res_ready`` held high and with round ``t+1``'s last beat accepted at least
-41 cycles after round ``t``'s (*Hachioji-NPD specification*, section
-"Timing of a round"), and one round must complete every 64 cycles. The
-bench prints both as ``FIGURE marker_latency`` (worst over the paced rounds
+41 cycles after round ``t``'s, and the rounds before it at least 64 cycles
+apart (*Hachioji-NPD specification*, section "Timing of a round"), and one
+round must complete every 64 cycles. The bench prints both as ``FIGURE marker_latency`` (worst over the paced rounds
 of the ``workload`` case) and ``FIGURE round_cycles`` (mean spacing of the
 end markers over its saturated burst). ``scripts/closure_latency.py`` builds
 the bench with Verilator from the file list of ``designs/npd_top.json``,

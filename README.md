@@ -63,7 +63,7 @@ not signed off.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | throughput, mean cycles between end markers | at most 64 | 64 | bench `workload`, release run |
-| marker latency, worst cycles, for round t+1's last beat at least 41 cycles after round t's | at most 160 | 137 at one round per 1,060 cycles; 160 at 41 cycles apart | bench `workload`, release run; `runs/marker-latency-spacing.rst` |
+| marker latency, worst cycles, for round t+1's last beat at least 41 cycles after round t's, and the rounds before it at least 64 cycles apart | at most 160 | 137 at one round per 1,060 cycles; 160 at 41 cycles apart | bench `workload`, release run; `runs/marker-latency-spacing.rst` |
 | bench on RTL and final netlists (gatesim) | all pass | pass at both levels | release run |
 | mutants, coverage | as locked | pass at both levels | release run |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks | release run |
