@@ -180,24 +180,34 @@ proc pad_column_nets {} {
 }
 
 # Legalize new and resized cells only, as in the first ECO
+# The changed cells keep one free site on each side. Without it the FF
+# session's 136 hold buffers filled the free sites of three rows among the
+# compactor's capture flops (55 buffers in 15 um, in a region already 90%
+# full), and the route that followed kept 48 to 52 M2 shorts from its
+# second pass on, where the first ECO's route had none left.
 proc legalize_changes {before} {
     set block [ord::get_db_block]
-    set changed 0
+    set changed {}
     set unlocked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-            incr changed
+            lappend changed $name
         } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
             $inst setPlacementStatus LOCKED
             lappend unlocked $inst
         }
     }
-    detailed_placement
+    if {[llength $changed]} {
+        set cells [get_cells $changed]
+        set_placement_padding -instances $cells -left 1 -right 1
+        detailed_placement
+        set_placement_padding -instances $cells -left 0 -right 0
+    }
     foreach inst $unlocked {
         $inst setPlacementStatus PLACED
     }
-    return $changed
+    return [llength $changed]
 }
 
 # Standard cells that overlap a neighbor in their row, legalized alone
