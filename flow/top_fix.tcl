@@ -15,17 +15,12 @@
 # - Hold on over-array nets. These nets are held from repair, so the
 #   failing ones are released for the repair, which puts its delay cells
 #   at the strip's capture flops, and held again after it.
-# - Router shorts against fixed shapes, which the global route led into:
-#   the M7 pads of the power via stacks over the tiles are smaller than a
-#   global-route cell and cross none of its edges, so the global route saw
-#   no blockage there and sent three over-array nets through them.
-#   Obstructions now cover each tile's M7 pad columns between the pads,
-#   and every net in the router's remaining violations, or with an M7
-#   guide over a pad column, is routed again from a new global route.
+# - Router violations that the first ECO left. Every net in them is
+#   routed again from a new global route.
 #
 # The script runs as several sessions, chosen by NPD_FIX_STEP:
 #   hold   one corner (NPD_CORNERS), NPD_FIX_FROM to NPD_FIX_TO: hold repair
-#          (and setup repair at SS), with the obstructions made first
+#          (and setup repair at SS)
 #   route  the route of every change, extraction and reports, to 10_fix.odb
 #
 # A second round runs the same steps on the extracted 10_fix.odb, to
@@ -38,8 +33,7 @@
 #   NPD_FIX_SPEF    the parasitics that the hold sessions read (9_eco.spef)
 #   NPD_FIX_MARGIN  the hold margin in ps (10)
 #   NPD_FIX_OUT     the route step's database and parasitics (10_fix)
-#   NPD_FIX_REROUTE 1 to route again the nets of 9_eco_drc.rpt and those
-#                   whose guides cross the pad columns (1)
+#   NPD_FIX_REROUTE 1 to route again the nets of 9_eco_drc.rpt (1)
 #   NPD_FIX_LOG     the route session's log, read for unreachable pins
 #                   (top_fix_route)
 
@@ -59,155 +53,25 @@ proc fix_setting {name default} {
 }
 set out [fix_setting NPD_FIX_OUT 10_fix]
 
-# Obstructions
-# Made once, in the first session, before any global route reads the
-# grid; they are saved with the database, marked by a block property.
-# Per tile, the M7 pads of the power vias form columns of overlapping x,
-# and the column between the pads is obstructed from the tile's bottom to
-# its top.
-proc pad_column_boxes {} {
-    set block [ord::get_db_block]
-    set tiles {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "npd_tile"} {
-            lappend tiles $inst
-        }
-    }
-
-    # Collect every M7 box of a power via, in absolute coordinates
-    set pads {}
-    foreach name {VDD VSS} {
-        foreach swire [[$block findNet $name] getSWires] {
-            foreach sbox [$swire getWires] {
-                if {![$sbox isVia]} continue
-                set via [$sbox getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$sbox getBlockVia]
-                }
-                lassign [$sbox getViaXY] vx vy
-                foreach box [$via getBoxes] {
-                    set layer [$box getTechLayer]
-                    if {$layer eq "NULL" || [$layer getName] ne "M7"} continue
-                    lappend pads [list [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
-                        [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
-                }
-            }
-        }
-    }
-
-    # Group each tile's pads into columns and take the gaps between pads
-    set boxes {}
-    foreach tile $tiles {
-        set box [$tile getBBox]
-        set inside {}
-        foreach pad $pads {
-            lassign $pad x0 y0 x1 y1
-            if {$x1 <= [$box xMin] || $x0 >= [$box xMax] || $y1 <= [$box yMin] || $y0 >= [$box yMax]} continue
-            lappend inside [list [expr {max($x0, [$box xMin])}] $y0 [expr {min($x1, [$box xMax])}] $y1]
-        }
-        set columns {}
-        foreach pad [lsort -integer -index 0 $inside] {
-            lassign $pad x0 y0 x1 y1
-            set last [expr {[llength $columns] - 1}]
-            if {$last >= 0 && $x0 < [lindex $columns $last 1]} {
-                lset columns $last 1 [expr {max([lindex $columns $last 1], $x1)}]
-                lset columns $last 2 [concat [lindex $columns $last 2] [list [list $y0 $y1]]]
-            } else {
-                lappend columns [list $x0 $x1 [list [list $y0 $y1]]]
-            }
-        }
-        foreach column $columns {
-            lassign $column x0 x1 spans
-            set y [$box yMin]
-            foreach span [lsort -integer -index 0 $spans] {
-                lassign $span y0 y1
-                if {$y0 > $y} {
-                    lappend boxes [list $x0 $y $x1 $y0]
-                }
-                set y [expr {max($y, $y1)}]
-            }
-            if {$y < [$box yMax]} {
-                lappend boxes [list $x0 $y $x1 [$box yMax]]
-            }
-        }
-    }
-    if {![llength $boxes]} {
-        error "no M7 pad column found over the tiles"
-    }
-    puts "== [llength $boxes] M7 boxes between the power via pads over the tiles ([llength $pads] pads in all)"
-    return $boxes
-}
-
-proc make_obstructions {} {
-    set block [ord::get_db_block]
-    if {[odb::dbBoolProperty_find $block npd_pad_obstructions] ne "NULL"} {
-        puts "== obstructions between the power via pads are in place already, none added"
-        return
-    }
-    set m7 [[ord::get_db_tech] findLayer M7]
-    foreach box [pad_column_boxes] {
-        odb::dbObstruction_create $block $m7 {*}$box
-    }
-    odb::dbBoolProperty_create $block npd_pad_obstructions 1
-}
-
-# Nets whose M7 route guides overlap a pad column
-# The guides of the detailed route stage were laid before the obstructions
-# existed, and the detailed router keeps to them.
-proc pad_column_nets {} {
-    set boxes [pad_column_boxes]
-    set found {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        foreach guide [$net getGuides] {
-            if {[[$guide getLayer] getName] ne "M7"} continue
-            set box [$guide getBox]
-            set hit 0
-            foreach column $boxes {
-                lassign $column x0 y0 x1 y1
-                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                    set hit 1
-                    break
-                }
-            }
-            if {$hit} {
-                lappend found $net
-                break
-            }
-        }
-    }
-    return $found
-}
-
 # Legalize new and resized cells only, as in the first ECO
-# The changed cells keep one free site on each side. Without it the FF
-# session's 136 hold buffers filled the free sites of three rows among the
-# compactor's capture flops (55 buffers in 15 um, in a region already 90%
-# full), and the route that followed kept 48 to 52 M2 shorts from its
-# second pass on, where the first ECO's route had none left.
 proc legalize_changes {before} {
     set block [ord::get_db_block]
-    set changed {}
+    set changed 0
     set unlocked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-            lappend changed $name
+            incr changed
         } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
             $inst setPlacementStatus LOCKED
             lappend unlocked $inst
         }
     }
-    if {[llength $changed]} {
-        set cells [get_cells $changed]
-        set_placement_padding -instances $cells -left 1 -right 1
-        detailed_placement
-        set_placement_padding -instances $cells -left 0 -right 0
-    }
+    detailed_placement
     foreach inst $unlocked {
         $inst setPlacementStatus PLACED
     }
-    return [llength $changed]
+    return $changed
 }
 
 # Standard cells that overlap a neighbor in their row, legalized alone
@@ -331,7 +195,6 @@ if {$step eq "hold"} {
     load_with_parasitics $::env(NPD_FIX_FROM)
     set_routing_layers -signal M2-$max_layer -clock $min_clock_layer-$max_layer
     set block [ord::get_db_block]
-    make_obstructions
     slack_line "before repair"
     set before [masters]
     global_route -start_incremental
@@ -359,12 +222,9 @@ if {$step eq "hold"} {
     set_routing_layers -signal M2-$max_layer -clock $min_clock_layer-$max_layer
     set block [ord::get_db_block]
 
-    # Nets in the first ECO's remaining router violations, and nets whose
-    # M7 guides cross a pad column, routed again: the global route takes
-    # them afresh (a pin disconnected and connected again marks the net),
-    # and their old wires are dropped. Left on their old guides, the nets
-    # over the pad columns kept 15 M7 shorts against the new obstructions,
-    # and the detailed route stayed at 186 violations for 40 passes.
+    # Nets in the first ECO's remaining router violations routed again:
+    # the global route takes them afresh (a pin disconnected and connected
+    # again marks the net), and their old wires are dropped.
     set names {}
     if {[fix_setting NPD_FIX_REROUTE 1]} {
         set report [open $report_dir/9_eco_drc.rpt]
@@ -392,15 +252,6 @@ if {$step eq "hold"} {
         }
         if {[$net getSigType] in {POWER GROUND CLOCK}} continue
         lappend nets $net
-    }
-    if {[fix_setting NPD_FIX_REROUTE 1]} {
-        set crossing 0
-        foreach net [pad_column_nets] {
-            if {[$net getSigType] eq "CLOCK" || $net in $nets} continue
-            lappend nets $net
-            incr crossing
-        }
-        puts "== $crossing nets with M7 guides over the pad columns"
     }
     global_route -start_incremental
     foreach net $nets {

@@ -46,6 +46,86 @@ dict for {edge box} $edges {
 }
 puts "== M5 and M7 obstructions 1 um inside [dict size $edges] tile edges with tied inputs"
 
+# Obstructions between the power via pads
+# The M7 pads of the power via stacks over the tiles are smaller than a
+# global-route cell and cross none of its edges, so the global route sees
+# no blockage there and leads over-array nets through them. Each tile's
+# columns of pads are obstructed between the pads, from the tile's bottom
+# to its top, before pin access and the global route. Made later, in the
+# second ECO, they met wires and guides laid without them, and its route
+# kept 15 M7 shorts there.
+set m7 [$tech findLayer M7]
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "npd_tile"} {
+        lappend tiles $inst
+    }
+}
+
+# Collect every M7 box of a power via, in absolute coordinates
+set pads {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getBlockVia]
+            }
+            lassign [$sbox getViaXY] vx vy
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getName] ne "M7"} continue
+                lappend pads [list [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+                    [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+            }
+        }
+    }
+}
+
+# Group each tile's pads into columns of overlapping x and obstruct the gaps
+set made 0
+foreach tile $tiles {
+    set box [$tile getBBox]
+    set inside {}
+    foreach pad $pads {
+        lassign $pad x0 y0 x1 y1
+        if {$x1 <= [$box xMin] || $x0 >= [$box xMax] || $y1 <= [$box yMin] || $y0 >= [$box yMax]} continue
+        lappend inside [list [expr {max($x0, [$box xMin])}] $y0 [expr {min($x1, [$box xMax])}] $y1]
+    }
+    set columns {}
+    foreach pad [lsort -integer -index 0 $inside] {
+        lassign $pad x0 y0 x1 y1
+        set last [expr {[llength $columns] - 1}]
+        if {$last >= 0 && $x0 < [lindex $columns $last 1]} {
+            lset columns $last 1 [expr {max([lindex $columns $last 1], $x1)}]
+            lset columns $last 2 [concat [lindex $columns $last 2] [list [list $y0 $y1]]]
+        } else {
+            lappend columns [list $x0 $x1 [list [list $y0 $y1]]]
+        }
+    }
+    foreach column $columns {
+        lassign $column x0 x1 spans
+        set y [$box yMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span y0 y1
+            if {$y0 > $y} {
+                odb::dbObstruction_create $block $m7 $x0 $y $x1 $y0
+                incr made
+            }
+            set y [expr {max($y, $y1)}]
+        }
+        if {$y < [$box yMax]} {
+            odb::dbObstruction_create $block $m7 $x0 $y $x1 [$box yMax]
+            incr made
+        }
+    }
+}
+if {!$made} {
+    error "no M7 pad column found over the tiles"
+}
+puts "== $made M7 obstructions between the power via pads over the tiles ([llength $pads] pads in all)"
+
 # M7 wire
 # Every net is estimated at its layer's minimum width, the width that the
 # over-array nets and the tile clock nets are routed with.

@@ -29,8 +29,8 @@ $(TOP)/9_eco.odb: $(TOP)/8_route.odb flow/top_eco.tcl flow/eco_route.tcl $(TOP_R
 
 # Second ECO of the top (flow/top_fix.tcl): hold repair in one session a
 # corner, each with that corner's own port references, setup repair at
-# SS, then the route of every change with the obstructions that keep the
-# router off the power via pads. The top is finished from its database.
+# SS, then the route of every change. The top is finished from its
+# database.
 fix-top: $(TOP)/11_touch.odb
 .PHONY: fix-top
 FIX_SESSION = NPD_LEVEL=npd_top $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/top_fix.tcl \
