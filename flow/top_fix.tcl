@@ -198,11 +198,14 @@ if {$step eq "hold"} {
     slack_line "before repair"
     set before [masters]
     global_route -start_incremental
-    # The flow's hold margin, 10 ps, at every corner. With 5 ps at TT and
-    # SS, the route after the repair took SS hold from +0.5 ps to -6.1 ps
-    # on an over-array net (the fourth pass), so the route's own change
-    # needs the full margin.
-    set margin [fix_setting NPD_FIX_MARGIN [dict get {ff 10 tt 10 ss 10} $corner]]
+    # The flow's hold margin is 10 ps at TT and SS. With 5 ps there, the
+    # route after the repair took SS hold from +0.5 ps to -6.1 ps on an
+    # over-array net (the fourth pass), so the route's own change needs
+    # the full margin. At FF the margin is 5 ps: with 10 ps the FF session
+    # put 136 buffers at the compactor's capture flops, where the route
+    # kept about 50 M2 shorts, and with 5 ps it puts 75. The second round
+    # repairs on the extracted result what the route takes below 5 ps.
+    set margin [fix_setting NPD_FIX_MARGIN [dict get {ff 5 tt 10 ss 10} $corner]]
     puts "== hold margin $margin ps at $corner"
     set released [release_held $margin]
     puts "== [llength $released] held over-array nets released for hold repair: [lmap net $released {$net getName}]"
