@@ -373,10 +373,11 @@ the top-level testbench (``+test=NAME``) or model tests.
        the global route counted no blockage there and gave those nets a
        guide whose only M7 tracks ran through the pads.
      - serious
-     - The second ECO stage obstructs M7 over each tile's pad columns
-       between the pads (604 obstructions), so that the global route sees
-       the columns as full, and routes the three nets again. No marker,
-       short or DRC result is left on them.
+     - The global-route stage obstructs M7 over each tile's pad columns
+       between the pads (604 obstructions) before pin access, so that the
+       global route sees the columns as full. Made in the second ECO, as
+       first fixed, they met wires laid without them (R54). In the third
+       pass no marker, short or DRC result was left on the three nets.
      - the top's sign-off routing, LVS and DRC checks (run record
        "Closure: third pass, the second ECO of the top")
    * - R31
@@ -873,18 +874,24 @@ the top-level testbench (``+test=NAME``) or model tests.
      - In the run of 5ce9cfd the second ECO's route, of 160 repaired
        cells on a first ECO with no violation, stopped on DRT-1231 at
        ``u_compactor/g_capture[2].bits[38]$_DFF_P_/SE`` after its second
-       pass (197 violations), and its second attempt went from 887 to 208
-       after ten passes, then stayed near 186 or 187 from its 20th pass to its 61st, where the run was
-       stopped.
+       pass (197 violations), and its second attempt stayed near 186 or
+       187 from its 20th pass to its 61st, where the run was stopped. Of
+       223 violations after two passes of a rerun, 123 lie among the
+       compactor's capture flops, where the FF hold session put 66 of its
+       136 buffers (M2 shorts and end-of-line keep-outs), and 27 on M6
+       and M7 against the obstructions that the second ECO put between
+       the power via pads, over wires and guides laid without them.
      - serious
-     - None yet. The first ECO left no violation, so this route, unlike the
-       one of f34e07c, routed no net again from a new global route, and
-       10 M7 segments of eight over-array nets cross the obstructions
-       that this ECO puts between the power via pads. Where the
-       violations lie was not read, since the router writes its report
-       only at its end.
-     - the second ECO's router report (``10_fix_drc.rpt``) in *Top:
-       channels of 9.984 um*
+     - The pad obstructions are made in the global-route stage before pin
+       access, and the second ECO's FF hold margin is 5 ps in place of 10
+       ps (75 buffers in place of 136). On the same first ECO, the route's
+       second pass then left 105 violations, 63 of them among the capture
+       flops. In the run of 6f3d4a6 from global route the second pass
+       left 140 (197 before). Open: whether the route converges, and the
+       congestion of the capture flop block itself, where the global
+       route reports its only overflow.
+     - the second ECO's route in the run of 6f3d4a6 from global route, in
+       *Top: channels of 9.984 um*
 
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at

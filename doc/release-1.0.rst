@@ -253,8 +253,13 @@ top through the second ECO: setup +12.1 ps at SS, hold +12.2 ps at SS and
 between tile columns 1 and 2 (R53). It was stopped there. With the fix
 of R53 in 5ce9cfd, the same build run again from global route had no
 router violation after the detailed route or the first ECO, but the
-second ECO's route did not converge (R54). The new outline has no top
-sign-off yet (*Top: channels of 9.984 um*). The figures above remain
+second ECO's route did not converge (R54), mostly on the hold buffers
+among the compactor's capture flops. With the obstructions between the
+power via pads made at global route and a 5 ps FF hold margin in the
+second ECO (6f3d4a6), the same build run again from global route left
+140 violations after two passes of that route, against 197, and the route
+had not ended when this was written. The new outline has no top sign-off
+yet (*Top: channels of 9.984 um*). The figures above remain
 those of the second release run.
 
 Open items

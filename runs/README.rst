@@ -451,6 +451,47 @@ block's.
      - 187 (router)
      - not measured
      - top-channel-width.rst
+   * - second ECO of 5ce9cfd, route stopped after 2 passes for its report
+       (nets over the pad columns routed again)
+     - npd_top
+     - second ECO's route, 2 passes
+     - not read
+     - not read
+     - not read
+     - 0
+     - 223 (router), 123 among the capture flops
+     - not measured
+     - top-channel-width.rst
+   * - trial: second ECO of 5ce9cfd with a 5 ps hold margin at FF
+     - npd_top
+     - second ECO's route, 2 passes
+     - not read
+     - not read
+     - not read
+     - 0
+     - 105 (router), 63 among the capture flops
+     - not measured
+     - top-channel-width.rst
+   * - run of 6f3d4a6 from global route (pad obstructions at global route)
+     - npd_top
+     - first ECO (``9_eco.odb``)
+     - +8.8
+     - 0
+     - -12.9 (SS), -15.7 (FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - top-channel-width.rst
+   * - run of 6f3d4a6 from global route, second ECO's route still running
+     - npd_top
+     - second ECO's route, 2 passes
+     - not read
+     - not read
+     - not read
+     - 0
+     - 140 (router)
+     - not measured
+     - top-channel-width.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 ``npd_tile_placed.png`` and ``npd_top_placed.png`` are the flow's

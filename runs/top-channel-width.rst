@@ -210,12 +210,162 @@ flops, where the pin without an access point is and where the hold
 sessions put most of their 160 cells. Which of these holds is open
 (R54).
 
+Second ECO route: where the violations lie
+------------------------------------------
+
+The router writes its report only at its end, so the route step was run
+again on the same input (``10_fix_ss.odb`` of the run of 5ce9cfd, 4
+threads) with the router stopped after its second pass. That run already
+held the second row of the trials below, the nets over the pad columns
+routed again, and ended with 223 violations in three groups:
+
+=============================================  ==========  ======================
+Where                                          Violations  Main kinds
+=============================================  ==========  ======================
+strip, x 215 to 245 um, y 78 to 95 um          123         M2 shorts (42), M2
+                                                           end-of-line keep-out
+                                                           (27)
+over the tiles, on M6 and M7 against the       27          shorts with the
+obstructions between the power via pads                    obstructions and VDD
+elsewhere                                      73          mixed
+=============================================  ==========  ======================
+
+The first group lies among the compactor's capture flops. The FF hold
+session released 117 over-array nets (``rmap_bits``) and put 136 buffers at
+their capture flops, 66 of them between x 220 and 245 um, most in the
+three rows just below the block of capture flops (y 84.51 to 85.05 um,
+filled from 18 to 40% before the session to 29 to 59% after). The shorts
+are between the buffers' nets and the compactor's own nets and capture
+clocks::
+
+    Short M2 net:clknet_3_1_0_u_compactor\/g_capture\[2\].capture_clk net:u_compactor/net10386 223.1230 85.2660
+    Short M2 net:u_compactor/_0300_ net:u_compactor/net10390 222.8350 84.8160
+
+The global route of the later run of 6f3d4a6 (below) reports its only
+congested cells in the same place, before any of these buffers exist::
+
+    comment: capacity:24 usage:25 overflow:1
+    bbox = (226.8600, 85.5000) - (227.4300, 86.0700) on Layer -
+
+The second group is the one read from the route's input: over-array nets
+whose wires and guides the detailed route stage had laid where the second
+ECO then put its obstructions, for example::
+
+    Short M7 obstruction:  obstruction:  net:rmap_sel\[9\] 134.3650 107.7650 134.3680 110.6350
+
+The pin without an access point, ``u_compactor/g_capture[2].bits[38]``, is
+in the block of capture flops (x 231.336 um, y 90.99 um), which is fully
+packed. No cell next to it was added or moved by the second ECO.
+
+Trials
+------
+
+Each trial runs the second ECO on the first ECO of the run of 5ce9cfd.
+Counts are after the router's first and second passes.
+
+=================================================  =======  ========  =====================
+Trial                                              1st      2nd       Notes
+=================================================  =======  ========  =====================
+as in the flow of 5ce9cfd (12 threads)             695      197       48 M2 shorts
+nets with M7 guides over the pad columns routed    959      223       M6 shorts 4 to 25;
+again (71 nets; 12 threads)                                           the cluster as before
+the same and one free site on each side of every   998      249       54 M2 shorts
+new cell (8 threads)                                                  after the 2nd
+the pad obstructions taken out (8 threads)         685      not run   79 M2 shorts, as with
+                                                                      them; M7 shorts 22
+                                                                      to 12
+hold margin 5 ps at FF, no pad obstructions in     434      105       75 buffers at FF;
+the second ECO (7 threads)                                            63 among the capture
+                                                                      flops, 30 M2 shorts
+=================================================  =======  ========  =====================
+
+The padding spread the new cells (no two of them abut) but kept them in
+the same rows, and the M2 shorts stayed. The route as in the flow, the
+padding trial and the 5 ps trial (run on to its third pass with 7 threads)
+stopped on DRT-1231 at the same pin in their third pass; the second trial
+was stopped in its third pass. With a margin of 3 ps at FF
+the session adds 42 buffers, and with none 25; neither was routed.
+
+Fix
+---
+
+Two changes, neither of which removes every cause:
+
+- The obstructions between the power via pads are made in the global
+  route stage (``flow/top_grt.tcl``), before pin access, in place of the
+  second ECO, so that every route lays its wires and guides around them::
+
+      == 604 M7 obstructions between the power via pads over the tiles (2709 pads in all)
+
+- The second ECO's hold margin at FF is 5 ps in place of 10 ps, which
+  halves the buffers among the capture flops. Its second round still
+  repairs, on the extracted result, what the route takes below 5 ps.
+
+The trial of the route with the guides over the pad columns and the trial
+of the padding are not in the flow.
+
+Run of 6f3d4a6 from global route
+--------------------------------
+
+The obstructions change the top from global route on, so ``make
+TILE_VIEW_DB=final.odb gds-top`` ran again in the same clone from 09:24 UTC
+on 2026-12-27, with 8 threads. It started at c489657, and the second ECO's
+sessions read the margin of 6f3d4a6, which changes only that stage.
+
+==========================  ================================  ================================
+Stage                       5ce9cfd (12 threads)              6f3d4a6 (8 threads)
+==========================  ================================  ================================
+global route, after repair  setup +19.3 ps at SS, no          setup +1.4 ps at SS, hold
+                            overflow (M7 at 11.9%)            -20.7 ps at SS and -16.9 ps at
+                                                              FF; no overflow in the layer
+                                                              table (M7 at 12.4%)
+detailed route              0 router violations after 7       0 router violations after 8
+                            passes; setup +38.4 ps at SS,     passes; setup -6.2 ps at SS,
+                            hold -12.4 ps at SS and           hold -23.9 ps at SS and
+                            -14.3 ps at FF                    -21.8 ps at FF
+first ECO                   233 cells, 0 router violations;   292 cells, 0 router violations
+                            setup +38.5 ps at SS, hold        after 4 passes; setup +8.8 ps
+                            -3.5 ps at SS and -8.9 ps at FF   at SS, hold -12.9 ps at SS and
+                                                              -15.7 ps at FF
+second ECO, hold sessions   136, 22 and 2 cells at FF, TT     83, 57 and 6 cells; hold -9.3
+                            and SS                            ps at FF after its session
+                                                              (RSZ-0064), +10.2 ps at TT,
+                                                              +11.8 ps at SS (estimates on
+                                                              the new cells)
+==========================  ================================  ================================
+
+The obstructions cost setup: the detailed route's extracted setup at SS
+fell from +38.4 ps to -6.2 ps, and the first ECO brought it back to
++8.8 ps. The FF session did not reach its margin::
+
+    [INFO RSZ-0046] Found 90 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+and the TT session, with its 10 ps margin, then added 57 cells where the
+run of 5ce9cfd had added 22, so the second ECO adds 146 cells in all
+against 160. Why the FF repair stopped short was not read.
+
 What was not run
 ----------------
 
-The run was stopped at 06:11 UTC in the second ECO's route, 5 h 1 min
-after it started, since the router's last passes would have ended after
-the session. The second round of the second ECO, the port skew ECO,
-the GDS, the top's sign-off, the project checks and the hand-off views on
-the new outline were not run. The router's report of R54, its fix and a
-whole run with it are the next work.
+The run of 5ce9cfd was stopped at 06:11 UTC in the second ECO's route.
+In the run of 6f3d4a6 the second ECO's route was still running when this
+record was written, with 672 violations after its first pass and 140
+after its second (21 M2 shorts, 16 M7 shorts, 13 M6 shorts), against
+695 and 197 in the run of 5ce9cfd. Whether it converges, or stops on
+DRT-1231 in its third pass as before, was not seen. The second round of the second ECO,
+the port skew ECO, the GDS, the top's sign-off, the project checks and
+the hand-off views on the new outline were not run.
+
+Left open for R54, and not tried:
+
+- The block of compactor capture flops itself. ``flow/top_strip.tcl``
+  places each capture flop at the strip's north edge under its tile pin,
+  with two free sites on each side, so the flops of one tile column form
+  a block that later fills to 85 to 94%, and the global route reports its
+  only congested cells there. Room for the hold buffers inside or beside
+  that block would need a new placement.
+- The FF hold session's RSZ-0064 in the run of 6f3d4a6.
+- DRT-1231 at ``u_compactor/g_capture[2].bits[38]$_DFF_P_/SE``, which
+  the route as in the flow, the padding trial and the 5 ps trial each met
+  in their third pass.

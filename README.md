@@ -44,10 +44,17 @@ the specification allows. The outline now has 9.984 um channels (R52).
   between tile columns 1 and 2 (R53). With the fix of 5ce9cfd, M5 and M7
   obstructions inside every tied tile edge before pin access, the run of
   5ce9cfd from global route had no router violation after the detailed
-  route or the first ECO (setup +38.5 ps at SS). The second ECO's route
-  did not converge (187 violations after 61
-  passes of its second attempt, R54), and the run was stopped there, so
-  the new outline has no top sign-off and no project checks yet.
+  route or the first ECO, but the second ECO's route did not converge
+  (R54): 123 of its violations lie among the compactor's capture flops,
+  where its hold buffers crowd, and 27 against the obstructions between
+  the power via pads that it added. Those obstructions are now made in
+  the global-route stage, and its FF hold margin is 5 ps. The run of
+  6f3d4a6 from global route reached the second ECO's route with no
+  router violation before it (setup +8.8 ps at SS after the first ECO).
+  Its second ECO's route left 672 violations after the first pass and
+  140 after the second (197 in the run of 5ce9cfd), and was still
+  running when these figures were written. The new outline has no top
+  sign-off and no project checks yet.
 - Routing, DRC, LVS, levels, setup at every corner and the port skew
   pass at the top of d493912.
 - The project's checks on d493912: `reset-x` and `scan-shift` pass;
@@ -130,14 +137,15 @@ Open:
 
 - Top on the 9.984 um channels (R52, R54): the floorplan check passes on
   the new placement, and the tie-net shorts of the release run of
-  f34e07c (R53) are gone from the detailed route and the first ECO of
-  the run of 5ce9cfd. That run's second ECO route stopped on a pin without an access point
-  and then stayed at 186 or 187 violations for 41 passes (R54); where they lie
-  was not read, since the run was stopped before the router wrote its
-  report
-  (`runs/top-channel-width.rst`). The top's sign-off, the project checks
-  and the hand-off views on the new outline wait for a fix of R54 and a
-  whole run.
+  f34e07c (R53) are gone from the detailed route and the first ECO. The
+  second ECO's route has not converged (`runs/top-channel-width.rst`).
+  Its hold buffers crowd the block of compactor capture flops, which the
+  strip script packs at the strip's north edge under the tile pins and
+  where the global route reports its only congested cells, and each
+  route with those buffers that reached its third pass stopped there on
+  DRT-1231 at a scan-enable pin. The top's
+  sign-off, the project checks and the hand-off views on the new outline
+  wait for that route and a whole run.
 - Top hold at FF (R49): -1.4 ps from `u_tile_1_3/rmap_bits[61]` into its
   capture flop. The second ECO releases such a net for its hold repair,
   and the repair then times it on a global-route estimate (31.6 fF and
