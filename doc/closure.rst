@@ -120,8 +120,9 @@ from a DEF of the same database. A wire counts inside a band when its drawn
 width reaches into it, and so does any M6 via pad or patch.
 
 The tile's figures below come from the signed-off tile's final database
-and SPEF of the release run of d493912 (``build/npd_tile/final.odb`` and
-``final.spef``, written at 06:51 UTC on 26 December), measured by ``make
+and SPEF of the release run of 6f3d4a6 (``build/npd_tile/final.odb`` and
+``final.spef``, written at 18:19 UTC on 26 December in the run of f34e07c
+that it continues), measured by ``make
 closure`` in the same clone after the run.
 
 ===============  ======================  ================
@@ -235,34 +236,34 @@ each direction's worst setup and hold at SS, TT and FF in both modes, with
 the sender and receiver pins of each path.
 
 The figures below come from ``make flat-timing`` on the final netlists and
-SPEF of the release run of d493912 (with the signed-off tile), read by
+SPEF of the release run of 6f3d4a6 (with the signed-off tile), read by
 ``make closure`` in the same clone after the run. Slack is in ps, and each
 path runs from the sender's output pin to the receiver's input pin.
 
 =======  =========  ==========  =========  =================================  =================================
 Run      Direction  Setup (ps)  Hold (ps)  Worst setup path                   Worst hold path
 =======  =========  ==========  =========  =================================  =================================
-SS func  southward  +549.0      +93.9      ``u_tile_1_0`` to ``u_tile_2_0``,  ``u_tile_0_2`` to ``u_tile_1_2``,
+SS func  southward  +554.8      +96.9      ``u_tile_1_0`` to ``u_tile_2_0``,  ``u_tile_1_1`` to ``u_tile_2_1``,
                                            ``event[4]``                       ``claim[2]``
-SS func  northward  +583.2      +72.1      ``u_tile_1_2`` to ``u_tile_0_2``,  ``u_tile_2_0`` to ``u_tile_1_0``,
+SS func  northward  +586.1      +77.7      ``u_tile_2_1`` to ``u_tile_1_1``,  ``u_tile_2_0`` to ``u_tile_1_0``,
                                            ``state[5]``                       ``event[2]``
-SS func  eastward   +568.4      +76.5      ``u_tile_1_0`` to ``u_tile_1_1``,  ``u_tile_2_0`` to ``u_tile_2_1``,
+SS func  eastward   +560.5      +83.1      ``u_tile_0_2`` to ``u_tile_0_3``,  ``u_tile_2_0`` to ``u_tile_2_1``,
                                            ``event[6]``                       ``event[3]``
-SS func  westward   +557.7      +106.7     ``u_tile_2_1`` to ``u_tile_2_0``,  ``u_tile_1_1`` to ``u_tile_1_0``,
+SS func  westward   +564.3      +98.6      ``u_tile_2_1`` to ``u_tile_2_0``,  ``u_tile_0_3`` to ``u_tile_0_2``,
                                            ``state[0]``                       ``event[4]``
-TT func  southward  +649.2      +68.0
-TT func  northward  +692.2      +37.2
-TT func  eastward   +671.4      +45.2
-TT func  westward   +661.2      +66.5
-FF func  southward  +700.2      +50.4
-FF func  northward  +749.7      +10.1      ``u_tile_1_0`` to ``u_tile_0_0``,  ``u_tile_1_1`` to ``u_tile_0_1``,
+TT func  southward  +653.0      +67.5
+TT func  northward  +691.9      +41.0
+TT func  eastward   +656.9      +54.4
+TT func  westward   +670.5      +51.9
+FF func  southward  +704.4      +48.7
+FF func  northward  +748.2      +14.3      ``u_tile_1_3`` to ``u_tile_0_3``,  ``u_tile_1_2`` to ``u_tile_0_2``,
                                            ``state[5]``                       ``event[2]``
-FF func  eastward   +721.7      +21.5
-FF func  westward   +711.6      +36.7
+FF func  eastward   +707.9      +35.4
+FF func  westward   +725.4      +22.9
 =======  =========  ==========  =========  =================================  =================================
 
 Every crossing is met at every corner. The worst setup is southward at SS
-(+549.0 ps) and the worst hold northward at FF (+10.1 ps). In shift the
+(+554.8 ps) and the worst hold northward at FF (+14.3 ps). In shift the
 setup slack is over 9.6 ns, and hold is the same as in func.
 ``neighbor.txt`` lists the pins of every row, the shift rows included.
 
@@ -309,7 +310,7 @@ exactly 64.000. At 943 ps the marker leaves 129.2 ns after the last beat,
 ends at 150.9 ns. A round every 60.4 ns is far ahead of the 1 us code cycle.
 
 The own run used the frozen RTL (commit 325a177) and ran with ``make
-closure`` after the release run of d493912, whose sign-off runs gave the
+closure`` after the release run of 6f3d4a6, whose sign-off runs gave the
 other rows.
 
 Limits by level and by rail
@@ -330,7 +331,7 @@ Limit                 Level     Measured              Limit  Source
 ====================  ========  ====================  =====  ===================================
 SLVT share            npd_tile  17.8% (4,469 of       28%    ``check-vt`` on the final tile
                                 25,068 cells)
-SLVT share            npd_top   5.1% (760 of 14,768   28%    ``check-vt`` on the final top
+SLVT share            npd_top   5.4% (767 of 14,146   28%    ``check-vt`` on the final top
                                 cells)
 utilization           npd_tile  64.4%                 75%    ``check-utilization``, 52.8% at the
                                                              floorplan stage
@@ -342,12 +343,12 @@ longest chain         npd_top   841 flops (84         1,000  scan trace of the t
                                 chains)                      netlist
 IR drop, VDD          npd_tile  0.21%                 1%     tile sign-off, ``ir`` check
 IR drop, VSS          npd_tile  0.24%                 1%     tile sign-off, ``ir`` check
-IR drop, VDD          npd_top   0.96%                 2%     top sign-off, ``ir`` check
-IR drop, VSS          npd_top   0.92%                 2%     top sign-off, ``ir`` check
-IR drop, sum by rail  both      VDD 1.18%, VSS 1.15%  3%     tile plus top
+IR drop, VDD          npd_top   0.92%                 2%     top sign-off, ``ir`` check
+IR drop, VSS          npd_top   0.80%                 2%     top sign-off, ``ir`` check
+IR drop, sum by rail  both      VDD 1.14%, VSS 1.03%  3%     tile plus top
 ====================  ========  ====================  =====  ===================================
 
-The figures are those of the release run of d493912, read by ``make
+The figures are those of the release run of 6f3d4a6, read by ``make
 closure`` in the same clone after the run. Every chain shifted as
 traced at both levels. The tile's five chains end in their ``scan_en``
 gate, and the top's 84 chains run 608 to 841 flops on ``clk`` and 90 on
@@ -356,10 +357,9 @@ gate, and the top's 84 chains run 608 to 841 flops on ``clk`` and 90 on
 Open
 ----
 
-- Flat timing of the release run of d493912 fails in func (setup -12.6 ps
-  at SS from the ``syn_data[115]`` port, timed against a tile register as
-  its reference, R50, and hold -5.0 ps at FF from row 3's ``rmap_bits``
-  into the strip, R48), but the neighbor crossings do not touch those
-  paths.
-- No figure here is measured by a top that sign-off passes. Each waits for
-  the top's next run of record.
+- Flat timing of the release run of 6f3d4a6 fails in func (setup -15.0 ps
+  at SS from the ``res_ready`` port, timed against a tile register as its
+  reference, R50, and hold -0.5 ps at FF from row 3's ``rmap_bits`` into
+  the strip, R48), but the neighbor crossings do not touch those paths.
+- No figure here is measured by a top that sign-off passes. The top's
+  sign-off of this run is open on the over-array slew alone.

@@ -790,7 +790,9 @@ the top-level testbench (``+test=NAME``) or model tests.
        +10.5 ps at SS.
      - run record "Top: hold repair of the over-array nets below the
        margin"; the release run of d493912, built before the fix, has
-       -5.0 ps at FF; the next whole run
+       -5.0 ps at FF, and the release run of 6f3d4a6, the first whole run
+       with it, -0.5 ps at FF (``make flat-timing``), so the miss is
+       smaller but not gone
 
    * - R49
      - In the release run of d493912 the top missed hold at FF by 1.4 ps
@@ -809,7 +811,8 @@ the top-level testbench (``+test=NAME``) or model tests.
        flops' delay cells itself on the extracted timing.
      - the second round's FF session on a copy of that run's
        ``10_fix.odb``, with ``report_checks`` before and after the
-       repair
+       repair; the release run of 6f3d4a6 met hold at FF by 5.0 ps with
+       no change to the cause
 
    * - R50
      - Flat timing reads the top's constraints on the flat netlist, so
@@ -823,7 +826,9 @@ the top-level testbench (``+test=NAME``) or model tests.
      - minor
      - None yet. The flat script must take the port references that the
        top's own timing takes.
-     - ``make flat-timing`` in the release run of d493912
+     - ``make flat-timing`` in the release run of d493912, and in that of
+       6f3d4a6 (-15.0 ps at SS from ``res_ready``, a path that sign-off
+       meets by 4.4 ps)
 
    * - R51
      - In the release run of d493912 the clock transition at TT reached
@@ -834,9 +839,11 @@ the top-level testbench (``+test=NAME``) or model tests.
        same form (57.3 ps at TT): one leaf of ``u_ingress/round_clk``
        drives port registers at both ends of the north edge.
      - serious
-     - None yet. The 33.7 ps of the first release run came from the
-       same settings with another placement.
-     - the top's ``clocks`` check in the release run of d493912
+     - None yet. The 33.7 ps of the first release run and the 35.8 ps of
+       the release run of 6f3d4a6 came from the same settings with other
+       placements.
+     - the top's ``clocks`` check in the release runs of d493912 and
+       6f3d4a6
 
    * - R52
      - The requirements allow channels between tiles of 10 um at most. The
@@ -848,7 +855,8 @@ the top-level testbench (``+test=NAME``) or model tests.
        0.048 um grid within 10 um. The die becomes 352.32 x 444.432 um
        (156,582 um2). The floorplan check measures the 24 gaps between
        neighboring placed tiles.
-     - ``make check-floorplan`` and ``check-floorplan-bad`` in CI;
+     - ``make check-floorplan`` and ``check-floorplan-bad`` in CI; the
+       top's ``goals`` check in the release run of 6f3d4a6 (156,582 um2);
        *Top: channels of 9.984 um*
 
    * - R53
@@ -886,12 +894,12 @@ the top-level testbench (``+test=NAME``) or model tests.
        access, and the second ECO's FF hold margin is 5 ps in place of 10
        ps (75 buffers in place of 136). On the same first ECO, the route's
        second pass then left 105 violations, 63 of them among the capture
-       flops. In the run of 6f3d4a6 from global route the second pass
-       left 140 (197 before). Open: whether the route converges, and the
-       congestion of the capture flop block itself, where the global
-       route reports its only overflow.
-     - the second ECO's route in the run of 6f3d4a6 from global route, in
-       *Top: channels of 9.984 um*
+       flops. In the release run of 6f3d4a6 the route of 146 cells passed
+       the third pass and ended with no violation after nine. Open: the
+       capture flop block itself stays crowded, where the global route
+       reports its only overflow.
+     - the second ECO's route and the top's ``routing`` check in the
+       release run of 6f3d4a6, in *Top: channels of 9.984 um*
 
 Not checked by the review: the top's IR drop, because the platform's RC data
 gives no values for M8 and M9. Sign-off's IR check measures it: 1.36% at

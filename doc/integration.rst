@@ -11,11 +11,8 @@ described in *Hachioji-NPD interface*.
 
 The figures below are read from the constraints, the flow scripts, the
 specification and the top's run of record, which *Hachioji-NPD* names in
-its section "Status" together with the commit that built it. The outline
-and the pins are of the current floorplan, with 9.984 um channels, read
-from its placed top. The run of record was built with 10.08 um channels,
-so its timing, clock and drop figures are of that outline (see "Limits
-and open items").
+its section "Status" together with the commit that built it, the release
+run of 6f3d4a6.
 
 Outline
 -------
@@ -288,18 +285,18 @@ The figure is measured on the routed top in three places:
 =======================================  =============================
 Figure                                   Value
 =======================================  =============================
-``clk`` insertion delay, SS, TT, FF      648 ps, 485 ps, 390 ps
+``clk`` insertion delay, SS, TT, FF      651 ps, 486 ps, 390 ps
 ``cfg_clk`` insertion delay, SS, TT, FF  146 ps, 106 ps, 85 ps
 tile insertion delay, in its views       253.5 ps at SS, 189.7 ps at TT,
                                          153.6 ps at FF (mean over the
                                          tile's registers)
-skew between the tiles' registers        34.9 ps at SS, 19.9 ps at TT,
-                                         31.8 ps at FF (``make
+skew between the tiles' registers        27.2 ps at SS, 20.5 ps at TT,
+                                         32.5 ps at FF (``make
                                          check-clock-skew``)
 =======================================  =============================
 
 The insertion delays are the ``clock_arrival`` figures of the top's
-sign-off in the release run of d493912, and include the outside driver. The skew is
+sign-off in the release run of 6f3d4a6, and include the outside driver. The skew is
 of the same database.
 
 Latency to the matcher
@@ -315,7 +312,7 @@ the marker by about 64 cycles less their spacing, and in a burst the delay
 adds up from round to round: two rounds of 32 events back to back give 194
 cycles (182.9 ns), over the 170 ns window. Size the matcher's window for
 the closest spacing of rounds that the readout can deliver. The figures are
-from the bench's ``workload`` run in the release run of d493912 (137
+from the bench's ``workload`` run in the release run of 6f3d4a6 (137
 cycles) and from *Marker latency against round spacing* (the rest).
 
 Resets and the register port
@@ -410,10 +407,11 @@ the SRAMs at the figures above and each tile at the power of its sign-off run.
 =============================  =================================
 Figure                         Value
 =============================  =================================
-static IR drop on VDD and VSS  0.96% (6.7 mV) and 0.92% in the
-                               release run of d493912, and 1.18%
-                               and 1.15% with the tile's own drop
-power of the partition         91.4 mW over the bench workload at
+static IR drop on VDD and VSS  0.92% (6.5 mV) and 0.80% in the
+                               release run of 6f3d4a6, and 1.14%
+                               and 1.03% with the tile's own
+                               drop
+power of the partition         91.2 mW over the bench workload at
                                TT
 =============================  =================================
 
@@ -508,12 +506,10 @@ Limits and open items
 The list of open items in *Hachioji-NPD*, section "Status", is the current
 one, and each miss of the top's sign-off has an entry in the top's pending
 list of sign-off. The tile is signed off (SIGNOFF PASS). The top is not:
-its run of record, the second release run, of commit d493912
-(*Hachioji-NPD 1.0 release notes*), is SIGNOFF FAIL with 24 checks
-passed, on two misses that its pending list did not hold when it ran: hold
-at FF on one over-array net and the clock transition at one register. The
-figures come from that run and from the project's own checks on the same
-database.
+in its run of record, the release run of 6f3d4a6 (*Hachioji-NPD 1.0
+release notes*), the one open check is the slew on the over-array nets.
+The figures come from that run and from the project's own checks on the
+same database.
 
 .. list-table::
    :header-rows: 1
@@ -521,44 +517,37 @@ database.
 
    * - Item
      - State
-   * - hold at FF on one over-array net (review R49)
-     - -1.4 ps from ``u_tile_1_3/rmap_bits[61]`` into the strip's capture
-       flop, the only endpoint below 0. No fix yet.
-   * - clock transition at TT (review R51)
-     - 66.1 ps against 60 ps at ``u_res_queue/res_marker``, whose leaf
-       buffer stands 63 um away among the ``res_data`` port registers.
-       Only that register is over. No fix yet.
    * - slew on the over-array nets (review R7)
-     - 125 pins over the 320 ps limit at SS, worst 553.8 ps, at the
+     - 162 pins over the 320 ps limit at SS, worst 539.3 ps, at the
        strip's capture flops of the north tiles' ``rmap_bits``. The nets run
-       up to 308 um over the array with no repeater, since no cell row
+       up to 297 um over the array with no repeater, since no cell row
        exists outside the strip, and the extraction takes a wide M7 wire
        at the default width's resistance. Time any chip-level use of these
        nets' timing with the partition's own SPEF.
    * - skew between the tiles' registers (review R22)
-     - 34.9 ps at SS, 19.9 ps at TT and 31.8 ps at FF against 25 ps
+     - 27.2 ps at SS, 20.5 ps at TT and 32.5 ps at FF against 25 ps
        (``make check-clock-skew``). The tile clock nets run from about
        10 um (row 3) to about 270 um (row 0), and the delay cells that
        match them at one corner leave them apart at the other.
    * - flat timing
-     - The top's sign-off meets setup on the tiles' views, and hold but
-       for the path above. Flat timing of the same netlists and SPEF
-       misses hold from row 3's ``rmap_bits`` into the strip by 0.4 ps at
-       TT and 5.0 ps at FF (review R48, fixed in the flow since and
-       measured on a trial only). It also misses setup at SS by 12.6 ps
-       from ``syn_data[115]``, because it times the port against a tile
-       register as its reference (review R50), where the specification
-       and sign-off count from the strip's registers. No path inside a
-       tile misses. The ``scan_in`` ports are not sampled in func, and
-       their setup is not checked there (review R42).
-   * - outline
-     - The run of record was built with 10.08 um channels (156,964.95 um2,
-       over the 156,961 um2 bound). The outline above, with 9.984 um
-       channels and 156,582 um2, has been built through the second ECO
-       (review R52, R53) but not yet signed off. The outline and pins
-       here are of the new floorplan, while the timing, clock and drop
-       figures and the hand-off views in the repository are of the
-       10.08 um build.
+     - The top's sign-off meets setup and hold on the tiles' views. Flat
+       timing of the same netlists and SPEF misses hold from row 3's
+       ``rmap_bits`` into the strip by 0.5 ps at FF (review R48). It also
+       misses setup at SS by 15.0 ps from ``res_ready``, because it times
+       the port against a tile register as its reference (review R50),
+       where the specification and sign-off count from the strip's
+       registers. No path inside a tile misses. The ``scan_in`` ports are
+       not sampled in func, and their setup is not checked there (review
+       R42).
+   * - hold on the over-array nets (review R49)
+     - Met by 5.0 ps at FF in the run of record. The second ECO still
+       times a released over-array net on its global-route estimate, so
+       another build can miss by a few ps, as the run of d493912 did
+       (-1.4 ps).
+   * - clock transition at TT (review R51)
+     - 35.8 ps in the run of record. The tree builder can hang a register
+       on a leaf far away, which gave 66.1 ps at ``u_res_queue/res_marker``
+       in the run of d493912.
    * - SRAM views
      - Typical only, so the SRAMs' timing and power are estimates. Their
        delays are derated by 10% each way.

@@ -5,17 +5,15 @@ Release 1.0 of the neural predecoder partition is ``npd_top`` with sixteen
 copies of the hardened tile ``npd_tile`` and six SRAMs, in ASAP7 at a
 943 ps clock.
 
-Release state: not released. The second release run, of commit d493912,
-signed off the tile (SIGNOFF PASS). The top's sign-off failed on two
-misses that were not on its pending list when the run started: hold at FF
-on one over-array endpoint (-1.4 ps) and the clock-pin transition at TT
-on one register (66.1 ps against 60 ps). A release run fails on such
-misses, so there is no ``v1.0`` tag. Both misses are now in the pending
-list with their cause, and a third release run is needed once they are
-fixed. The hand-off views in ``handoff/`` are those of this run, and the
-top's manifest says that it is not signed off. The top's outline has
-changed since (see "Third release run"), so its views are of the old
-outline.
+Release state: not released. The release run of commit 6f3d4a6 signed off
+the tile (SIGNOFF PASS) and built the top on the outline with 9.984 um
+channels. The top's sign-off left one check open, the slew on the
+over-array nets (R7), which is in its pending list, and failed on three
+pending rows under which nothing failed any more. Those rows are taken
+out of the list. The project's checks of inter-tile clock skew, over-array
+nets and flat timing still miss. There is no ``v1.0`` tag, because the top
+is not signed off. The hand-off views in ``handoff/`` are those of this
+run, and the top's manifest says that it is not signed off.
 
 What the release contains
 -------------------------
@@ -48,37 +46,37 @@ give the checksums that the release run's build produced.
 The release run
 ---------------
 
-On this machine (15 cores, 48 GiB), in a fresh clone of commit d493912
-with an empty ``build/`` on a local disk, every file of the clone given
-the same modification time first, so that ``make`` takes no committed
-file for newer than another::
+The run of record is a ``make signoff`` in the clone of the third
+release run, of commit f34e07c, which was brought forward to 5ce9cfd and
+then to 6f3d4a6 as the fixes of R53 and R54 landed. Each time ``make``
+rebuilt the stages whose inputs had changed, which are the top's from the
+global route on. Synthesis, the floorplan, placement and the tree of both
+levels, and every tile stage, are of the run of f34e07c, whose inputs to
+those stages are the same as at 6f3d4a6. The build used 12 threads on this
+machine (15 cores, 48 GiB), on a local disk::
 
-    taskset -c 0-11 make NUM_CORES=12 SIGNOFF_TILE_JOBS=3 SIGNOFF_JOBS=12 \
+    taskset -c 0-14 make NUM_CORES=12 SIGNOFF_TILE_JOBS=3 SIGNOFF_JOBS=12 \
         SIGNOFF_FLAGS=--record signoff
 
-It started at 06:01:28 UTC on 2026-12-26 and ended at 10:46:34 UTC, after
-17,106 s (4 h 45 min), with exit status 2: the top's sign-off and two of
-the project's checks (``checks`` and ``flat-timing``) failed. The tile's stages ran from
-synthesis to GDS by 06:51, and its sign-off ended at 07:19. The top's
-stages ran from 06:51 (synthesis) to 10:10 (GDS), with the tile's
-sign-off beside them, and the top's sign-off and the project's checks
-followed.
+The top's global route, detailed route, first ECO and second ECO's hold
+sessions ran from 09:24 UTC on 2026-12-27 with 8 threads. The second ECO's
+route ran once with 8 threads, was ended in its fifth pass when the
+session that ran it ended, and ran again from its saved input with 12
+threads (39 minutes, no violation). The ``make signoff`` above then ran
+from 13:39 to 15:19 UTC: the second round of the second ECO, the port
+skew ECO, the GDS, both sign-off runs beside and after the build, and the
+project's checks. It ended with exit status 2, since the top's sign-off
+and two of the project's checks (``checks`` and ``flat-timing``) failed.
 ``SIGNOFF_FLAGS=--record`` made each level's sign-off write its figures to
-``runs/signoff.csv``, which is committed from this run.
-
-Commit d493912 holds, beyond the first release run's commit 5c08a43, the
-fixes of R41 (tile views without the output nets counted twice), R44 (one
-clock buffer at the tile's pin), R45 (the ``scan_in`` crossings listed in
-the sign-off configuration), R46 (the tile clock drivers beside the SRAMs)
-and R47 (a full reroute when the tile's ECO route stops twice on a pin
-without an access point). The tile's routed database met setup and hold
-at SS and FF, so its ECO changed no cell, and R47 was not exercised.
+``runs/signoff.csv``, which is committed from this run. The stages and
+their figures are in *Top: channels of 9.984 um*.
 
 Verdicts
 --------
 
 Tile: SIGNOFF PASS, 26 checks passed; ``lock`` not applicable in the
-clone, which has no copy of the locked limits beside it.
+clone, which has no copy of the locked limits beside it. The tile's
+figures are those of the two release runs before it.
 
 =============================  ==============================================
 Figure                         Value
@@ -93,39 +91,45 @@ power at TT                    2.58 mW
 utilization                    64.4%
 =============================  ==============================================
 
-Top: SIGNOFF FAIL, 24 checks passed. Failed: ``slack`` and ``clocks``;
-open: ``electrical`` and ``goals``. The top's own ``ir`` check, which
-failed in the first release run, passes.
+Top: SIGNOFF FAIL, 24 checks passed. Failed: ``slack``, ``clocks`` and
+``goals``, each on its pending row alone; open: ``electrical``::
 
-- ``slack``: hold -1.4 ps at FF in func and shift, from
-  ``u_tile_1_3/rmap_bits[61]`` into ``u_compactor/g_capture[7].bits[61]``,
-  the only endpoint below 0. The second ECO released this over-array net
-  for its hold repair in both rounds, but the repair then timed it on an
-  estimate from its global route (31.6 fF and 30.1 ps of wire against the
-  extraction's 18.9 fF and 18.3 ps), read +11.1 ps and added nothing.
-  Listed since.
-- ``clocks``: 66.1 ps of clock transition at TT on
-  ``u_res_queue/res_marker``. The tree builder gave this register, at x
-  287.3 um, the leaf of the output gate's tree at x 350.0 um, which drives
-  eight ``res_data`` port registers at the east edge, so 63 um of leaf
-  wire reach it. Listed since.
-- ``electrical``: 125 pins over the 320 ps slew limit at SS (64 at TT, 60
-  at FF), worst 553.8 ps at ``u_compactor/g_capture[3].bits[46]`` D, on
+    fail pending/hold/*/FF: nothing fails under the pending row npd_top:slack:hold/*/FF: remove the row
+    fail pending/slew/*/TT: nothing fails under the pending row npd_top:clocks:slew/*/TT: remove the row
+    fail pending/die_area_um2: nothing fails under the pending row npd_top:goals:die_area_um2: remove the row
+
+- ``slack``: hold +5.0 ps at FF, where the run of d493912 had -1.4 ps on
+  one over-array net (R49). The second round of the second ECO released
+  two over-array nets here and added 8 buffers.
+- ``clocks``: 35.8 ps of clock transition at TT, where the run of d493912
+  had 66.1 ps at ``u_res_queue/res_marker`` (R51).
+- ``goals``: the die area is 156,582 um2 against at most 156,961 um2.
+- ``electrical``: 162 pins over the 320 ps slew limit at SS (86 at TT, 80
+  at FF), worst 539.3 ps at ``u_compactor/g_capture[3].bits[49]`` D, on
   the over-array ``rmap_bits`` nets (R7, listed).
-- ``goals``: the die area that the locked bound misstates (listed).
+
+With those rows taken out (e802980) and this run's figures in
+``runs/signoff.csv`` (af5cc25), ``signoff run signoff/npd_top.toml`` on
+the same build, from a clone of af5cc25 with 8 jobs, gives::
+
+    SIGNOFF OPEN npd_top (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults
 
 =============================  ==============================================
 Figure                         Value
 =============================  ==============================================
-setup slack, func              SS +1.7 ps, TT +141.8 ps, FF +217.7 ps
-hold slack, func and shift     SS +1.5 ps, TT +0.6 ps, FF -1.4 ps (fails)
-port skew (``clk``)            40.7 ps at SS, 32.8 ps at TT, 27.8 ps at FF
+setup slack, func              SS +4.4 ps, TT +142.4 ps, FF +219.3 ps
+hold slack, func and shift     SS +11.9 ps, TT +10.9 ps, FF +5.0 ps
+port skew (``clk``)            40.3 ps at SS, 32.7 ps at TT, 30.2 ps at FF
                                (at most 47.15 ps)
-clock-pin transition at TT     66.1 ps (fails; at most 60 ps)
-static IR drop                 VDD 0.96% (6.7 mV), VSS 0.92% (at most 2%)
-power at TT                    91.4 mW
+clock-pin transition at TT     35.8 ps (at most 60 ps)
+static IR drop                 VDD 0.92% (6.5 mV), VSS 0.80% (at most 2%)
+power at TT                    91.2 mW
+die area                       156,582 um2 (at most 156,961 um2)
 routing, DRC, LVS, levels      pass
 =============================  ==============================================
+
+Neither the hold repair of R49 nor the tree of R51 was changed, so both
+passes depend on this build's placement and repair.
 
 Project checks
 --------------
@@ -136,22 +140,23 @@ From the same ``make signoff``, on the release run's build:
 Check                      Result
 =========================  ==================================================
 ``make checks``            FAIL on two of seven. Inter-tile clock skew
-                           34.9 ps at SS, 19.9 ps at TT and 31.8 ps at FF
+                           27.2 ps at SS, 20.5 ps at TT and 32.5 ps at FF
                            (at most 25 ps, R22). Over-array nets: 5 kinds
-                           of miss on 1,544 nets, among them 801 of 1,024
-                           ``rmap_bits`` nets, worst far-end slew 553.8 ps
-                           on them, longest net 325.6 um (R7). SLVT share
-                           17.8% (tile) and 5.1% (top), at most 28%; tile
+                           of miss on 1,544 nets, among them 798 of 1,024
+                           ``rmap_bits`` nets, worst far-end slew 578.4 ps
+                           on a scan net and 539.3 ps on ``rmap_bits``,
+                           longest net 319.2 um (R7). SLVT share 17.8%
+                           (tile) and 5.4% (top), at most 28%; tile
                            utilization 64.4%; 1,422 of 1,422 slice
                            registers in their bands: pass
-``make flat-timing``       FAIL in five of six runs. Func: SS setup -12.6 ps
-                           from the ``syn_data[115]`` port into its ingress
-                           register; hold from row 3's ``rmap_bits`` into
-                           the strip +1.1 ps at SS, -0.4 ps at TT and
-                           -5.0 ps at FF. Shift: the same holds, SS passes.
-                           Neighbor crossings met at every corner (worst
-                           hold +10.1 ps at FF); no register without a
-                           clock
+``make flat-timing``       FAIL in three of six runs. Func: SS setup
+                           -15.0 ps from the ``res_ready`` port into the
+                           output gate's clock gate enable; hold from row
+                           3's ``rmap_bits`` into the strip +6.9 ps at SS,
+                           +3.7 ps at TT and -0.5 ps at FF. Shift: the FF
+                           hold miss again, SS and TT pass. Neighbor
+                           crossings met at every corner (worst hold
+                           +14.3 ps at FF); no register without a clock
 ``make reset-x``           PASS at both levels
 ``make scan-shift``        PASS at both levels: the tile's 5 chains
                            (longest 609 flops) and the top's 84 (longest
@@ -159,23 +164,15 @@ Check                      Result
                            inputs
 =========================  ==================================================
 
-The flat setup miss at SS is on a port path that the top's sign-off meets.
-Flat timing reads the top's constraints on the whole netlist, so each
-port budget counts from the register nearest the mean clock arrival of
-every register, the tiles' included. Here that is
-``u_tile_3_2/u_hidden[3].u_unit/sum_q[4]``, whose clock arrives at
-705.2 ps at SS with the late derate on its whole path through the tile
-clock distribution, where sign-off takes one of the strip's own
-registers. The
-flat check then times the port against another reference than the
-specification's, which makes its port figures wrong. This was found after
-the run and is not yet fixed in the script.
+The flat setup miss at SS is on a port path that the top's sign-off meets
+by 4.4 ps. Flat timing reads the top's constraints on the whole netlist,
+so each port budget counts from the register nearest the mean clock
+arrival of every register, the tiles' included, where sign-off takes one
+of the strip's own registers (R50, not yet fixed in the script).
 
-The row 3 hold misses are the two causes of R48: the second ECO released
-only the over-array nets below 0 for its hold repair, and the tile's view
-gives those paths a few ps more than the tile's own netlist does. The unit
-fix came after this run (8b03f17); on a copy of the build of ee0da38 it
-took the flat row 3 hold at FF from -5.1 ps to +4.0 ps.
+The row 3 hold miss at FF is R48's. This is the first whole run with its
+unit fix (8b03f17), and the miss went from -5.0 ps to -0.5 ps, at
+``u_compactor/g_capture[14].bits[2]`` from tile 3_2.
 
 Closure figures
 ---------------
@@ -221,46 +218,37 @@ Level                      Views
 
 Each manifest gives every file's sha256 and size, the commit, the
 database and the sign-off run with its verdict. The manifests name
-commit d493912 with one uncommitted change, ``runs/signoff.csv``, which
-the run's ``--record`` wrote. The top's GDS is ``363f5519...``
-(69,180,214 bytes) and the tile's ``e9a3b35d...`` (35,344,820 bytes).
+commit 6f3d4a6 with one uncommitted change, ``runs/signoff.csv``, which
+the run's ``--record`` wrote. The top's GDS is ``fc96e359...``
+(68,514,028 bytes) and the tile's ``365007cf...`` (35,344,820 bytes).
 
 ``make check-top-liberty`` on these views: PASS at SS and at FF, 1,598
 arcs each within 5 ps or 3% of flat timing of the top's netlist and SPEF;
-the largest difference is -6.6 ps at SS and -3.0 ps at FF, both on
-``syn_ready`` (within 3% of the flat value).
+the largest difference is -2.4 ps at SS and -1.1 ps at FF, both on
+``syn_ready``.
 
-First release run
------------------
+Earlier release runs
+--------------------
 
 The first release run, of commit 5c08a43 on 2026-12-25 (5 h 2 min, exit
-status 2), also signed off the tile. The top failed there on the
-``scan_in`` crossings (R45) and on the static drop on VDD, 2.07% against
-2% at column 0's tile clock drivers (R46), and flat timing missed setup by
-12.2 ps at SS inside the row 0 tiles (R44). All three were fixed in commit
-d493912, and this run confirms each: ``crossings`` and ``ir`` pass, and
-no flat path inside a tile misses.
+status 2), signed off the tile. The top failed there on the ``scan_in``
+crossings (R45) and on the static drop on VDD, 2.07% against 2% at column
+0's tile clock drivers (R46), and flat timing missed setup by 12.2 ps at
+SS inside the row 0 tiles (R44). All three were fixed in commit d493912.
 
-Third release run
------------------
+The second release run, ``make signoff`` from a fresh clone of commit
+d493912 on 2026-12-26 (4 h 45 min, exit status 2), signed off the tile
+with the figures above and confirmed those three fixes. Its top had
+channels of 10.08 um between the tiles, over the 10 um of the
+specification (R52), and its sign-off failed on hold at FF (-1.4 ps on
+one over-array net, R49) and on the clock-pin transition at TT (66.1 ps,
+R51), both listed since. Its flat timing missed hold from row 3 by 5.0 ps
+at FF (R48) and port setup by 12.6 ps at SS (R50).
 
-The second release run's top had channels of 10.08 um between the tiles,
-over the 10 um of the specification. The outline now has 9.984 um channels
-(R52, 352.32 x 444.432 um). The third release run, of commit f34e07c on
-2026-12-26, signed off the tile again with the same figures, and built the
-top through the second ECO: setup +12.1 ps at SS, hold +12.2 ps at SS and
-+7.6 ps at FF, and 16 router violations, all on the tie nets of the edges
-between tile columns 1 and 2 (R53). It was stopped there. With the fix
-of R53 in 5ce9cfd, the same build run again from global route had no
-router violation after the detailed route or the first ECO, but the
-second ECO's route did not converge (R54), mostly on the hold buffers
-among the compactor's capture flops. With the obstructions between the
-power via pads made at global route and a 5 ps FF hold margin in the
-second ECO (6f3d4a6), the same build run again from global route left
-140 violations after two passes of that route, against 197, and the route
-had not ended when this was written. The new outline has no top sign-off
-yet (*Top: channels of 9.984 um*). The figures above remain
-those of the second release run.
+The third release run, of commit f34e07c on 2026-12-26, was the first with
+9.984 um channels. It built the top through the second ECO with 16 router
+violations on the tie nets between tile columns 1 and 2 (R53) and was
+stopped there. Its clone, brought forward, holds the run of record.
 
 Open items
 ----------
@@ -271,23 +259,21 @@ project's own checks, and the design review gives its case and fix.
 =====================================  ======================================
 Item                                   State
 =====================================  ======================================
-hold at FF on one over-array net       -1.4 ps; the second ECO's repair
-                                       times a released net on its
-                                       global-route estimate, not on its
-                                       extraction; no fix yet
-clock-pin transition at TT             66.1 ps at ``u_res_queue/
-                                       res_marker``, on a leaf 63 um away;
-                                       no fix yet
-flat timing from row 3 (R48)           hold -5.0 ps at FF; the unit fix is
-                                       in 8b03f17, measured on a trial
-flat timing of the top's ports         -12.6 ps at SS, a wrong port
-                                       reference in the flat script
-over-array slew (R7)                   125 pins over 320 ps at SS, worst
-                                       553.8 ps; three attempts recorded
-inter-tile clock skew (R22)            34.9 ps at SS, 31.8 ps at FF against
+over-array slew (R7)                   162 pins over 320 ps at SS, worst
+                                       539.3 ps; three attempts recorded
+inter-tile clock skew (R22)            27.2 ps at SS, 32.5 ps at FF against
                                        25 ps
-die area                               the locked bound misstates the
-                                       frozen outline's height
+flat timing from row 3 (R48)           hold -0.5 ps at FF with the unit fix
+flat timing of the top's ports (R50)   -15.0 ps at SS, a wrong port
+                                       reference in the flat script
+hold repair of released nets (R49)     met in this build (+5.0 ps at FF);
+                                       the repair still times a released
+                                       net on its global-route estimate
+clock-pin transition at TT (R51)       met in this build (35.8 ps); the
+                                       tree builder can still hang a
+                                       register on a distant leaf
+capture flop block (R54)               the second ECO's route converged,
+                                       but its buffers crowd the block
 SRAM views                             typical only, so the SRAMs' timing
                                        and power are estimates
 =====================================  ======================================

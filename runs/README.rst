@@ -482,15 +482,36 @@ block's.
      - 0 (router)
      - not measured
      - top-channel-width.rst
-   * - run of 6f3d4a6 from global route, second ECO's route still running
+   * - run of 6f3d4a6 from global route, second ECO's route
      - npd_top
-     - second ECO's route, 2 passes
-     - not read
-     - not read
-     - not read
+     - second ECO (``10_fix.odb``), 9 router passes
+     - +9.1
      - 0
-     - 140 (router)
+     - +11.9 (SS), +2.4 (FF)
+     - 0
+     - 0 (router)
      - not measured
+     - top-channel-width.rst
+   * - release run of 6f3d4a6
+     - npd_tile
+     - sign-off, PASS (no ECO change)
+     - +0.4
+     - 0
+     - +24.2 (SS), +1.1 (FF)
+     - 0
+     - 0 (router); sign-off routing clean
+     - 3,448 (sign-off)
+     - ../doc/release-1.0.rst
+   * - release run of 6f3d4a6 (9.984 um channels)
+     - npd_top
+     - sign-off, FAIL on three pending rows with no miss; OPEN on the
+       over-array slew alone when run again at af5cc25
+     - +4.4
+     - 0
+     - +11.9 (SS), +5.0 (FF)
+     - 0
+     - 0 (router); sign-off routing clean
+     - 2,077 (sign-off)
      - top-channel-width.rst
 
 Cell counts at synthesis are in ``cell-counts.rst``. The pictures
@@ -504,6 +525,6 @@ Cell counts at synthesis are in ``cell-counts.rst``. The pictures
 and reduced the same way from ``build/npd_top/final.png``. Cell area at the top counts standard cells only, without
 the tiles and the SRAMs. ``npd_top_nets.png`` is ``make
 build/npd_top/final_nets.png`` (``flow/net_image.py``, drawn from the DEF)
-of the release run of d493912, as are ``npd_top_routed.png`` and
+of the release run of 6f3d4a6, as are ``npd_top_routed.png`` and
 ``npd_tile_routed.png``: tiles, SRAMs and strip as boxes, the tile clock nets in
 red and the M7 of every other net in blue.

@@ -345,27 +345,141 @@ and the TT session, with its 10 ps margin, then added 57 cells where the
 run of 5ce9cfd had added 22, so the second ECO adds 146 cells in all
 against 160. Why the FF repair stopped short was not read.
 
+Second ECO's route
+------------------
+
+The route of the hold sessions' 146 cells ran with 8 threads until the
+session that ran it ended, in its fifth pass. It ran again from the same
+``10_fix_ss.odb`` with 12 threads, as ``mk/top.mk`` calls it
+(``flow/top_fix.tcl`` with ``NPD_FIX_STEP=route``), and gave the same
+counts in the four passes that both reached. It went through the third
+pass, where every route with the 136 buffers of a 10 ps margin had stopped
+on DRT-1231, and converged in 39 minutes:
+
+=====================  ===  ===  ===  ==  ==  ==  =  =  =
+Pass                   1    2    3    4   5   6   7  8  9
+=====================  ===  ===  ===  ==  ==  ==  =  =  =
+router violations      672  124  140  40  14  14  3  3  0
+=====================  ===  ===  ===  ==  ==  ==  =  =  =
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    == 0 router violations
+    == after the second ECO (10_fix) ss setup WNS 9.1 ps TNS 0.0 ps, hold WNS 11.9 ps TNS 0.0 ps
+    == after the second ECO (10_fix) ff setup WNS 234.3 ps TNS 0.0 ps, hold WNS 2.4 ps TNS 0.0 ps
+
+Release run of 6f3d4a6
+----------------------
+
+``make signoff`` with ``SIGNOFF_FLAGS=--record`` and 12 threads then ran
+on in the same clone from 13:39 UTC. Its stages up to the second ECO's
+route are the ones above; the earlier ones stand from the release run of
+f34e07c, since their inputs did not change. The tile's sign-off ran again
+beside the top and gave SIGNOFF PASS with 26 checks and the same figures.
+
+The second round of the second ECO had work in this build. Its FF session
+released two over-array nets (``rmap_bits[68]`` and ``rmap_bits[56]``) and
+added 8 buffers, seven among the capture flops of tile column 3 (x 315 to
+336 um) and one at x 217 um, which took FF hold from +2.4 ps to +5.0 ps.
+The TT and SS sessions added none. Its route left 22 violations after the
+first pass (all on M2 and M3), 1 after the second and none after the
+third. The port skew ECO's route ended with no violation after four
+passes.
+
+The top's sign-off (``build/signoff/npd_top.log``)::
+
+    FAIL  slack        36 of 37 items passed, 49 s
+            fail pending/hold/*/FF: nothing fails under the pending row npd_top:slack:hold/*/FF: remove the row
+    FAIL  clocks       16 of 17 items passed, 163 s
+            fail pending/slew/*/TT: nothing fails under the pending row npd_top:clocks:slew/*/TT: remove the row
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail pending/die_area_um2: nothing fails under the pending row npd_top:goals:die_area_um2: remove the row
+    SIGNOFF FAIL npd_top (not signed off): 24 passed; failed: slack, clocks, goals; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The three failures are pending rows under which nothing fails any more,
+and the rows were taken out of ``signoff/pending``. The one open check is
+the over-array slew (R7).
+
+==========================  ==================================  ==================================
+Figure                      release run of d493912 (10.08 um)   release run of 6f3d4a6 (9.984 um)
+==========================  ==================================  ==================================
+die area                    156,964.95 um2, over 156,961        156,582 um2
+setup, func                 SS +1.7, TT +141.8, FF +217.7 ps    SS +4.4, TT +142.4, FF +219.3 ps
+hold, func and shift        SS +1.5, TT +0.6, FF -1.4 ps        SS +11.9, TT +10.9, FF +5.0 ps
+clock-pin transition, TT    66.1 ps (fails, at most 60)         35.8 ps
+port skew on clk            SS 40.7, TT 32.8, FF 27.8 ps        SS 40.3, TT 32.7, FF 30.2 ps
+slew over 320 ps            125 pins at SS, worst 553.8 ps      162 pins at SS, worst 539.3 ps
+static IR drop              VDD 0.96%, VSS 0.92%                VDD 0.92%, VSS 0.80%
+routing, DRC, LVS           pass                                pass
+standard cell area          2,129 um2                           2,077 um2
+==========================  ==================================  ==================================
+
+The hold miss at FF of R49 and the clock-pin transition at TT of R51 do
+not recur in this build, but neither cause was changed: the first depends
+on which over-array nets the second round finds below its margin, and the
+second on the leaf that the tree builder gives ``u_res_queue/res_marker``.
+
+Project checks
+--------------
+
+Run by ``make signoff`` after the sign-off runs, on the same build:
+
+=====================  ======  =============================================
+Check                  Result  Figures
+=====================  ======  =============================================
+``check-vt``           pass    SLVT tile 17.8%, top 5.4%
+``check-utilization``  pass    tile 64.4%
+``check-slices``       pass    1,422 of 1,422 registers in their bands
+``check-clock-skew``   fail    tile clk pins 27.2 ps apart at SS, 20.5 ps
+                               at TT, 32.5 ps at FF (R22)
+``check-over-array``   fail    5 kinds of miss on 1,544 nets, 798 of 1,024
+                               ``rmap_bits`` nets, worst far-end slew
+                               578.4 ps on a scan net (R7)
+``flat-timing``        fail    SS setup -15.0 ps from ``res_ready`` (R50);
+                               hold from row 3 into the strip +6.9, +3.7
+                               and -0.5 ps at SS, TT and FF (R48)
+``reset-x``            pass    both levels
+``scan-shift``         pass    every chain shifts as traced, longest tile
+                               chain 609 flops, top 841
+=====================  ======  =============================================
+
+This is the first whole run with the unit fix of R48. Its flat hold miss
+at FF is -0.5 ps at ``u_compactor/g_capture[14].bits[2]``, from tile 3_2,
+against -5.0 ps in the release run of d493912. The flat setup miss is the port
+path that sign-off meets by 4.4 ps, timed against the wrong reference
+register (R50).
+
+After the run
+-------------
+
+In the same clone and build, ``make handoff-tile``, ``make -o handoff-tile
+HANDOFF_ALLOW_UNSIGNED=1 handoff-top``, ``make check-top-liberty`` and
+``make closure`` passed (HANDOFF PASS at both levels, the top's views
+marked not signed off; the top's Liberty within the tolerance at SS and
+FF, largest difference -2.4 ps; all five closure reports written), and
+``make handoff-commit-views`` and the pictures followed.
+
+With the three rows taken out of the pending list (e802980) and this run's
+figures committed to ``runs/signoff.csv`` (af5cc25), the top's sign-off
+ran again on the same build from a clone of af5cc25 (8 jobs, 28 minutes)::
+
+    PASS  slack        36 of 36 items passed, 84 s
+    PASS  clocks       16 of 16 items passed, 258 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN npd_top (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+A run from the clone of e802980, before the new figures were committed,
+failed only ``record`` (cell area 2,077.3 um2 against the 2,128.9 um2
+recorded from the run of d493912).
+
 What was not run
 ----------------
 
-The run of 5ce9cfd was stopped at 06:11 UTC in the second ECO's route.
-In the run of 6f3d4a6 the second ECO's route was still running when this
-record was written, with 672 violations after its first pass and 140
-after its second (21 M2 shorts, 16 M7 shorts, 13 M6 shorts), against
-695 and 197 in the run of 5ce9cfd. Whether it converges, or stops on
-DRT-1231 in its third pass as before, was not seen. The second round of the second ECO,
-the port skew ECO, the GDS, the top's sign-off, the project checks and
-the hand-off views on the new outline were not run.
-
-Left open for R54, and not tried:
-
-- The block of compactor capture flops itself. ``flow/top_strip.tcl``
-  places each capture flop at the strip's north edge under its tile pin,
-  with two free sites on each side, so the flops of one tile column form
-  a block that later fills to 85 to 94%, and the global route reports its
-  only congested cells there. Room for the hold buffers inside or beside
-  that block would need a new placement.
-- The FF hold session's RSZ-0064 in the run of 6f3d4a6.
-- DRT-1231 at ``u_compactor/g_capture[2].bits[38]$_DFF_P_/SE``, which
-  the route as in the flow, the padding trial and the 5 ps trial each met
-  in their third pass.
+The build was not repeated from an empty ``build/``: the stages up to the
+tree are those of the run of f34e07c. Still open for R54: the capture flop
+blocks stay crowded, where the global route reports its only congested
+cells and where the second round's route began with 22 M2 and M3
+violations. The FF hold session's RSZ-0064 was not read. DRT-1231 did not
+recur in this run.
