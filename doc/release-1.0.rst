@@ -186,15 +186,15 @@ all five reports written; ``doc/closure.rst`` gives their tables:
   setup path.
 - Window select: worst setup slack into the taps +149.8 ps at SS, from the
   site counter; 1,585 cells in ``u_window``.
-- Neighbor crossings: worst setup +549.0 ps (SS, southward), worst hold
-  +10.1 ps (FF, northward), from the release run's flat timing.
+- Neighbor crossings: worst setup +554.8 ps (SS, southward), worst hold
+  +14.3 ps (FF, northward), from the release run's flat timing.
 - Latency: 137 cycles (129.2 ns, 40.8 ns inside the matcher's 170 ns
   window) on paced input and one round per 64 cycles, on the RTL bench and
   on both levels' sign-off bench and gate-level runs. Rounds closer than 64
   cycles make the marker later (see *Hachioji-NPD integration*, section
   "Latency to the matcher").
-- Limits by rail: the tile's and the top's static drop add up to 1.18% on
-  VDD and 1.15% on VSS, within the 3% budget.
+- Limits by rail: the tile's and the top's static drop add up to 1.14% on
+  VDD and 1.03% on VSS, within the 3% budget.
 
 Hand-off views
 --------------

@@ -79,7 +79,7 @@ release run of 6f3d4a6; the top's manifest says that it is not signed off.
 | inter-tile clock skew | 25 ps at every corner | SS 27.2 ps, TT 20.5 ps, FF 32.5 ps | `make check-clock-skew`, release run |
 | flat timing | 0 | func: SS setup -15.0 ps from `res_ready` against a tile register as port reference (R50); hold from row 3 into the strip +6.9, +3.7 and -0.5 ps at SS, TT and FF (R48); shift the same FF hold miss; no miss inside a tile; neighbor crossings met (worst hold +14.3 ps at FF) | `make flat-timing`, release run |
 | over-array nets | flops at both ends, far-end slew under 288 ps | 5 kinds of miss on 1,544 nets (798 of 1,024 `rmap_bits` nets, worst 578.4 ps on a scan net and 539.3 ps on `rmap_bits`; longest net 319.2 um) | `make check-over-array`, release run |
-| closure figures | reported | all five reports written: no signal net in the M6 bands, window select +149.8 ps at SS, neighbor crossings met (worst hold +10.1 ps at FF), marker latency 137 cycles (129.2 ns of the 170 ns window), one round per 64 cycles, IR drop by rail VDD 1.18% and VSS 1.15% of 3% | `make closure`, release run's build |
+| closure figures | reported | all five reports written: no signal net in the M6 bands, window select +149.8 ps at SS, neighbor crossings met (worst setup +554.8 ps at SS, worst hold +14.3 ps at FF), marker latency 137 cycles (129.2 ns of the 170 ns window), one round per 64 cycles, IR drop by rail VDD 1.14% and VSS 1.03% of 3% | `make closure`, release run's build |
 | hand-off views | both levels | written for both; the top's are marked not signed off; top Liberty against flat: SS and FF pass (largest difference -2.4 ps at SS) | `make handoff HANDOFF_ALLOW_UNSIGNED=1`, `make check-top-liberty`, release run's build |
 
 Closed since the runs before, each measured by sign-off:
