@@ -69,7 +69,7 @@
    "+test=reset_transfer",
    "+test=backpressure",
    "+test=dense",
-   "+test=boundary",
+   "+test=boundary +verilator+rand+reset+2 +verilator+seed+1",
    "+test=enable",
    "+test=weights",
    "+test=framing",

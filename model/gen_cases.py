@@ -579,16 +579,36 @@ def case_framing():
     second = rounds[8] + rounds[9] + junk(1) + rounds[10] + partial(6) + rounds[11]
     second += rounds[12] + rounds[13] + rounds[14] + rounds[15][:4]
 
+    # Segments 2 to 4 each hold one kind of framing event alone after a clear,
+    # and the register writes between segments leave many idle clk cycles
+    # before the first beat of the next segment. Their rounds come from a
+    # generator of their own, so that segments 0 and 1 stay as they were.
+    extra_rng = np.random.default_rng(818)
+    rounds += [stream.beats(plane) for plane in random_events(extra_rng, 5, 10, 3, 5)]
+    third = rounds[16] + rounds[17] + junk(1)
+    fourth = junk(2) + rounds[18]
+    fifth = junk(1) + rounds[19] + rounds[20]
+
     segments = [
         segment(weights.register_writes() + [(npd.ADDR_CTRL, ctrl_word(1, 2))], first),
         segment([(npd.ADDR_STATUS, 1), (npd.ADDR_CTRL, ctrl_word(1, 2))], second),
+        segment([], third),
+        segment([(npd.ADDR_STATUS, 1)], fourth),
+        segment([(npd.ADDR_STATUS, 1)], fifth),
     ]
     note = ("Segment 0 starts with three beats without syn_first while idle, then has a "
             "missing syn_first after a complete round followed by two more idle beats, "
             "partial rounds of 3, 1, 2, 5, 7 and 4 beats each cut by syn_first, and "
             "complete rounds between. Segment 1 clears framing_error, then has another "
             "missing syn_first, a partial round of 6 beats and ends with 4 beats of a "
-            "round that never completes.")
+            "round that never completes. Segment 2 cuts that round with two complete "
+            "rounds and ends with a missing syn_first, which leaves the ingress idle. "
+            "Segment 3 clears framing_error and starts with two beats without "
+            "syn_first while idle, which are dropped with no error, then sends a "
+            "complete round. Segment 4 clears framing_error and starts with a beat "
+            "without syn_first, which follows that complete round after the idle "
+            "cycles of the register write and is the only framing error of the "
+            "segment, then sends two complete rounds.")
     return segments, note
 
 
