@@ -167,6 +167,16 @@ Open:
   a colon: `check-clock-skew`, `check-over-array` and `flat-timing`.
 - The surviving mutants that no port-level test can reach are listed, each
   with its reason, in `tb/README.rst`.
+- The bench after the release run (commit 7a318ff): the top's `boundary`
+  run starts from random values, so that a neighbor input of a tile that
+  `npd_top` leaves undriven changes the residual beats, and the `framing`
+  case has three more segments, one of them a beat without `syn_first`
+  after a complete round and many idle cycles, as its only framing error.
+  `signoff run --only lock,design,bench,coverage,mutants` passes at both
+  levels on that commit (top: 28 of 30 and 20 of 20 mutants caught; tile:
+  28 of 30 and 16 of 20). The netlist simulations (`gatesim`) have not run
+  with these two changes; the release run's figures are of the bench
+  before them.
 
 Outline for the limits: the tile is 75.6 x 75.6 um (5,715.36 um2), and
 the top 352.32 x 444.432 um (156,582 um2, goal at most 156,961 um2), with
